@@ -1,0 +1,623 @@
+======================
+Fanon-RAST interface
+======================
+
+The slice has two stream ports on ``clk`` and one register port on ``hclk``.
+Set-up triangles come in on a 256-bit AXI4-Stream slave, two beats each.
+Finished 16x16 tiles go out on a 128-bit AXI4-Stream master, two RGBA16 pixels
+a beat. Configuration and status use a 32-bit AHB-Lite slave. Inside, the
+hardened lane ``rast_lane`` has two forwarded buses, one for jobs and one for
+results. Everything seen at these ports is specified here. The arithmetic and
+timing behind it are in *Fanon-RAST plan*.
+
+Bit fields are given as ``[msb:lsb]``. Signed fields are two's complement.
+"Reserved" fields are sent as 0 and ignored on receipt.
+
+
+Top ports
+=========
+
+``fanon_rast`` has the parameter ``LANES`` (12, 14 or 16, default 16). Its
+ports do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 10 48
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - north
+     - compute clock, 0.943 ns
+   * - ``rst_n``
+     - in
+     - async
+     - north
+     - compute reset, active low
+   * - ``hclk``
+     - in
+     -
+     - north
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - north
+     - fabric reset, active low, deasserted on an ``hclk`` edge
+   * - ``tri_tvalid``
+     - in
+     - ``clk``
+     - west
+     - triangle beat valid
+   * - ``tri_tready``
+     - out
+     - ``clk``
+     - west
+     - triangle beat accepted
+   * - ``tri_tdata[255:0]``
+     - in
+     - ``clk``
+     - west
+     - triangle beat
+   * - ``tri_tlast``
+     - in
+     - ``clk``
+     - west
+     - last triangle of a tile
+   * - ``res_tvalid``
+     - out
+     - ``clk``
+     - east
+     - resolve beat valid
+   * - ``res_tready``
+     - in
+     - ``clk``
+     - east
+     - resolve beat accepted
+   * - ``res_tdata[127:0]``
+     - out
+     - ``clk``
+     - east
+     - two pixels
+   * - ``res_tlast``
+     - out
+     - ``clk``
+     - east
+     - last beat of a tile
+   * - ``ahb_hsel``
+     - in
+     - ``hclk``
+     - north
+     - slave select
+   * - ``ahb_haddr[31:0]``
+     - in
+     - ``hclk``
+     - north
+     - address, decoded on ``[4:2]``
+   * - ``ahb_htrans[1:0]``
+     - in
+     - ``hclk``
+     - north
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - ``hclk``
+     - north
+     - write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - ``hclk``
+     - north
+     - transfer size
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - ``hclk``
+     - north
+     - write data
+   * - ``ahb_hready``
+     - in
+     - ``hclk``
+     - north
+     - previous transfer done
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - ``hclk``
+     - north
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - ``hclk``
+     - north
+     - always 1 (no wait states)
+   * - ``ahb_hresp``
+     - out
+     - ``hclk``
+     - north
+     - always 0 (OKAY)
+   * - ``scan_en``
+     - in
+     -
+     - south
+     - scan shift enable, also the clock-gate test enable
+   * - ``test_mode``
+     - in
+     -
+     - south
+     - bypasses the reset synchronizer
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - south
+     - scan chain outputs
+
+The scan chains behind ``scan_in`` and ``scan_out`` are listed in
+*Fanon-RAST plan*, section Modes, scan and test. In RTL the top's own chain
+outputs are tied to 0, because chains are stitched after placement.
+
+
+Lane ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - south
+     - compute clock
+   * - ``rst_n``
+     - in
+     - south
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``strap_row``
+     - in
+     - south
+     - row, tied at the top
+   * - ``strap_col[2:0]``
+     - in
+     - south
+     - lane number in the row, west to east from 0, tied at the top
+   * - ``scan_en``
+     - in
+     - south
+     - scan shift enable
+   * - ``scan_in[1:0]``
+     - in
+     - south
+     - chain inputs
+   * - ``scan_out[1:0]``
+     - out
+     - south
+     - chain outputs, tied to 0 in RTL
+   * - ``vin_valid``, ``vin_lane[2:0]``, ``vin_data[366:0]``
+     - in
+     - west
+     - job bus from the west neighbor or the dispatcher
+   * - ``vout_valid``, ``vout_lane[2:0]``, ``vout_data[366:0]``
+     - out
+     - east
+     - job bus to the east neighbor
+   * - ``rin_valid``, ``rin_data[26:0]``
+     - in
+     - west
+     - result bus from the west neighbor (0 at the first lane)
+   * - ``rout_valid``, ``rout_data[26:0]``
+     - out
+     - east
+     - result bus to the east neighbor or the blender
+
+Each west bus pin has an east twin at the same position and layer.
+
+
+Triangle stream
+===============
+
+A triangle is exactly two beats, beat 0 then beat 1, told apart by the
+first-beat mark in bit 255. Coordinates are signed 14.8 pixel units (22 bits,
+8 fraction bits). Pixel ``(px, py)`` covers the square ``[px, px+1] x
+[py, py+1]``. Either winding is accepted.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[21:0]``
+     - v0.x
+   * - ``[43:22]``
+     - v0.y
+   * - ``[65:44]``
+     - v1.x
+   * - ``[87:66]``
+     - v1.y
+   * - ``[109:88]``
+     - v2.x
+   * - ``[131:110]``
+     - v2.y
+   * - ``[139:132]``
+     - color R, premultiplied RGBA8
+   * - ``[147:140]``
+     - color G
+   * - ``[155:148]``
+     - color B
+   * - ``[163:156]``
+     - color A
+   * - ``[172:164]``
+     - ``tile_x``, unsigned, tile origin x = 16 x ``tile_x``
+   * - ``[181:173]``
+     - ``tile_y``, unsigned, tile origin y = 16 x ``tile_y``
+   * - ``[254:182]``
+     - reserved
+   * - ``[255]``
+     - first-beat mark, 1
+
+Edge ``e`` (0, 1, 2) runs from vertex ``e`` to vertex ``(e+1) mod 3``. Slopes
+are signed 8.16 (24 bits, 16 fraction bits) and saturated by the setup unit.
+
+.. list-table:: Beat 1
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[23:0]``
+     - edge 0 dy/dx
+   * - ``[47:24]``
+     - edge 0 dx/dy
+   * - ``[71:48]``
+     - edge 1 dy/dx
+   * - ``[95:72]``
+     - edge 1 dx/dy
+   * - ``[119:96]``
+     - edge 2 dy/dx
+   * - ``[143:120]``
+     - edge 2 dx/dy
+   * - ``[254:144]``
+     - reserved
+   * - ``[255]``
+     - first-beat mark, 0
+
+``tri_tlast`` is 1 only on beat 1 of the last triangle of a tile. A tile is the
+run of triangles up to and including the one with ``tri_tlast``. Each triangle
+is walked in the tile named by its own ``tile_x`` and ``tile_y``, and the
+triangles of one tile should carry the same coordinates. Tiles are resolved in
+the order they arrive, and the resolve stream carries no coordinates.
+
+Ingress keeps one of two states and handles beats as follows. Every error case
+sets the sticky stream error (``STATUS`` bit 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - state
+     - beat
+     - action
+   * - expect first
+     - mark 1, ``tri_tlast`` 0
+     - held as beat 0, next state expect second
+   * - expect first
+     - mark 0
+     - dropped, error
+   * - expect second
+     - mark 0
+     - completes the triangle, next state expect first
+   * - expect second
+     - mark 1, ``tri_tlast`` 0
+     - held beat 0 dropped, error, the new beat is held as beat 0
+   * - either
+     - mark 1, ``tri_tlast`` 1
+     - the beat and any held beat 0 dropped, error, next state expect first
+
+After a compute reset the state is expect first. ``tri_tready`` is 0 while
+``rst_n`` is low (forced asynchronously), and after either reset it stays 0
+until the compute side has received the register values (see Clear-color
+handshake).
+
+
+Job bus
+=======
+
+The dispatcher drives the job bus of each row at its west end, and every lane
+forwards it east through one register. ``vout_*`` is ``vin_*`` delayed by
+exactly one cycle, for every beat whether the lane took it or not. A lane takes
+the job when ``vin_valid`` is 1 and ``vin_lane`` equals ``strap_col``. Lane
+``c`` of a row receives a job at most once in any 8 cycles.
+
+The width is 6 x 22 (vertices) + 6 x 34 (slopes) + 9 + 9 + 4 + 3 + 4 + 1 + 1 =
+367 bits.
+
+.. list-table:: ``vin_data``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bits
+     - field
+   * - ``[131:0]``
+     - v0.x, v0.y, v1.x, v1.y, v2.x, v2.y, 22 bits each, in the order and format
+       of beat 0
+   * - ``[132+68e +: 34]``
+     - edge ``e`` job dy/dx, signed 17.16 (``e`` = 0, 1, 2)
+   * - ``[166+68e +: 34]``
+     - edge ``e`` job dx/dy, signed 17.16
+   * - ``[344:336]``
+     - ``tile_x``
+   * - ``[353:345]``
+     - ``tile_y``
+   * - ``[357:354]``
+     - group ``{gy[1:0], gx[1:0]}``
+   * - ``[360:358]``
+     - ``start``
+   * - ``[364:361]``
+     - tag
+   * - ``[365]``
+     - buffer
+   * - ``[366]``
+     - ``tile_end``
+
+For each edge, one of the two job slopes is the delivered slope, sign-extended,
+and the other is its reciprocal. The rule and the walk are given in
+*Fanon-RAST plan*, section tile_dispatch.
+
+
+Result bus
+==========
+
+The result bus of each row starts at the west end with ``rin_valid`` 0 and ends
+at the row's blender. ``rout_*`` is one register. It takes the lane's own result
+in the cycle the result is ready and ``rin_*`` in every other cycle. A lane's
+own result and a valid ``rin`` never meet in one cycle, and the lane asserts
+this. The width is 13 + 8 + 4 + 1 + 1 = 27 bits.
+
+.. list-table:: ``rin_data``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bits
+     - field
+   * - ``[12:0]``
+     - coverage, unsigned 1.12 (0 to 4096)
+   * - ``[20:13]``
+     - pixel address in the tile, ``{y[3:0], x[3:0]}``
+   * - ``[24:21]``
+     - tag
+   * - ``[25]``
+     - buffer
+   * - ``[26]``
+     - ``tile_end``
+
+The time from a job to its result on the row's east ``rout_*`` is given in
+*Fanon-RAST plan*, section Schedule and latency.
+
+
+Resolve stream
+==============
+
+A resolved tile is 128 beats. Beat ``b`` carries the pixels ``(x, y)`` and
+``(x+1, y)`` of the tile with ``y = b >> 3`` and ``x = 2 * (b & 7)``, so beats
+run in raster order. ``res_tlast`` is 1 on beat 127 only. Beats follow the
+AXI4-Stream rules, so data is held while ``res_tvalid`` is 1 and ``res_tready``
+is 0.
+
+.. list-table:: ``res_tdata``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bits
+     - field
+   * - ``[63:0]``
+     - pixel ``(x, y)``
+   * - ``[127:64]``
+     - pixel ``(x+1, y)``
+
+Each pixel is premultiplied RGBA16, the same layout as an accumulation SRAM
+word:
+
+.. list-table:: pixel word
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bits
+     - channel
+   * - ``[15:0]``
+     - R
+   * - ``[31:16]``
+     - G
+   * - ``[47:32]``
+     - B
+   * - ``[63:48]``
+     - A
+
+A pixel that no blend wrote in the tile gives the tile's latched clear color.
+``res_tvalid`` is 0 while ``rst_n`` is low (forced asynchronously).
+
+
+Registers
+=========
+
+The AHB-Lite slave has zero wait states. ``ahb_hreadyout`` is always 1 and
+``ahb_hresp`` always 0 (OKAY). A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1. The address is decoded on
+``ahb_haddr[4:2]`` and all other address bits are ignored. Writes use the byte
+lanes given by ``ahb_hsize`` and ``ahb_haddr[1:0]``, and reads return the whole
+word. Reads of undefined addresses return 0, and writes to them or to
+read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 14 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x46520100
+     - identification
+   * - 0x04
+     - ``CLEAR_RG``
+     - RW
+     - 0
+     - ``[15:0]`` clear R16, ``[31:16]`` clear G16, staging only
+   * - 0x08
+     - ``CLEAR_BA``
+     - RW
+     - 0
+     - ``[15:0]`` clear B16, ``[31:16]`` clear A16. A write of any size
+       commits all four channels, R and G from ``CLEAR_RG``.
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - 0
+     - see below
+   * - 0x10
+     - ``TILES``
+     - RO
+     - 0
+     - ``[15:0]`` resolved tile count, wraps at 65536
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bit
+     - meaning
+   * - 0
+     - stream error. Set by any ingress error and held until ``rst_n``.
+   * - 1
+     - the compute domain is in reset
+   * - 2
+     - commit pending. 1 while a commit waits or a transfer is in progress,
+       and 0 once the compute side has taken the last committed value and its
+       acknowledge has been seen on ``hclk``.
+
+The clear color is premultiplied RGBA16 and goes to the output unchanged for
+unwritten pixels. Its reset value 0 is transparent black. ``TILES`` counts
+tiles whose last beat was accepted on the resolve stream. It and bits 0 and 1
+of ``STATUS`` are read through synchronizers, so they lag the compute domain
+by up to three ``hclk`` cycles.
+
+
+Clear-color handshake
+=====================
+
+The committed clear color (64 bits) crosses from ``hclk`` to ``clk`` by a
+four-phase handshake of levels. ``req`` is driven on ``hclk`` and ``ack`` on
+``clk``, and each is read on the other side through a two-flop synchronizer.
+
+#. The ``hclk`` side raises ``req`` only while its synchronized ``ack`` is
+   low. It loads the data at that moment and holds it stable while ``req`` is
+   high.
+#. The ``clk`` side captures the data when it sees ``req`` high with ``ack``
+   low, and raises ``ack``. It does not capture while it sees ``hresetn``
+   asserted, because a ``req`` raised before that reset may still be in its
+   synchronizer.
+#. The ``hclk`` side drops ``req`` when it sees ``ack`` high.
+#. The ``clk`` side drops ``ack`` when it sees ``req`` low.
+
+The ``hclk`` side starts a transfer on a commit, and whenever the ``clk`` side
+asks for one. The ``clk`` side asks with a level that it raises after
+``rst_n`` is released and after it has seen ``hresetn`` asserted, and that it
+holds until it has captured data. ``tri_tready`` stays 0 until the ``clk`` side
+holds a value captured since its last reset and since the last ``hresetn`` it
+saw. Until then it keeps the value it captured last.
+
+A commit made while a transfer is in progress waits for that transfer to end
+and is then sent with the values current at its start. Several commits during
+one transfer therefore reach the ``clk`` side as one, carrying the latest
+values.
+
+
+Resets
+======
+
+Either reset can be asserted alone, in the middle of traffic. The minimum
+length of each is given and derived in *Fanon-RAST plan*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - Triangles, jobs, results and tiles in flight are dropped. A resolve in
+       progress stops at once with ``res_tvalid`` 0, and its partial tile never
+       gets ``res_tlast``. Both buffer credits return, the next tile uses
+       buffer 0, tags restart at 0 and ingress expects a first beat. The stream
+       error and ``TILES`` are cleared. The ``hclk`` registers are kept, and
+       the committed clear color crosses again after release.
+   * - ``hresetn`` alone
+     - The registers return to their reset values, so the committed clear
+       color becomes 0. The ``clk`` side asks for the new values and holds
+       ``tri_tready`` at 0 until they arrive. Tiles in flight continue with
+       the clear colors they latched, and a tile whose first job issues before
+       the new values arrive latches the value captured before.
+   * - both
+     - Each domain behaves as above. The ``clk`` side captures the reset
+       values once both resets have been released.
+
+An access in the first ``hclk`` cycle after ``hresetn`` is served, and a beat
+offered in the first cycle that ``tri_tready`` is 1 is accepted.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - one pixel in consecutive triangles
+     - The blends are applied in arrival order, which is triangle order. The
+       two rows own disjoint pixels, so order is only defined within a row.
+       Results for one pixel arrive at least 8 cycles apart, and the blender
+       forwards an in-flight blend, so the result equals sequential blending.
+   * - a read and a write of one SRAM word in one cycle
+     - The read returns the old word. Forwarding gives the blend the new value.
+   * - blends and resolve
+     - They never use one buffer at the same time, because a buffer's credit is
+       held from its tile's first job until its resolve ends.
+   * - a clear-color commit while tiles are in flight
+     - The new color applies to the first tile whose first job issues after
+       the commit has reached the ``clk`` domain. Tiles already started keep
+       their latched color. ``STATUS`` bit 2 reads 0 once the commit has been
+       taken.
+   * - ``CLEAR_RG`` written without a following ``CLEAR_BA`` write
+     - No effect on rendering until the next ``CLEAR_BA`` write.
+   * - a read directly after a write to the same register
+     - The read returns the written value.
+   * - an AHB access while the compute domain is in reset
+     - Served normally. A committed value crosses after ``rst_n`` is released.
+   * - ``tri_tlast`` on a triangle with no group in its tile
+     - One tile-end job with zero coverage is issued to each row, so the tile
+       is always resolved. Its blend leaves its pixel unchanged.
+   * - a triangle with no group in its tile and no ``tri_tlast``
+     - Nothing is issued and no tag is used.
+   * - triangles of one tile with different tile coordinates
+     - Each is walked in its own tile and blended at its in-tile addresses into
+       the buffer of the current tile.
+   * - a new tile while both buffers are busy
+     - The dispatcher waits at the tile's first job until a resolve ends. The
+       ingress queue fills and ``tri_tready`` goes to 0. Lanes never stall.

@@ -1,0 +1,827 @@
+=================
+Fanon-RAST plan
+=================
+
+Fanon-RAST is one slice of the exact-area coverage rasterizer and blend unit of
+a vector graphics GPU. Set-up triangles enter on the west edge. A dispatcher
+walks each triangle over the 4x4 pixel groups of its 16x16 screen tile and sends
+one job per pixel to two rows of hardened coverage lanes. Each lane clips the
+triangle to its pixel square and measures the area that is left. Two blenders
+compose the colored coverage into double-buffered SRAM, and finished tiles
+leave on the east edge as a stream of premultiplied RGBA16 pixels.
+
+The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns) and is
+planned at about 402,000 placed cells plus eight 64x64 SRAM macros. With 16
+lanes it finishes one 4x4 group every 8 cycles, which is two coverage results
+per cycle.
+
+This document is the specification of the slice, together with its floorplan
+and clocking. The ports, bit layouts, registers and the outcome of colliding
+requests are specified in *Fanon-RAST interface*.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 22 32
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - lane (hardened macro)
+     - ``rast_lane``
+     - ``LANES``, two rows
+     - 24,000 each
+   * - top
+     - ``fanon_rast``
+     - 1
+     - 18,000, plus 8 SRAMs
+
+The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
+are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes. We
+plan 16. The planned totals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - total planned cells
+     - results per cycle
+   * - 12
+     - 306,000
+     - 1.5
+   * - 14
+     - 354,000
+     - 1.75
+   * - 16
+     - 402,000
+     - 2.0
+
+After the first synthesis of both levels we set ``LANES`` to the value whose
+total (``LANES`` x lane cells + top cells) is nearest 402,000. The planned cell
+counts in this document are then replaced by the synthesized ones. We do not
+pad or cut function to reach the size.
+
+The accumulation SRAM is the kit's ``fakeregfile_64x64`` register file (64 words
+of 64 bits, one read and one write port, 8.36 x 28.0 um, every signal pin on its
+west edge on M4). It has only a typical Liberty view, so timing through it
+carries a 10% derate and every figure that rests on it is an estimate. It is
+always used through the wrapper ``accum_ram`` with our own behavioral model,
+because the kit's Verilog model has different ports.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - value
+     - measured by
+   * - lane latency L
+     - constant, at most 64 cycles
+     - lane testbench (``latency_cycles``)
+   * - throughput
+     - at least 0.975 x ``LANES``/8 results per cycle (1.95 at 16 lanes)
+     - top testbench, workload run (``results_per_cycle``)
+   * - cells
+     - at most twice the planned count of each level
+     - sign-off
+   * - lane utilization, aspect
+     - 58%, 3:2
+     - floorplan check
+   * - SLVT share
+     - at most 25% of cells
+     - Vt script
+   * - static IR drop
+     - 0.5% in the lane, 2.5% in the top
+     - sign-off at each level, IR sum script
+
+The throughput figure counts results written by the blenders over the cycles
+from the first result to the last. The cell ceiling guards against runaway
+synthesis only. The size target itself is met through ``LANES``.
+
+
+Data flow
+=========
+
+Units are placed west to east in the order of the data flow:
+
+* ``tri_ingress`` takes the triangle stream and pairs its beats.
+* ``tile_dispatch`` computes the bounding box, selects the slopes, computes the
+  reciprocals and walks the groups. It issues up to ``P`` jobs in each 8-cycle
+  window to each row.
+* The two rows of lanes each forward jobs east one lane per cycle. Every lane
+  takes the job addressed to it and puts its result on the row's result bus in
+  a fixed time slot.
+* ``blend_unit`` and ``blend_hazard`` (one pair per row) take the row's results
+  at its east end and blend them into ``accum_buffer``.
+* ``resolve_unit`` reads finished tiles out of ``accum_buffer`` onto the resolve
+  stream.
+* ``ahb_regs`` holds the registers on the fabric clock ``hclk``.
+
+
+Top units
+=========
+
+tri_ingress
+-----------
+
+The triangle stream enters a skid buffer, so ``tri_tready`` is a register and
+no port path is combinational. Beats are paired by their first-beat mark and
+protocol errors are handled as given in *Fanon-RAST interface*, section
+Triangle stream. A completed pair goes into a two-entry triangle FIFO that
+keeps only the used fields (182 bits of beat 0, 144 bits of beat 1 and
+``tri_tlast``, 327 bits an entry). The FIFO decouples the stream from the
+dispatcher's window boundaries and credit waits.
+
+``tri_tready`` is the AND of the skid buffer's ready, the ``rst_n`` port and a
+flag that the compute side holds a clear color received since its last reset.
+The ``rst_n`` term is asynchronous, so no beat is accepted by logic in reset.
+
+tile_dispatch
+-------------
+
+Set-up of a triangle computes, from the vertices in 1/256 pixel units:
+
+* the bounding box in whole pixels, ``xmin = floor(min x)`` by an arithmetic
+  shift right by 8, and likewise ``xmax``, ``ymin`` and ``ymax``,
+* the clamp to the tile ``[T, T+15]`` with ``T = 16 * tile``, giving
+  ``x0 = max(xmin, Tx)``, ``x1 = min(xmax, Tx+15)`` and the same in y,
+* the group range ``gx`` from ``(x0-Tx)>>2`` to ``(x1-Tx)>>2`` and ``gy`` from
+  ``(y0-Ty)>>2`` to ``(y1-Ty)>>2``. The box is empty when ``x0 > x1`` or
+  ``y0 > y1``.
+
+The walk visits ``gy`` in the outer loop and ``gx`` in the inner loop, both
+ascending. The group index is ``g = {gy[1:0], gx[1:0]}``. Each triangle is
+walked in the tile named by its own ``tile_x`` and ``tile_y``.
+
+**Slope selection.** The setup unit delivers both slopes of each edge in signed
+8.16, saturated at 128. Near an axis one of the two is useless, so we keep the
+well-conditioned one and compute the other as its reciprocal. For edge ``e``,
+with delivered ``dydx_e`` and ``dxdy_e``:
+
+* If ``|dydx_e| <= |dxdy_e|`` the edge is x-major. The job carries
+  ``dydx_e`` sign-extended to 34 bits and ``dxdy = recip(dydx_e)``.
+* Otherwise the edge is y-major. The job carries ``dxdy_e`` sign-extended and
+  ``dydx = recip(dxdy_e)``.
+
+Magnitudes are those of the two's complement values, so ``-2^23`` has magnitude
+``2^23``. Both job slopes are signed 17.16 in 34 bits.
+
+**Reciprocal.** ``recip(m)`` takes ``a = |m|``, with 0 taken as 1, and computes
+``r = floor((2^33 + a) / (2a))``, which is ``2^32/a`` rounded half up and never
+exceeds ``2^32``. The result is ``-r`` for negative ``m`` and ``r`` otherwise.
+Three pipelined dividers (``slope_recip``, one per edge) compute the three
+reciprocals of a triangle while the previous triangle is still being walked.
+Their latency is hidden behind a walk of three or more groups. A triangle of
+fewer than three groups can leave idle windows, and we accept this as a
+limitation of the throughput.
+
+**Windows.** Jobs are issued in 8-cycle windows. A triangle's pixel slots are
+numbered ``i = 8k + p`` for walk group ``k`` and pixel ``p = 0..7``. Window
+``w`` of the triangle carries slots ``w*P`` to ``w*P + P - 1``, and cycle ``c``
+of the window (``c < P``) carries slot ``w*P + c`` on ``vin_lane = c``, if that
+slot exists. The job's group is the group of its slot and its rotation is
+``start = (p - c) mod 8``. With 16 lanes every window is one group and
+``start`` is 0. Both rows receive the same job in the same cycle on their own
+job buses, and each lane derives its own pixel from its row strap.
+
+A triangle always begins in a fresh window, and windows follow one another
+with no gap while work is ready. A lane therefore receives at most one job in
+any 8 cycles, which is the rate its 8-cycle clip frames can take.
+
+**Tile end.** The last job of a tile, which is the last issued job of the
+triangle that carried ``tri_tlast``, has ``tile_end`` set on both rows. When
+that triangle has no groups (an empty clamped box or a degenerate triangle),
+the dispatcher still issues one window holding a single job in cycle 0 with
+``vin_lane`` 0, group 0, ``start`` 0, all vertex coordinates 0, all slopes 0,
+``tile_end`` 1 and a tag as usual. Its polygon is degenerate, so its coverage
+is exactly 0 and the blend leaves the pixel unchanged, but the tile still
+resolves. A triangle without groups and without ``tri_tlast`` issues nothing.
+
+**Tags.** Every triangle that issues at least one job (the tile-end job
+included) gets a 4-bit tag, allocated round-robin from 0 after reset. When the
+triangle's first job issues, its RGBA8 color is written into the 16-entry color
+table at that tag. The color table sits at the east end beside the blenders,
+and the write reaches it through the channel pipeline.
+
+No tag return path is needed. An earlier version of this plan returned each tag
+to the dispatcher once the triangle's last result was written. We removed that
+path because reuse is safe by construction:
+
+* Every tagged triangle occupies at least one whole window, and a triangle
+  starts in a fresh window. A tag is therefore written again no sooner than 16
+  windows (128 cycles) after the start of the window that carried the last job
+  of the triangle that held it, which is at least 121 cycles after that job
+  issued.
+* The latency from a job's issue to the blender's color-table read is the
+  dispatcher-to-row delay, plus ``L + P - 1``, plus the channel and blend-side
+  delays. With L at most 64 this is well under 100 cycles.
+
+An assertion in the top checks that every color-table read comes less than 121
+cycles after its job issued. Credit waits only lengthen the time between two
+uses of a tag, so they cannot break the argument.
+
+**Buffer credits.** The dispatcher holds two buffer credits after reset. Tiles
+use buffers 0, 1, 0, 1 and so on, starting with 0 after reset. At a tile's
+first issued job the dispatcher takes the credit of that tile's buffer. If the
+credit is not there, no job issues until it returns. At the same moment the
+buffer's written mask is cleared and its clear color is latched from the
+committed clear color held in the ``clk`` domain. The latched color travels
+east with the credit-take event, so it is exactly the value that was current
+when the first job issued. Every job and result carries the buffer bit. A
+buffer's credit returns when its resolve has sent its last beat.
+
+A buffer swap needs no drain. Tile B's first jobs can follow tile A's last jobs
+in the next window, and the results of both tiles are in flight together in
+different buffers. The credits are the only back-pressure on the lanes' input.
+
+**Sustained rate.** A buffer is free again when its tile's last result has been
+written (about 75 cycles after the last job issued) and the tile has been
+resolved (128 cycles at full ``res_tready``). A tile therefore sustains the
+full rate when its jobs take at least about 205 cycles a row. Two full layers
+over the tile (256 cycles) do.
+
+blend_unit and blend_hazard
+---------------------------
+
+Row ``r``'s results leave the east end of row ``r`` and go to blender ``r``.
+For each result the blender reads the color at the result's tag and computes,
+with ``cov`` in 0..4096 and each channel ``c8`` in 0..255:
+
+* ``cov16 = floor((cov * 65535 + 2048) / 4096)``
+* ``c16 = c8 * 257``
+* ``mul(x, y) = floor(x * y / 65535 + 1/2)``, for 16-bit ``x`` and ``y``
+  (65535 is odd, so no ties exist)
+* ``src = mul(c16, cov16)`` for R, G, B and A, and ``inv = 65535 - src_A``
+* ``out = min(65535, src + mul(dst, inv))`` for each channel
+
+The product is exact at 0 and at 65535, so a zero-coverage blend leaves the
+pixel unchanged and a full-coverage opaque source replaces it. Every blend
+writes the pixel and sets its written-mask bit, also when the coverage is 0.
+
+The destination ``dst`` is the buffer's latched clear color when the pixel's
+mask bit is 0. Otherwise it is the stored SRAM word, or the output of a blend
+of the same buffer and address that is still in flight, the youngest such blend
+winning. ``blend_hazard`` keeps a scoreboard of the in-flight writes and compares
+buffer bit and address ahead of the blend.
+
+The read-modify-write loop takes about 9 cycles (registered SRAM address, read
+data, three-stage multiply, add and round, write). Results of one row for the
+same pixel arrive no less than 8 cycles apart, so forwarding is always live and
+the outcome must equal sequential blending in arrival order. The top
+testbench must hit the forwarding compare at every distance that can occur.
+
+accum_buffer
+------------
+
+The accumulator holds two tile buffers of four banks each. Every bank is one
+``accum_ram`` of 64 words, and every word holds one pixel as RGBA16 (layout in
+*Fanon-RAST interface*, section Resolve stream). The bank map for pixel
+``(x, y)`` in the tile is:
+
+* bank ``{y[1], x[0]}``
+* word ``{y[3:2], y[0], x[3:1]}``
+* buffer ``f`` bank ``b`` is SRAM ``4f + b``
+
+Row 0 covers the pixels with ``y[1] = 0``, so blender 0 owns banks 0 and 1 and
+blender 1 owns banks 2 and 3. Resolve reads ``(x, y)`` and ``(x+1, y)`` from two
+different banks of the same word. No bank sees two reads or two writes in one
+cycle, and the blenders and the resolve never use the same buffer at once.
+
+Each buffer has a 256-bit written mask and a latched clear color, so the SRAMs
+are never cleared. A result with ``tile_end`` marks the row's part of the
+buffer's tile as done once it is written. When both rows are done, the buffer
+is queued for resolve, and resolves run in tile order.
+
+resolve_unit
+------------
+
+Resolve reads two banks each cycle, substitutes the latched clear color for
+every pixel whose mask bit is 0, and packs two pixels into a 128-bit beat. The
+output is a skid buffer, so ``res_tvalid`` is a register, forced low while the
+``rst_n`` port is low. A tile is 128 beats in raster order. After the last beat
+is accepted, the buffer's credit returns to the dispatcher and the resolved
+tile count (register ``TILES``) advances.
+
+ahb_regs
+--------
+
+``ahb_regs`` is a zero-wait-state AHB-Lite slave on ``hclk``. It holds the
+clear color staging and committed registers and reads the status of the
+compute domain, collected by ``clk_status``, through synchronizers. It is the ``hclk`` side of the
+four-phase clear-color handshake. The compute side of the handshake
+(``config_receiver``) sits beside the dispatcher, which is where the committed
+color is latched. The register map and the handshake are in
+*Fanon-RAST interface*.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - wrapper
+     - contents and use
+   * - ``accum_ram``
+     - One ``fakeregfile_64x64`` with the write mask tied to all ones. Read
+       data is valid the cycle after ``rd_en`` and holds until the next read.
+       A read and a write of one word in the same cycle return the old word.
+   * - ``clock_gate``
+     - One ``ICGx1_ASAP7_75t_R``, with ``test_enable`` driven by ``scan_en``.
+       Every gated clock in the design comes from this wrapper.
+   * - ``sync_2ff``
+     - Two flops in the destination domain for a level. Used for every
+       single-bit crossing and for each bit of a Gray-coded count. Its flops
+       are not reset.
+   * - ``reset_sync``
+     - Two flops on ``clk`` that release ``rst_n``. Assertion passes through
+       at once. With ``test_mode`` at 1 the reset passes straight through.
+
+
+Lane
+====
+
+The lane computes the exact area of one triangle inside one pixel. Its ports
+and bus layouts are fixed because it is hardened (*Fanon-RAST interface*,
+section Lane ports). A lane takes the job whose ``vin_lane`` equals its
+``strap_col``, and forwards both buses through one register whether or not it
+takes the job.
+
+Function
+--------
+
+The arithmetic below is normative. The model, the RTL and the testbenches
+agree on it bit for bit.
+
+**Pixel.** The lane's pixel index is ``p = (start + strap_col) mod 8``. Inside
+the group it takes ``lx = p[1:0]`` and ``ly = 2 * strap_row + p[2]``, so the
+screen pixel is ``px = 16 * tile_x + 4 * gx + lx`` and
+``py = 16 * tile_y + 4 * gy + ly``. Its address in the tile is
+``{4*gy + ly, 4*gx + lx}`` (4 + 4 bits).
+
+**Local coordinates.** Every vertex coordinate is reduced by ``px << 8`` or
+``py << 8`` to a 24-bit signed value in 1/256 pixel. The pixel square is then
+``[0, 256] x [0, 256]``.
+
+**Polygon.** The polygon is a list of up to 8 vertices ``(x, y, line)``. The
+line number is the original edge (0 to 2) on which the segment from this vertex
+to the next lies, or 3 for a segment made by a clip, which is always
+axis-parallel. Edge ``e`` runs from vertex ``e`` to vertex ``(e+1) mod 3``. The
+initial polygon is ``(v0, 0), (v1, 1), (v2, 2)``. Either winding is allowed.
+
+**Clipping.** Four stages run in this order: left (keep ``x >= 0``), right
+(keep ``x <= 256``), bottom (keep ``y >= 0``) and top (keep ``y <= 256``). The
+boundary counts as inside. A stage with input ``V[0..n-1]`` takes each pair
+``P = V[k]``, ``Q = V[(k+1) mod n]`` in turn and:
+
+* emits ``P`` unchanged when ``P`` is inside,
+* emits the crossing ``I`` when exactly one of ``P`` and ``Q`` is inside. The
+  line of ``I`` is 3 when ``P`` is inside (``I`` starts a clip-made segment) and
+  ``P.line`` otherwise.
+
+For an x-clip at ``X`` (0 or 256) the crossing is:
+
+* ``I = (X, P.y)`` when ``P.line`` is 3,
+* otherwise, for edge ``e = P.line`` with anchor ``A`` (original vertex ``e``,
+  local) and ``s`` the job's ``dydx`` of edge ``e``:
+  ``d = X - A.x``, ``t = (d * s + 2^15) >>> 16`` (arithmetic shift, so
+  ``d * s / 2^16`` rounded half up), ``y = A.y + t``, then ``y`` is clamped to
+  ``[min(P.y, Q.y), max(P.y, Q.y)]`` and ``I = (X, y)``.
+
+A y-clip at ``Y`` is the same with x and y exchanged and ``s`` the job's
+``dxdy`` of edge ``e``.
+
+Crossings are always computed from the edge's original anchor, never from a
+clip-made vertex, so rounding errors do not compound. The clamp keeps every
+crossing between the endpoints of the segment being clipped. This matters for
+long, shallow edges, where the reciprocal of a small quantized slope can put
+the unclamped crossing far outside the pixel. The arithmetic has no overflow.
+The RTL may saturate ``t`` to 26 bits signed before the add, because any larger
+``t`` lands outside every 24-bit bound and the clamp gives the same result.
+
+Vertices emitted beyond the eighth are dropped. This cannot happen for a convex
+input. An empty input list gives an empty output, and lists of one or two
+vertices follow the same rule. After the four stages every vertex lies in
+``[0, 256]^2`` and fits 9 bits unsigned.
+
+**Area.** The shoelace sum ``S = sum(x[k] * y[k+1] - x[k+1] * y[k])`` over
+``k = 0..n-1``, indices mod ``n``, is taken in 40-bit two's complement. With
+``a = |S|``, ``q = a >> 5`` and ``r = a & 31``, ``q`` is incremented when
+``r > 16``, or when ``r = 16`` and ``q`` is odd (round to nearest even). The
+coverage is ``min(q, 4096)`` in unsigned 1.12. An empty polygon has coverage 0.
+Taking the magnitude before rounding makes both windings give the same area.
+
+**Error bound.** The coverage differs from the exact area of the triangle in
+the pixel because the delivered slopes are quantized to 8.16, the reciprocal
+and each crossing are rounded, and the area is rounded to 1.12. The bound is
+measured by the model's self-test against an exact-area reference over steep,
+flat, long, near-axis and randomly placed edges in both windings. The measured
+bound is given in the model's self-test output.
+
+Schedule and latency
+--------------------
+
+The lane runs a fixed schedule, so its latency L is one constant for every
+instance, every job and every vertex count. L counts the cycles from a job on
+``vin_*`` at the lane's input to its result on ``rout_*`` at the same lane's
+output. It is measured by the lane testbench and reported as its
+``latency_cycles`` figure, and must not exceed 64. The planned budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - cycles
+   * - job capture
+     - 1
+   * - pixel setup (pixel, local coordinates)
+     - 1
+   * - left clip, 3-cycle frame plus multiply-round-clamp
+     - 3 + 3
+   * - right, bottom and top clips, 8-cycle frame plus multiply-round-clamp
+     - 3 x (8 + 3)
+   * - shoelace, 8-cycle frame plus accumulate tail
+     - 8 + 2
+   * - round, clamp and merge onto the result bus
+     - 2
+   * - total
+     - 53
+
+The left stage sees only the three triangle vertices, so its frame is 3
+cycles. A clipped triangle has at most 7 vertices, so the later frames are 8
+cycles. Each crossing is one multiply of a 25-bit distance by a 34-bit slope,
+split over the 3-cycle multiply-round-clamp pipeline. The shoelace takes one
+term per cycle. Its 40-bit accumulate with the clear and feedback mux is one
+cycle and is the lane's critical loop.
+
+**Result timing.** A job sent to lane 0 of a row at cycle ``s`` reaches lane ``c`` at
+``s + c``. Its result reaches the row's east end (the ``rout_*`` of lane
+``P-1``) at ``s + L + P - 1``, whatever ``c`` is. Jobs leave the dispatcher at
+most one per cycle on each row, so two results never meet on one bus cycle, and results leave the
+row in issue order. An assertion in the lane checks that its own result and a
+valid ``rin`` never meet.
+
+Lanes never stall. Nothing in the lane waits on anything downstream.
+
+
+Floorplan
+=========
+
+Sizes below are derived from the planned cell counts and an assumed average
+cell area of 0.1 um\ :sup:`2`, which we take as typical for ASAP7 logic.
+The assumption is replaced by the synthesized area at the first synthesis, and
+the same sums are then repeated.
+
+Lane outline
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - quantity
+     - derivation
+     - value
+   * - cell area
+     - 24,000 x 0.1 um\ :sup:`2`
+     - 2,400 um\ :sup:`2`
+   * - outline area
+     - cell area / 0.58
+     - 4,140 um\ :sup:`2`
+   * - outline at 3:2
+     - height = sqrt(4,140 / 1.5)
+     - 79 x 53 um
+   * - bus pins on west edge
+     - 4 + 367 (job) + 1 + 27 (result)
+     - 399
+   * - pin tracks on west edge
+     - 53 um on M4 (48 nm) and M6 (64 nm)
+     - 1,100 + 820
+
+The long side runs along x, which is the data flow. The job port and its
+forwarding registers sit at the west edge, the clip stages follow in order
+along x, and the shoelace and the result port sit at the east edge. Bus pins
+are on M4 and M6, each at the same y and layer on the west and east edges, so
+lanes abut in rows with the buses connected pin to pin. The 399 bus pins use
+about a fifth of the available tracks. Clock, reset, strap and scan pins are on
+the south edge. The lane routes signals on M2 to M6 and has no signal above
+M6.
+
+Top outline
+-----------
+
+The top is arranged west to east as ingress and dispatcher, the two rows of
+lanes, and then the blenders, color table, SRAMs, resolve and ``ahb_regs``.
+
+* Each row is ``P`` lanes abutted. At 16 lanes a row is 8 x 79 = 632 um long.
+* Row 0 is mirrored about x, so both rows face one central channel with their
+  south-edge pins. The channel is at most 10 um wide and holds only the clock
+  tree, the reset pipeline, the ``scan_en`` tree, strap ties, scan stitching,
+  and the pipelines between west and east (color-table write, credit take with
+  its clear color, credit return).
+* The two rows and the channel are 2 x 53 + 10 = 116 um high.
+* The SRAMs stand in two columns of four, 4 x 28.0 = 112 um high, with their
+  pin edges facing each other across the blend and resolve logic. The west
+  column is therefore mirrored about y.
+* The top's own logic is 18,000 x 0.1 / 0.58 = 3,100 um\ :sup:`2`, a strip of
+  about 27 um over the row height, split between the west and east ends.
+
+At the planned sizes this is about 720 x 130 um. We plan the top outline at
+about 840 x 145 um, which takes lanes up to 92 x 62 um (5,700 um\ :sup:`2`,
+38% above the assumed area) without moving anything but the rows. The outline
+is set again from the synthesized lane outline by the same sums.
+
+The triangle stream (259 pins) is on the west edge, the resolve stream (131
+pins) on the east edge, the AHB-Lite port, clocks and resets on the north edge,
+and the test ports on the south edge. The top routes signals up to M7.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - everything except the register interface
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - ``ahb_regs`` and the ``hclk`` side of the crossings
+
+Setup is closed at SS (0.63 V, 100 C). Hold is closed at FF and every other
+corner. Uncertainty is 30 ps for setup and 10 ps for hold in every mode, and
+OCV is 5%.
+
+Clock structure
+---------------
+
+``clk`` enters at the middle of the north edge and drops to the channel. There
+a balanced binary tree, equal in wire length and in buffer stages to every tap,
+feeds the ``clk`` pin of each lane. Neighboring lanes then differ only by
+variation. A trunk run out from the middle would not do, because in one half of
+each row it runs with the data and adds about 29 ps per lane pitch at FF to the
+seam hold. The top's registers that talk to the lanes (the dispatcher's job
+outputs, the blenders' result inputs) are balanced to the lanes' internal
+arrival. ``hclk`` serves only ``ahb_regs`` and the ``hclk`` side of the
+crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - target
+     - limit
+   * - lane insertion
+     - 250 ps
+     - 350 ps
+   * - lane skew
+     - 50 ps
+     - 80 ps
+   * - top clock port to lane ``clk`` pin
+     -
+     - 245 ps
+   * - insertion through the hierarchy
+     -
+     - 595 ps (245 + 350)
+   * - skew through the hierarchy
+     - 70 ps
+     - 100 ps
+
+Seam hold
+---------
+
+A lane-to-lane hop is flop to flop with almost no wire, and the top cannot add
+delay between abutted lanes. At FF the hold requirement on a seam is the sum
+of:
+
+* the difference in arrival at the two lanes' ``clk`` pins, held to 10 ps by
+  the balanced tree,
+* the OCV gap between the two lanes' separate trees, about 15 ps (5% early on
+  one and 5% late on the other, over a lane insertion of about 150 ps at FF,
+  which is about half of its 300 ps at SS),
+* the hold uncertainty, 10 ps.
+
+That is 35 ps. Flat timing reads 4 to 6 ps worse than the lane alone, which
+brings it to about 41 ps. The lane closes this itself. Its constraints give
+``vin_*`` and ``rin_*`` a minimum input delay 50 ps below the neighbor's fastest
+clock-to-output at FF, so the router inserts the hold delay inside every lane,
+identically, and 9 ps of margin remain. The FF insertion estimate is replaced
+by the lane's extracted value, and flat timing at FF runs on every seam path
+before the lane is frozen.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - input and output delay
+   * - triangle stream ``tri_*``
+     - west
+     - ``clk``
+     - 380 ps
+   * - resolve stream ``res_*``
+     - east
+     - ``clk``
+     - 470 ps
+   * - AHB-Lite ``ahb_*``
+     - north
+     - ``hclk``
+     - 1.25 ns
+   * - test ports in ``shift``
+     - south
+     - both
+     - 1.5 ns
+
+Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Every stream
+port is registered. The only combinational port paths are the asynchronous
+gating of ``tri_tready`` and ``res_tvalid`` by ``rst_n``, which carry a maximum
+delay instead of a clocked budget.
+
+Port budgets count from the mean clock arrival at the port registers, which is
+the sign-off convention. The block's clock insertion therefore cancels and does
+not eat into the 380 ps and 470 ps budgets. Inside the block, an input has
+943 - 380 - 30 = 533 ps to reach its register and an output has
+943 - 470 - 30 = 443 ps from its register's clock to the pin. The integration
+notes give the insertion at the port registers, which the chip clock tree must
+balance. Port registers of one interface are kept close to their mean arrival,
+which the sign-off port skew check holds.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - signal
+     - direction
+     - structure
+   * - clear color data, 64 bits
+     - ``hclk`` to ``clk``
+     - held stable while ``req`` is high, captured under the handshake
+   * - ``req``
+     - ``hclk`` to ``clk``
+     - ``sync_2ff``
+   * - ``ack``, clock-side request
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``
+   * - ``hresetn`` seen
+     - ``hclk`` to ``clk``
+     - ``sync_2ff``
+   * - stream error, compute in reset
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``
+   * - resolved tile count, 16 bits
+     - ``clk`` to ``hclk``
+     - Gray code, ``sync_2ff`` on each bit
+
+Every crossing path has a maximum delay of one ``clk`` period with clock
+latency ignored, and no hold check. The count advances at most once per tile,
+far slower than the synchronizer, so the Gray code is always read whole.
+
+
+Power
+=====
+
+The static IR drop limit of 3% per rail is split 0.5% to the lane and 2.5% to
+the top, because the drop of the lane adds to the drop of the top grid under
+it. The analysis takes 1.5 mW per SRAM and the activity of the workload run.
+
+* Lane: M1 and M2 rails along the rows, M5 and M6 straps, power pins on M6.
+* Top: M7 straps that land on the lanes' M6 pins, and an M8 and M9 mesh. M8
+  and M9 carry only power.
+* The top is fed on its M9 straps under each bump of the bump array, not at
+  bare points. IR is run on the placed top with the workload's power before
+  routing.
+
+The IR sum script adds the drops of both levels and holds the total to 3%.
+
+
+Resets
+======
+
+Each domain has its own reset, and either can be asserted alone.
+
+* ``rst_n`` resets the compute domain. It is asserted asynchronously and
+  released through ``reset_sync`` (two ``clk`` flops). Logic uses the
+  synchronized reset synchronously, because no ASAP7 scan flop has an
+  asynchronous reset. The lanes get a pipelined copy on their ``rst_n`` pins,
+  three registers deep in the channel.
+* ``hresetn`` resets the fabric domain. It is deasserted on an ``hclk`` edge, as
+  AHB-Lite requires, and ``ahb_regs`` uses it directly as a synchronous reset
+  with no synchronizer. It is timed as an ``hclk`` input, so an access in the
+  first ``hclk`` cycle after reset is served.
+* Only control state is reset. Datapath registers are qualified by valid bits
+  that are reset, and the SRAMs are never cleared.
+
+What a reset of one domain alone does at the ports is specified in
+*Fanon-RAST interface*, section Resets.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be asserted for at least 24 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - time
+   * - ``reset_sync``, two flops plus the arrival phase (3 ``clk``)
+     - 2.8 ns
+   * - lane reset pipeline and the lane's input register (4 ``clk``)
+     - 3.8 ns
+   * - ``ack`` and the reset status seen in ``hclk`` (3 ``hclk``)
+     - 7.5 ns
+   * - ``hclk`` side responds (1 ``hclk``)
+     - 2.5 ns
+   * - ``req`` seen in ``clk`` (3 ``clk``)
+     - 2.8 ns
+   * - sum
+     - 19.4 ns
+
+The last three rows are one round trip of the four-phase handshake. The reset
+must outlast it, so that the ``hclk`` side is idle, with ``req`` and the
+synchronized ``ack`` low, before the compute side asks again after release. The
+sum is rounded up to 24 ns, which leaves about two ``hclk`` cycles of margin.
+
+``hresetn`` must be asserted for at least 4 ``hclk`` cycles (10 ns). One edge
+resets ``ahb_regs``. The compute side must see the assertion through its
+synchronizer, which takes three ``clk`` edges (2.8 ns) and fits within two
+``hclk`` cycles. One more cycle is margin. The ``hclk`` side's synchronizers of
+``ack`` and of the compute side's request are not reset, so they show the far
+side's true level as soon as the reset ends, and no transfer starts while
+``ack`` is still high.
+
+
+Modes, scan and test
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``hclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 5.0 ns
+
+Scan is full, with SDFH flops. These have only a QN output, so a chain may
+invert between its ends. Chains are stitched after placement, in placement
+order. In RTL the lane's ``scan_out`` is tied to 0, and the top wires lane
+``c`` ``scan_out[k]`` to lane ``c+1`` ``scan_in[k]``.
+
+* Each lane has K = 2 chains, and each chain ends in a negative-level lockup
+  latch. The next lane in the row has its own clock tree, and the latch gives
+  the hop between them half a cycle of hold margin.
+* At the top, lane chain ``k`` is concatenated west to east along its row. The
+  top has 8 scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chain
+     - contents
+   * - 0, 1
+     - row 0, lane chains 0 and 1
+   * - 2, 3
+     - row 1, lane chains 0 and 1
+   * - 4, 5, 6
+     - top ``clk`` domain
+   * - 7
+     - top ``hclk`` domain
+
+No chain mixes ``clk`` and ``hclk``. The reset synchronizers stay off the
+chains and are bypassed by ``test_mode``. Clock gates are enabled by
+``scan_en`` in ``shift``.
+
+Vt mix
+======
+
+SLVT cells may be at most 25% of the cells at each level. LVT is unrestricted.
+The Vt script counts the share on the routed netlist.
