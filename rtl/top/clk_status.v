@@ -1,0 +1,35 @@
+// Compute-domain status seen by the register slave: stream error, reset level, tile count.
+module clk_status (
+    input  wire        clk,
+    input  wire        rst_n,          // synchronized
+    input  wire        error_set,
+    input  wire        tile_resolved,
+    output reg         stream_error,
+    output reg         compute_in_reset,
+    output reg  [15:0] tile_count_gray
+);
+
+    reg  [15:0] tile_count;
+    wire [15:0] tile_count_next = tile_count + 16'd1;
+
+    // Not reset itself, so it reads 1 for as long as the reset is applied.
+    always @(posedge clk) begin
+        compute_in_reset <= ~rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stream_error <= 1'b0;
+            tile_count <= 16'd0;
+            tile_count_gray <= 16'd0;
+        end else begin
+            if (error_set)
+                stream_error <= 1'b1;
+            if (tile_resolved) begin
+                tile_count <= tile_count_next;
+                tile_count_gray <= tile_count_next ^ (tile_count_next >> 1);
+            end
+        end
+    end
+
+endmodule

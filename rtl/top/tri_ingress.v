@@ -1,0 +1,135 @@
+// Triangle stream slave: skid buffer, beat pairing and a two-triangle queue.
+module tri_ingress (
+    input  wire         clk,
+    input  wire         rst_n,        // synchronized
+    input  wire         rst_n_async,  // raw port, gates tri_tready only
+    input  wire         cfg_ready,
+
+    input  wire         tri_tvalid,
+    output wire         tri_tready,
+    input  wire [255:0] tri_tdata,
+    input  wire         tri_tlast,
+
+    output wire         tri_valid,
+    input  wire         tri_ready,
+    output wire [255:0] tri_beat0,
+    output wire [255:0] tri_beat1,
+    output wire         tri_last,
+
+    output reg          error_set
+);
+
+    // Only bits 181:0, the first-beat mark and tlast are kept. Reserved bits are
+    // ignored on entry and presented as zero.
+    localparam BEAT_BITS = 184;  // {tlast, mark, data[181:0]}
+
+    wire [BEAT_BITS-1:0] port_beat = {tri_tlast, tri_tdata[255], tri_tdata[181:0]};
+    wire unused_reserved = &{1'b0, tri_tdata[254:182]};
+
+    // SKID BUFFER
+    reg                  ready_q;
+    reg                  main_valid;
+    reg [BEAT_BITS-1:0]  main_beat;
+    reg                  skid_valid;
+    reg [BEAT_BITS-1:0]  skid_beat;
+    wire                 main_pop;
+
+    wire accept = tri_tvalid & ready_q;
+    wire main_load = ~main_valid | main_pop;
+    wire skid_fill = accept & ~main_load;
+    wire skid_next = skid_valid ? ~main_load : skid_fill;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            ready_q <= 1'b0;
+        end else begin
+            if (main_load)
+                main_valid <= skid_valid | accept;
+            skid_valid <= skid_next;
+            ready_q <= cfg_ready & ~skid_next;
+        end
+    end
+
+    // The skid register samples the port whenever it is empty, so its load does
+    // not wait for tri_tvalid.
+    always @(posedge clk) begin
+        if (ready_q)
+            skid_beat <= port_beat;
+        if (main_load)
+            main_beat <= skid_valid ? skid_beat : port_beat;
+    end
+
+    assign tri_tready = ready_q & rst_n_async;
+
+    // BEAT PAIRING
+    wire         beat_last = main_beat[183];
+    wire         beat_first = main_beat[182];
+    wire [181:0] beat_data = main_beat[181:0];
+
+    reg          expect_second;
+    reg  [181:0] first_beat;
+    wire         queue_full;
+
+    wire complete = main_valid & expect_second & ~beat_first;
+    wire push = complete & ~queue_full;
+    assign main_pop = main_valid & (~complete | ~queue_full);
+
+    wire take_first = main_pop & beat_first & ~beat_last;
+    wire malformed = main_pop & ((~expect_second & ~beat_first) | (beat_first & beat_last) | (expect_second & beat_first));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            expect_second <= 1'b0;
+            error_set <= 1'b0;
+        end else begin
+            if (main_pop)
+                expect_second <= take_first;
+            error_set <= malformed;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_first)
+            first_beat <= beat_data;
+    end
+
+    // TRIANGLE QUEUE
+    localparam ENTRY_BITS = 182 + 144 + 1;
+
+    reg [ENTRY_BITS-1:0] entry [0:1];
+    reg                  write_slot;
+    reg                  read_slot;
+    reg [1:0]            count;
+
+    wire pop = tri_valid & tri_ready;
+    assign queue_full = count[1];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+            count <= 2'd0;
+        end else begin
+            if (push)
+                write_slot <= ~write_slot;
+            if (pop)
+                read_slot <= ~read_slot;
+            count <= count + {1'b0, push} - {1'b0, pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push)
+            entry[write_slot] <= {beat_last, beat_data[143:0], first_beat};
+    end
+
+    wire [ENTRY_BITS-1:0] head = entry[read_slot];
+
+    assign tri_valid = (count != 2'd0);
+    assign tri_beat0 = {1'b1, 73'd0, head[181:0]};
+    assign tri_beat1 = {1'b0, 111'd0, head[325:182]};
+    assign tri_last = head[326];
+
+endmodule
