@@ -1,0 +1,104 @@
+import argparse
+import colorsys
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--out", required=True)
+parser.add_argument("--width", type=int, default=1400)
+args = parser.parse_args()
+
+# CELL SIZES
+platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
+lefs = sorted(glob.glob(os.path.join(platform, "lef/asap7sc7p5t_28_*_1x_220121a.lef")))
+lefs += [os.path.join(platform, "lef/fakeregfile_64x64.lef")] + args.lef
+sizes = {}
+for path in lefs:
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            name = words[1]
+        elif name and len(words) >= 4 and words[0] == "SIZE":
+            sizes[name] = (float(words[1]), float(words[3]))
+
+# PLACEMENT
+# Each cell is drawn as its outline, coloured by the unit that its instance name starts with.
+units = 1000.0
+die = None
+cells = []
+text = open(args.def_file).read()
+found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+if found:
+    units = float(found.group(1))
+found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+die = [int(value) / units for value in found.groups()]
+section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+for entry in section.split(";"):
+    match = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
+    if not match:
+        continue
+    name, master, x, y, orient = match.groups()
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    name = name.replace("\\", "")
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        group = "taps and fill"
+    elif "/" in name or "." in name:
+        group = re.split(r"[./]", name)[0]
+    else:
+        group = "top level"
+    cells.append((group, int(x) / units, int(y) / units, width, height))
+
+if not cells:
+    sys.exit("picture: no placed cells in " + args.def_file)
+
+# DRAWING
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+groups = sorted({cell[0] for cell in cells})
+layers = {group: layout.layer(index + 1, 0) for index, group in enumerate(groups)}
+outline = layout.layer(1000, 0)
+top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[3]))
+for group, x, y, width, height in cells:
+    top.shapes(layers[group]).insert(db.DBox(x, y, x + width, y + height))
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.create_layout(True)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell_name = "picture"
+for number, group in enumerate(groups):
+    properties = lay.LayerPropertiesNode()
+    properties.source = "%d/0" % (number + 1)
+    properties.name = group
+    red, green, blue = colorsys.hsv_to_rgb(number / max(len(groups), 1), 0.75, 0.85)
+    color = (int(red * 255) << 16) | (int(green * 255) << 8) | int(blue * 255)
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+properties = lay.LayerPropertiesNode()
+properties.source = "1000/0"
+properties.frame_color = 0x000000
+properties.dither_pattern = 1
+view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_box(db.DBox(die[0], die[1], die[2], die[3]).enlarged(1.0, 1.0))
+height = int(args.width * (die[3] - die[1] + 2) / (die[2] - die[0] + 2))
+view.save_image(args.out, args.width, height)
+if not os.path.exists(args.out):
+    sys.exit("picture: nothing written to " + args.out)
+print("picture: %d cells in %d groups: %s" % (len(cells), len(groups), ", ".join(groups)))

@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/rast_lane.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# GLOBAL PLACEMENT
+global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.64}] \
+  -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# SCAN STITCH
+set scan_groups [list [list clk {0 1} ""]]
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT)/rast_lane.odb
+write_def $::env(OUT)/rast_lane.def
+write_verilog $::env(OUT)/rast_lane.v
