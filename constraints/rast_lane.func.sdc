@@ -1,0 +1,50 @@
+# CLOCK
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Functional mode holds the scan enable low. The flow leaves it free, so that the shift paths get hold repair too.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SEAM PORTS
+# Job bus, result bus and scan chain run between abutted lanes, flop to flop.
+# The sender's share is 120 ps: clock to QN of SDFHx1_ASAP7_75t_L at SS (77 ps at 40 ps clock slew and 2.9 fF),
+# its port buffer (35 to 45 ps) and a few um of abutment wire. The receiver's share is the rest of the period less
+# the setup uncertainty, 943 - 30 - 120 = 793 ps, so the seam path counts the uncertainty once.
+# The fastest clock to QN is that of DFFHQNx1_ASAP7_75t_L at FF, 26 ps (5 ps clock slew, 0.72 fF; SDFHx1 27 ps).
+# A receiver takes data from 26 - 50 = -24 ps and repairs its own hold, so every copy of the lane is the same;
+# the 50 ps cover the skew between neighbours. A sender must not change its outputs before 26 ps.
+set seam_inputs [get_ports {vin_* rin_* scan_in*}]
+set seam_outputs [get_ports {vout_* rout_* scan_out*}]
+set_input_delay {*}$outside -max 120 $seam_inputs
+set_input_delay {*}$outside -min -24 $seam_inputs
+set_output_delay {*}$outside -max 793 $seam_outputs
+set_output_delay {*}$outside -min -26 $seam_outputs
+
+# CONTROL FROM THE TOP
+# The lane reset and the scan enable come from the top's own flops and buffer trees, and cross up to a row of lanes.
+set top_controls [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 300 $top_controls
+set_input_delay {*}$outside -min -24 $top_controls
+
+# The straps are tied at the top, next to the lane's pins, and never switch. They feed the pixel set-up in the same
+# cycle as the job, so they get the seam's budget.
+set straps [get_ports {strap_row strap_col*}]
+set_input_delay {*}$outside -max 120 $straps
+set_input_delay {*}$outside -min 0 $straps
