@@ -1,0 +1,60 @@
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= high
+SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+LANE_RTL := $(wildcard rtl/lane/*.v) rtl/common/clock_gate.v
+TOP_RTL := $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v)
+
+# A Liberty view of the hardened lane, once layout has written one; until then the lane's RTL gives its ports.
+LANE_VIEW ?=
+
+.PHONY: lane-synth top-synth lane-eqcheck
+
+# LANE
+lane-synth: build/rast_lane/synth/rast_lane.v
+
+build/rast_lane/synth/rast_lane.v: tools/synth.tcl constraints/rast_lane.func.sdc $(LANE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	env DESIGN=rast_lane SOURCES="$(LANE_RTL)" SDC=constraints/rast_lane.func.sdc OUT=$(@D) \
+	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep FLOW-040 $(@D)/synth.log
+
+# TOP
+top-synth: build/fanon_rast/synth/fanon_rast.v
+
+ifeq ($(LANE_VIEW),)
+TOP_SOURCES := $(TOP_RTL) $(wildcard rtl/lane/*.v)
+TOP_ENV := BLACKBOXES=rast_lane MACRO_LIBS="$(SRAM_LIB)"
+else
+TOP_SOURCES := $(TOP_RTL)
+TOP_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)"
+endif
+
+build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	env DESIGN=fanon_rast SOURCES="$(TOP_SOURCES)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_ENV) \
+	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep FLOW-040 $(@D)/synth.log
+
+# LANE EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder behind build/,
+# with copies of its inputs one level down.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+lane-eqcheck: build/rast_lane/synth/rast_lane.v tools/eqcheck_lane.yaml
+	set -e; dir=$$(realpath -m build/rast_lane/eqcheck); \
+	rm -rf $$dir; mkdir -p $$dir/in; \
+	gatesyn ref --top rast_lane $(addprefix --lib ,$(SYNTH_LIBS)) --findings $$dir/in/ref.findings \
+	  -o $$dir/in/ref.v $(LANE_RTL); \
+	cp $< $$dir/in/rast_lane.v; \
+	cp -r $(<D)/stages $$dir/in/stages; \
+	cp tools/eqcheck_lane.yaml $$dir/job.yaml; \
+	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" >> $$dir/job.yaml; \
+	cd $$dir && eqcheck --config job.yaml
