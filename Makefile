@@ -55,3 +55,36 @@ bench:
 
 clean:
 	rm -rf build/*
+
+# LANE VIEWS
+# One session a corner, since a session with several corners loaded gives the fast view slow clock-to-output arcs.
+LANE_VIEW_STAGE ?= place
+lane-views: lane-place
+	for corner in SS TT FF; do \
+	  $(STAGE) $(LANE)/views/$$corner "$(LANE)/$(LANE_VIEW_STAGE)/rast_lane.odb $(LANE_SDC) flow/libs.tcl flow/rast_lane/views.tcl" \
+	    env IN=$(LANE)/$(LANE_VIEW_STAGE) SDC=$(LANE_SDC) OUT=$(LANE)/views/$$corner LIB_CORNER=$$corner \
+	    $(PNR) flow/rast_lane/views.tcl || exit 1; \
+	done
+	mkdir -p $(LANE)/view
+	cp $(LANE)/views/SS/rast_lane.lef $(LANE)/views/SS/rast_lane_ss.lib $(LANE)/views/TT/rast_lane_tt.lib \
+	  $(LANE)/views/FF/rast_lane_ff.lib $(LANE)/view/
+
+# TOP LAYOUT
+TOP_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+TOP_SDC := constraints/fanon_rast.func.sdc
+TOP_NETLIST ?= $(TOP)/synth/fanon_rast.v
+TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+TOP_LIBS := $(LANE)/view/rast_lane_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TOP_ENV := EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_LIBS)"
+
+top-floorplan:
+	$(STAGE) $(TOP)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/floorplan.tcl flow/fanon_rast/pins.tcl flow/fanon_rast/pdn.tcl" \
+	  env NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) OUT=$(TOP)/floorplan $(TOP_ENV) $(PNR) flow/fanon_rast/floorplan.tcl
+
+top-place: top-floorplan
+	$(STAGE) $(TOP)/place "$(TOP)/floorplan/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/place.tcl" \
+	  env IN=$(TOP)/floorplan SDC=$(TOP_SDC) OUT=$(TOP)/place $(TOP_ENV) $(PNR) flow/fanon_rast/place.tcl
+
+top-picture: top-place
+	$(STAGE) $(TOP)/picture "$(TOP)/place/fanon_rast.def flow/picture.py" \
+	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png

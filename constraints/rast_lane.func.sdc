@@ -10,10 +10,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Functional mode holds the scan enable low. The flow leaves it free, so that the shift paths get hold repair too.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode holds the scan enable low. The flow repairs the shift paths' hold in a pass of its own.
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,15 +21,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SEAM PORTS
-# Job bus, result bus and scan chain run between abutted lanes, flop to flop.
+# Job bus and result bus run between abutted lanes, flop to flop.
 # The sender's share is 120 ps: clock to QN of SDFHx1_ASAP7_75t_L at SS (77 ps at 40 ps clock slew and 2.9 fF),
 # its port buffer (35 to 45 ps) and a few um of abutment wire. The receiver's share is the rest of the period less
 # the setup uncertainty, 943 - 30 - 120 = 793 ps, so the seam path counts the uncertainty once.
 # The fastest clock to QN is that of DFFHQNx1_ASAP7_75t_L at FF, 26 ps (5 ps clock slew, 0.72 fF; SDFHx1 27 ps).
 # A receiver takes data from 26 - 50 = -24 ps and repairs its own hold, so every copy of the lane is the same;
 # the 50 ps cover the skew between neighbours. A sender must not change its outputs before 26 ps.
-set seam_inputs [get_ports {vin_* rin_* scan_in*}]
-set seam_outputs [get_ports {vout_* rout_* scan_out*}]
+set seam_inputs [get_ports {vin_* rin_*}]
+set seam_outputs [get_ports {vout_* rout_*}]
 set_input_delay {*}$outside -max 120 $seam_inputs
 set_input_delay {*}$outside -min -24 $seam_inputs
 set_output_delay {*}$outside -max 793 $seam_outputs
@@ -48,3 +46,14 @@ set_input_delay {*}$outside -min -24 $top_controls
 set straps [get_ports {strap_row strap_col*}]
 set_input_delay {*}$outside -max 120 $straps
 set_input_delay {*}$outside -min 0 $straps
+
+# SCAN CHAIN PORTS
+# Each chain leaves through a lockup latch that opens on the falling edge, so the hop to the next lane's first
+# scan flop has half a period. The split puts the sender's latch, its port buffer and the wire within 650 ps of
+# the rising edge (latch open at 471 ps plus about 100 ps at SS), leaving 263 ps less uncertainty to the receiver.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 650 $scan_inputs
+set_input_delay {*}$outside -min -24 $scan_inputs
+set_output_delay {*}$outside -max 263 $scan_outputs
+set_output_delay {*}$outside -min -26 $scan_outputs

@@ -1,7 +1,8 @@
 # SCAN STITCH
-# Flops of one chain group are ordered along rows in a serpentine, split into chains of equal length,
+# Flops of one chain group are ordered up and down 5.4 um columns from west to east, split into chains of
+# equal length,
 # and each chain ends in a lockup latch on its group's root clock, since chains may cross clock gates.
-# scan_groups: list of {root_clock_port chain_indices exclude_pattern}
+# scan_groups: list of {root_clock_port chain_indices}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -64,23 +65,21 @@ proc port_net {block name} {
 
 set chains_made 0
 foreach group $scan_groups {
-  lassign $group root chain_indices exclude
+  lassign $group root chain_indices
   set flops {}
   foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {$exclude ne "" && [string match $exclude [$inst getName]]} {
       continue
     }
     if {[clock_root [[$inst findITerm CLK] getNet]] ne $root} {
       continue
     }
     lassign [$inst getLocation] x y
-    set row [expr {int($y / 270)}]
-    set key [expr {($row % 2) ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    set column [expr {int($x / 5400)}]
+    set key [expr {($column % 2) ? -$y : $y}]
+    lappend flops [list $column $key $inst]
   }
+  # Tcl sorts are stable, so the second sort keeps the order within each column.
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
   set count [llength $chain_indices]

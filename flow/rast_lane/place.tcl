@@ -8,11 +8,12 @@ global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLA
   -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # SCAN STITCH
-set scan_groups [list [list clk {0 1} ""]]
+set scan_groups [list [list clk {0 1}]]
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # REPAIR
 estimate_parasitics -placement
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 detailed_placement

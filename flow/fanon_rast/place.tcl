@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/fanon_rast.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# GLOBAL PLACEMENT
+global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}] \
+  -timing_driven -routability_driven
+
+# SCAN STITCH
+# The lanes' chains are joined in the RTL; the top's own flops make three clk chains and one hclk chain.
+set scan_groups [list [list clk {4 5 6}] [list hclk {7}]]
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT)/fanon_rast.odb
+write_def $::env(OUT)/fanon_rast.def
+write_verilog $::env(OUT)/fanon_rast.v

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/rast_lane.odb
+
+# TIMING VIEW CONSTRAINTS
+# The view is written without the port driving cell, since the model would otherwise count the slow driver into
+# every arc at every corner.
+set source [open $::env(SDC)]
+set view_sdc $::env(OUT)/view_$corner.sdc
+set sink [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+read_sdc $view_sdc
+source $platform/setRC.tcl
+if {[file exists $::env(IN)/rast_lane.spef]} {
+  read_spef $::env(IN)/rast_lane.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# VIEWS
+set name [string tolower $corner]
+write_timing_model -library_name rast_lane_$name -cell_name rast_lane $::env(OUT)/rast_lane_$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/rast_lane.lef
+}
