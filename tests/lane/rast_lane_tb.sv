@@ -628,49 +628,103 @@ module rast_lane_tb;
     endcase
   endfunction
 
-  task automatic new_triangle(output logic [W-1:0] job, output logic [R-1:0] expected);
-    int mode;
-    longint origin_x;
-    longint origin_y;
-    longint value;
-    logic [63:0] bits;
-
+  function automatic logic [W-1:0] random_placement();
+    logic [W-1:0] job;
     job = '0;
     job[344:336] = 9'(1 + random_below(500));
     job[353:345] = 9'(1 + random_below(500));
     job[366:354] = 13'(next_random());
+    return job;
+  endfunction
+
+  // Offsets are in 1/256 pixel from the lower left corner of the lane's own pixel.
+  function automatic logic [W-1:0] with_vertices(input logic [W-1:0] job, input longint offset [0:5]);
+    longint origin_x;
+    longint origin_y;
+    logic [63:0] bits;
+
     origin_x = pixel_x(job, strap_row, strap_col) * 256;
     origin_y = pixel_y(job, strap_row, strap_col) * 256;
-    mode = random_below(4);
     for (int k = 0; k < 6; k++) begin
-      value = ((k % 2 == 0) ? origin_x : origin_y) + random_offset(mode);
-      bits = value;
+      bits = ((k % 2 == 0) ? origin_x : origin_y) + offset[k];
       job[22*k +: 22] = bits[21:0];
     end
+    return with_edge_slopes(job);
+  endfunction
+
+  task automatic new_triangle(output logic [W-1:0] job, output logic [R-1:0] expected);
+    int mode;
+    longint offset [0:5];
+
+    job = random_placement();
+    mode = random_below(4);
+    for (int k = 0; k < 6; k++)
+      offset[k] = random_offset(mode);
     if (mode == 3) begin
       // collinear or repeated vertex
       for (int k = 0; k < 2; k++) begin
-        value = 2*vertex(job, 2 + k) - vertex(job, k);
+        offset[4 + k] = 2*offset[2 + k] - offset[k];
         if (chance(50))
-          value = vertex(job, k);
-        bits = value;
-        job[88 + 22*k +: 22] = bits[21:0];
+          offset[4 + k] = offset[k];
       end
     end
-    job = with_edge_slopes(job);
+    job = with_vertices(job, offset);
+    expected = result_word(job, strap_row, strap_col, reference_coverage(job, strap_row, strap_col));
+  endtask
+
+  // CORNER CASES
+  // Every triangle has an edge that leaves the pixel within rounding distance of its corner
+  // (256, 0). The rounded crossing then lands on or past the end of the clipped segment, so the
+  // clamp decides it, and that bound lies an odd number of steps from the edge's first vertex.
+  localparam int CORNER_CASES = 6;
+  localparam longint CORNER_OFFSETS [0:CORNER_CASES-1][0:5] = '{
+    '{257, -142, 254, 218, 86, 44},
+    '{241, 216, 74, 242, 267, -170},
+    '{-64, -41, 257, -298, 255, 266},
+    '{221, -175, 279, -171, 214, 308},
+    '{1847, -2560, -3331, 5770, 176, 39},
+    '{2017, -7944, -4286, 20483, -1, 13}
+  };
+
+  // The eight symmetries of the pixel square carry each case to every corner and clip stage.
+  task automatic corner_triangle(input int index, input int symmetry,
+                                 output logic [W-1:0] job, output logic [R-1:0] expected);
+    longint offset [0:5];
+    longint x;
+    longint y;
+
+    for (int k = 0; k < 3; k++) begin
+      x = CORNER_OFFSETS[index][2*k];
+      y = CORNER_OFFSETS[index][2*k + 1];
+      if (symmetry[0])
+        x = 256 - x;
+      if (symmetry[1])
+        y = 256 - y;
+      offset[2*k] = symmetry[2] ? y : x;
+      offset[2*k + 1] = symmetry[2] ? x : y;
+    end
+    job = with_vertices(random_placement(), offset);
     expected = result_word(job, strap_row, strap_col, reference_coverage(job, strap_row, strap_col));
   endtask
 
   // RUNS
   task automatic run_vectors();
+    logic [W-1:0] job;
+    logic [R-1:0] expected;
     logic [12:0] model;
     int disagreements;
 
-    cycle_limit = job_count * 16 * 8 + 16 * 400 + 1000;
+    cycle_limit = (job_count + CORNER_CASES * 8) * 16 * 8 + 16 * 400 + 1000;
     for (int s = 0; s < 16; s++) begin
       restart(s[3], s[2:0], 3);
       for (int index = 0; index < job_count; index++) begin
         send_vector(index, 0, 0);
+        idle(7, 0, 0);
+      end
+
+      for (int index = 0; index < CORNER_CASES * 8; index++) begin
+        corner_triangle(index / 8, index % 8, job, expected);
+        send(job, expected);
         idle(7, 0, 0);
       end
       drain(0, 0);
@@ -773,6 +827,21 @@ module rast_lane_tb;
           send_vector(random_below(job_count), 0, 0);
         end
         idle(random_below(12), 50, 80);
+        drain(50, 80);
+      end
+    end
+
+    // A job cut off by a short reset must leave no result behind, so the lane stays idle
+    // afterwards and no later job can take over the stages it had reached.
+    for (offset = 0; offset <= latency + 2; offset++) begin
+      for (int length = 1; length <= 3; length++) begin
+        send_vector(random_below(job_count), 50, 80);
+        idle(offset, 50, 80);
+        hold_reset(length);
+        rounds++;
+
+        idle(latency + 16, 50, 80);
+        send_vector(random_below(job_count), 50, 80);
         drain(50, 80);
       end
     end
