@@ -42,8 +42,20 @@ lane-picture: lane-place
 	$(STAGE) $(LANE)/picture "$(LANE)/place/rast_lane.def flow/picture.py" \
 	  $(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out $(LANE)/picture/rast_lane.png
 
+# FLOW CHECKS
+# Each check is also run once on a damaged input, where it must fail.
+lane-flow-check: lane-place
+	python3 flow/check_flow_log.py $(LANE)/floorplan/log $(LANE)/place/log
+
 check-floorplan: lane-place
-	python3 flow/check_floorplan.py --level rast_lane --def $(LANE)/place/rast_lane.def
+	python3 flow/check_floorplan.py --level rast_lane --def $(LANE)/place/rast_lane.def --script flow/rast_lane/floorplan.tcl
+
+check-floorplan-fails: lane-place
+	mkdir -p build/damaged
+	sed -e '/- vout_data\[5\] + NET/,/;/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 1000 )/' $(LANE)/place/rast_lane.def > build/damaged/rast_lane.def
+	! python3 flow/check_floorplan.py --level rast_lane --def build/damaged/rast_lane.def --script flow/rast_lane/floorplan.tcl
+	printf 'CHECK SETUP BEGIN\nWarning: There is 1 unconstrained endpoint.\nCHECK SETUP END\n' > build/damaged/place.log
+	! python3 flow/check_flow_log.py $(LANE)/floorplan/log build/damaged/place.log
 
 # TOP
 top: top-place

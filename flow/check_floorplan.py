@@ -100,14 +100,28 @@ def pin_side(design, pin):
     return min(distances, key=distances.get)
 
 
+def chain_drivers(design, port):
+    # Follow port buffers back to the cell that drives the chain's output.
+    net_of = {}
+    for name, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = name
+    net = net_of.get(("PIN", port))
+    for _ in range(8):
+        if net is None:
+            return []
+        drivers = [inst for inst, pin in design["nets"][net]
+                   if inst in design["components"] and pin in ("Y", "Q", "QN")]
+        buffers = [inst for inst in drivers if design["components"][inst]["master"].startswith("BUF")]
+        if len(drivers) != 1 or not buffers:
+            return [inst for inst, _ in design["nets"][net] if inst in design["components"]]
+        net = net_of.get((buffers[0], "A"))
+    return []
+
+
 def check_scan(design, checker, chains, top):
     for chain in chains:
-        port = "scan_out[%d]" % chain
-        net = next((name for name, pins in design["nets"].items()
-                    if ("PIN", port) in pins), None)
-        drivers = []
-        if net:
-            drivers = [inst for inst, _ in design["nets"][net] if inst in design["components"]]
+        drivers = chain_drivers(design, "scan_out[%d]" % chain)
         latch = [inst for inst in drivers if design["components"][inst]["master"].startswith("DLL")]
         if top and chain < 4:
             lanes = [inst for inst in drivers if design["components"][inst]["master"] == "rast_lane"]
@@ -156,7 +170,7 @@ def check_lane(design, sizes, checker, script):
                   and pin["layer"] == twin["layer"] and pin["location"][1] == twin["location"][1])
             if not ok:
                 mismatched.append(name)
-    checker.check(pairs == 398 and not mismatched,
+    checker.check(pairs == 399 and not mismatched,
                   "%d west/east pin pairs at one height and layer, %d mismatched" % (pairs, len(mismatched)))
     south = [name for name in design["pins"] if re.sub(r"\[.*", "", name) in SOUTH_PINS]
     wrong = [name for name in south if pin_side(design, design["pins"][name]) != "south"]

@@ -21,3 +21,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# PORT BUDGETS
+# The lane's own split of the seam, derived in the lane constraints: a neighbour's flop and port buffer take
+# 120 ps, the receiver the rest less the uncertainty; data may arrive from 24 ps before the edge.
+[[timing.port]]
+name = ["vin_*", "rin_*"]
+modes = ["func"]
+input_ns = [-0.024, 0.120]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["vout_*", "rout_*"]
+modes = ["func"]
+output_ns = [-0.026, 0.793]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.024, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.026, 0.263]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [-0.024, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["strap_*"]
+input_ns = [0.0, 0.120]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.024, 1.500]
+output_ns = [-0.026, 1.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -19,6 +19,13 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 
+# CHECKS
+puts "CHECK SETUP BEGIN"
+check_setup -verbose
+puts "CHECK SETUP END"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
