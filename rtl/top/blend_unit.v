@@ -73,16 +73,18 @@ module blend_unit (
     genvar ch;
     generate
         for (ch = 0; ch < 4; ch = ch + 1) begin : g_source
-            wire [15:0] color16 = {stage2_color[8 * ch +: 8], stage2_color[8 * ch +: 8]};
-
-            reg  [23:0] stage3_low;
-            reg  [23:0] stage3_high;
+            reg  [15:0] stage3_low;
+            reg  [15:0] stage3_high;
             reg  [31:0] stage4_rounding;
 
+            // The 16-bit color is the 8-bit one times 257, so the multiply takes the 8-bit color
+            // and the factor 257 is applied in the rounding sum.
+            wire [23:0] product = {8'b0, stage3_low} + {stage3_high, 8'b0};
+
             always @(posedge clk) begin
-                stage3_low <= color16 * stage2_coverage[7:0];
-                stage3_high <= color16 * stage2_coverage[15:8];
-                stage4_rounding <= {8'b0, stage3_low} + {stage3_high, 8'b0} + 32'd32768;
+                stage3_low <= stage2_color[8 * ch +: 8] * stage2_coverage[7:0];
+                stage3_high <= stage2_color[8 * ch +: 8] * stage2_coverage[15:8];
+                stage4_rounding <= {8'b0, product} + {product, 8'b0} + 32'd32768;
             end
 
             // Adding the high half back into the low half turns the division by 2^16 into an exact

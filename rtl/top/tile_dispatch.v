@@ -19,11 +19,11 @@ module tile_dispatch #(
     output wire [366:0] row1_vin_data,
 
     output reg          color_write_valid,
-    output reg  [3:0]   color_write_tag,
+    output wire [3:0]   color_write_tag,
     output reg  [31:0]  color_write_data,
 
     output reg          credit_take_valid,
-    output reg          credit_take_buffer,
+    output wire         credit_take_buffer,
     input  wire         credit_return_valid,
     input  wire         credit_return_buffer
 );
@@ -57,8 +57,6 @@ module tile_dispatch #(
     // SET-UP CONTROL
     reg        setup_busy;
     reg        box_valid;
-    reg [2:0]  feed_edge;     // one-hot, edge sent to the reciprocal this cycle
-    reg [1:0]  result_edge;
     reg        staged_ready;
     wire       start;
     wire       drop;
@@ -96,21 +94,6 @@ module tile_dispatch #(
         end
     end
 
-    // SLOPE MAGNITUDES
-    generate
-        for (k = 0; k < 3; k = k + 1) begin : magnitude
-            reg [23:0] dydx;
-            reg [23:0] dxdy;
-
-            always @(posedge clk) begin
-                if (setup_start) begin
-                    dydx <= edge_dydx[k][23] ? (~edge_dydx[k] + 24'd1) : edge_dydx[k];
-                    dxdy <= edge_dxdy[k][23] ? (~edge_dxdy[k] + 24'd1) : edge_dxdy[k];
-                end
-            end
-        end
-    endgenerate
-
     // CLAMP TO TILE
     wire signed [10:0] tile_x = {2'b00, head_tile_x};
     wire signed [10:0] tile_y = {2'b00, head_tile_y};
@@ -126,7 +109,6 @@ module tile_dispatch #(
     reg [1:0] staged_gy_first;
     reg [1:0] staged_gy_last;
     reg       staged_no_groups;
-    reg [2:0] staged_x_major;  // keep dydx, reciprocal gives dxdy
 
     always @(posedge clk) begin
         if (box_valid) begin
@@ -135,60 +117,58 @@ module tile_dispatch #(
             staged_gy_first <= (min_tile_y < tile_y) ? 2'd0 : box_min_y[1:0];
             staged_gy_last <= (max_tile_y > tile_y) ? 2'd3 : box_max_y[1:0];
             staged_no_groups <= range_empty;
-            staged_x_major[0] <= magnitude[0].dydx <= magnitude[0].dxdy;
-            staged_x_major[1] <= magnitude[1].dydx <= magnitude[1].dxdy;
-            staged_x_major[2] <= magnitude[2].dydx <= magnitude[2].dxdy;
         end
     end
 
     // RECIPROCALS
-    // The smaller slope of each edge goes to the reciprocal, as magnitude and sign.
-    wire [23:0] feed_dydx = feed_edge[0] ? magnitude[0].dydx : (feed_edge[1] ? magnitude[1].dydx : magnitude[2].dydx);
-    wire [23:0] feed_dxdy = feed_edge[0] ? magnitude[0].dxdy : (feed_edge[1] ? magnitude[1].dxdy : magnitude[2].dxdy);
-    wire [2:0]  sign_dydx = {edge_dydx[2][23], edge_dydx[1][23], edge_dydx[0][23]};
-    wire [2:0]  sign_dxdy = {edge_dxdy[2][23], edge_dxdy[1][23], edge_dxdy[0][23]};
-    wire        feed_x_major = |(feed_edge & staged_x_major);
-    wire        feed_negative = feed_x_major ? |(feed_edge & sign_dydx) : |(feed_edge & sign_dxdy);
-    wire        recip_valid;
-    wire [33:0] recip_value;
+    // The queue head holds still until the triangle issues, so the magnitudes are taken from it
+    // directly. Each edge has its own divider, and all three finish in the same cycle.
+    reg  [2:0]  staged_x_major;  // keep dydx, reciprocal gives dxdy
+    wire [2:0]  x_major;
+    wire [2:0]  recip_finishing;
+    wire [33:0] recip_value [0:2];
 
-    slope_recip recip_unit (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(|feed_edge),
-        .in_negative(feed_negative),
-        .in_magnitude(feed_x_major ? feed_dydx : feed_dxdy),
-        .out_valid(recip_valid),
-        .out_recip(recip_value)
-    );
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : reciprocal
+            wire [23:0] dydx_magnitude = edge_dydx[k][23] ? (~edge_dydx[k] + 24'd1) : edge_dydx[k];
+            wire [23:0] dxdy_magnitude = edge_dxdy[k][23] ? (~edge_dxdy[k] + 24'd1) : edge_dxdy[k];
 
-    reg [33:0] staged_recip [0:2];
+            assign x_major[k] = (dydx_magnitude <= dxdy_magnitude);
+
+            slope_recip u_recip (
+                .clk(clk),
+                .rst_n(rst_n),
+                .start(setup_start),
+                .in_negative(x_major[k] ? edge_dydx[k][23] : edge_dxdy[k][23]),
+                .in_magnitude(x_major[k] ? dydx_magnitude : dxdy_magnitude),
+                .finishing(recip_finishing[k]),
+                .out_recip(recip_value[k])
+            );
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (recip_valid)
-            staged_recip[result_edge] <= recip_value;
+        if (setup_start)
+            staged_x_major <= x_major;
     end
+
+    // An empty triangle finishes its set-up with the box, and its dividers run on unheeded.
+    wire setup_done = (box_valid & range_empty) | (setup_busy & (&recip_finishing));
 
     always @(posedge clk) begin
         if (!rst_n) begin
             setup_busy <= 1'b0;
             box_valid <= 1'b0;
-            feed_edge <= 3'b000;
-            result_edge <= 2'd0;
             staged_ready <= 1'b0;
         end else begin
             box_valid <= setup_start;
-            feed_edge <= {feed_edge[1:0], box_valid & ~range_empty};
-
-            if (recip_valid)
-                result_edge <= (result_edge == 2'd2) ? 2'd0 : result_edge + 2'd1;
 
             if (setup_start)
                 setup_busy <= 1'b1;
-            else if ((box_valid & range_empty) | (recip_valid & result_edge == 2'd2))
+            else if (setup_done)
                 setup_busy <= 1'b0;
 
-            if ((box_valid & range_empty) | (recip_valid & result_edge == 2'd2))
+            if (setup_done)
                 staged_ready <= 1'b1;
             else if (start | drop)
                 staged_ready <= 1'b0;
@@ -202,7 +182,7 @@ module tile_dispatch #(
         for (k = 0; k < 3; k = k + 1) begin : slope_choice
             wire [33:0] direct_dydx = {{10{edge_dydx[k][23]}}, edge_dydx[k]};
             wire [33:0] direct_dxdy = {{10{edge_dxdy[k][23]}}, edge_dxdy[k]};
-            assign staged_slopes[k] = staged_x_major[k] ? {staged_recip[k], direct_dydx} : {direct_dxdy, staged_recip[k]};
+            assign staged_slopes[k] = staged_x_major[k] ? {recip_value[k], direct_dydx} : {direct_dxdy, recip_value[k]};
         end
     endgenerate
 
@@ -347,6 +327,10 @@ module tile_dispatch #(
     assign row1_vin_data = job_data;
 
     // BLEND SIDE NOTICES
+    // The tag and buffer of the triangle's first job stay in the job register for its whole walk.
+    assign color_write_tag = job_tag;
+    assign credit_take_buffer = job_buffer;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             color_write_valid <= 1'b0;
@@ -358,11 +342,8 @@ module tile_dispatch #(
     end
 
     always @(posedge clk) begin
-        if (start) begin
-            color_write_tag <= next_tag;
+        if (start)
             color_write_data <= head_color;
-            credit_take_buffer <= buffer_select;
-        end
     end
 
 endmodule
