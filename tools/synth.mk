@@ -27,16 +27,16 @@ top-synth: build/fanon_rast/synth/fanon_rast.v
 
 ifeq ($(LANE_VIEW),)
 TOP_SOURCES := $(TOP_RTL) $(wildcard rtl/lane/*.v)
-TOP_ENV := BLACKBOXES=rast_lane MACRO_LIBS="$(SRAM_LIB)"
+TOP_SYNTH_ENV := BLACKBOXES=rast_lane MACRO_LIBS="$(SRAM_LIB)"
 else
 TOP_SOURCES := $(TOP_RTL)
-TOP_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)"
+TOP_SYNTH_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)"
 endif
 
 build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	env DESIGN=fanon_rast SOURCES="$(TOP_SOURCES)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_ENV) \
+	env DESIGN=fanon_rast SOURCES="$(TOP_SOURCES)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_SYNTH_ENV) \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
