@@ -5,6 +5,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := $(CURDIR)/flow
 THREADS ?= 8
 
+# The top is synthesized against the lane's slow timing view.
+LANE_VIEW ?= build/rast_lane/view/rast_lane_ss.lib
 include tools/synth.mk
 include tools/layout.mk
 
@@ -16,7 +18,8 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lane-floorplan lane-place lane-picture top-floorplan top-place check-floorplan ci signoff clean
+.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-picture lane-views lane-flow-check \
+  top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
 
@@ -26,6 +29,13 @@ model:
 
 vectors:
 	python3 model/gen_vectors.py --out tests/cases
+
+vectors-check:
+	python3 model/gen_vectors.py --check
+
+# The same top bench at 12 and 14 lanes, outside sign-off.
+lanes:
+	sh tests/top/run_lanes.sh
 
 # LANE
 lane: lane-place
@@ -47,8 +57,13 @@ lane-picture: lane-place
 lane-flow-check: lane-place
 	python3 flow/check_flow_log.py $(LANE)/floorplan/log $(LANE)/place/log
 
-check-floorplan: lane-place
+top-flow-check: top-place
+	python3 flow/check_flow_log.py $(TOP)/floorplan/log $(TOP)/place/log
+
+check-floorplan: lane-place top-place
 	python3 flow/check_floorplan.py --level rast_lane --def $(LANE)/place/rast_lane.def --script flow/rast_lane/floorplan.tcl
+	python3 flow/check_floorplan.py --level fanon_rast --def $(TOP)/place/fanon_rast.def --script flow/fanon_rast/floorplan.tcl \
+	  --lef $(LANE)/view/rast_lane.lef
 
 check-floorplan-fails: lane-place
 	mkdir -p build/damaged
@@ -89,7 +104,9 @@ TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 TOP_LIBS := $(LANE)/view/rast_lane_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_ENV := EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_LIBS)"
 
-top-floorplan:
+$(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane.lef: lane-views
+
+top-floorplan: top-synth
 	$(STAGE) $(TOP)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/floorplan.tcl flow/fanon_rast/pins.tcl flow/fanon_rast/pdn.tcl" \
 	  env NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) OUT=$(TOP)/floorplan $(TOP_ENV) $(PNR) flow/fanon_rast/floorplan.tcl
 
@@ -99,4 +116,4 @@ top-place: top-floorplan
 
 top-picture: top-place
 	$(STAGE) $(TOP)/picture "$(TOP)/place/fanon_rast.def flow/picture.py" \
-	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png
+	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png --width 2400

@@ -77,7 +77,8 @@ def record(design, section, entry):
             "location": (int(placed.group(2)), int(placed.group(3))) if placed else None,
         }
     elif section == "NETS":
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", entry)
+        design["nets"][name] = [(inst.replace("\\", ""), pin)
+                                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
 
 
 class Checker:
@@ -107,12 +108,12 @@ def chain_drivers(design, port):
         for pin in pins:
             net_of[pin] = name
     net = net_of.get(("PIN", port))
-    for _ in range(8):
+    for _ in range(64):
         if net is None:
             return []
         drivers = [inst for inst, pin in design["nets"][net]
-                   if inst in design["components"] and pin in ("Y", "Q", "QN")]
-        buffers = [inst for inst in drivers if design["components"][inst]["master"].startswith("BUF")]
+                   if inst in design["components"] and (pin in ("Y", "Q", "QN") or pin.startswith("scan_out"))]
+        buffers = [inst for inst in drivers if design["components"][inst]["master"].startswith(("BUF", "INV"))]
         if len(drivers) != 1 or not buffers:
             return [inst for inst, _ in design["nets"][net] if inst in design["components"]]
         net = net_of.get((buffers[0], "A"))

@@ -23,9 +23,9 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "rast_lane"
-lef = "build/rast_lane/views/rast_lane.lef"
+lef = "build/rast_lane/view/rast_lane.lef"
 gds = "build/rast_lane/final/rast_lane.gds"
-lib = { slow = "build/rast_lane/views/rast_lane_ss.lib", typical = "build/rast_lane/views/rast_lane_tt.lib", fast = "build/rast_lane/views/rast_lane_ff.lib" }
+lib = { slow = "build/rast_lane/view/rast_lane_ss.lib", typical = "build/rast_lane/view/rast_lane_tt.lib", fast = "build/rast_lane/view/rast_lane_ff.lib" }
 
 # SCAN
 [[inserted]]
@@ -40,8 +40,8 @@ reason = "the top's own scan flops are swapped in after the floorplan and its ch
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
