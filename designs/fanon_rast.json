@@ -10,7 +10,6 @@
     "rtl/lane/rast_shoelace.v",
     "rtl/top/accum_buffer.v",
     "rtl/top/ahb_regs.v",
-    "rtl/top/blend_hazard.v",
     "rtl/top/blend_unit.v",
     "rtl/top/clk_status.v",
     "rtl/top/color_table.v",

@@ -61,13 +61,13 @@ module blend_unit (
     reg        stage5_valid;
     reg [9:0]  stage5_meta;
     reg [63:0] stage5_source;
-    reg [63:0] stage5_base;
+    reg [63:0] stage5_destination;
 
     always @(posedge clk) begin
         stage3_meta <= stage2_meta;
         stage4_meta <= stage3_meta;
         stage5_meta <= stage4_meta;
-        stage5_base <= read_pixel;
+        stage5_destination <= read_pixel;
     end
 
     genvar ch;
@@ -102,28 +102,6 @@ module blend_unit (
     assign read_buffer = stage3_meta[8];
     assign read_address = stage3_meta[7:0];
 
-    // FORWARDING
-    wire [2:0]  forward_select;
-    wire        forward_miss;
-    reg  [63:0] write_stage_pixel;
-    reg  [63:0] held_pixel;
-    reg  [63:0] older_held_pixel;
-
-    blend_hazard u_hazard (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .lookup_valid   (stage4_valid),
-        .lookup_buffer  (stage4_meta[8]),
-        .lookup_address (stage4_meta[7:0]),
-        .forward_select (forward_select),
-        .forward_miss   (forward_miss)
-    );
-
-    wire [63:0] destination = ({64{forward_select[0]}} & write_stage_pixel)
-                            | ({64{forward_select[1]}} & held_pixel)
-                            | ({64{forward_select[2]}} & older_held_pixel)
-                            | ({64{forward_select == 3'b000}} & stage5_base);
-
     // DESTINATION MULTIPLY, ADD AND SATURATE
     wire [15:0] inverse = ~stage5_source[63:48];
 
@@ -135,6 +113,7 @@ module blend_unit (
     reg [63:0] stage7_source;
     reg        stage8_valid;
     reg [9:0]  stage8_meta;
+    reg [63:0] stage8_pixel;
 
     always @(posedge clk) begin
         stage6_meta <= stage5_meta;
@@ -151,8 +130,8 @@ module blend_unit (
             reg  [31:0] stage7_rounding;
 
             always @(posedge clk) begin
-                stage6_low <= destination[16 * ch +: 16] * inverse[7:0];
-                stage6_high <= destination[16 * ch +: 16] * inverse[15:8];
+                stage6_low <= stage5_destination[16 * ch +: 16] * inverse[7:0];
+                stage6_high <= stage5_destination[16 * ch +: 16] * inverse[15:8];
                 stage7_rounding <= {8'b0, stage6_low} + {stage6_high, 8'b0} + 32'd32768;
             end
 
@@ -160,15 +139,10 @@ module blend_unit (
             wire [16:0] sum = {1'b0, stage7_source[16 * ch +: 16]} + {1'b0, stage7_rounding[31:16]} + {16'b0, carry};
 
             always @(posedge clk) begin
-                write_stage_pixel[16 * ch +: 16] <= sum[16] ? 16'hFFFF : sum[15:0];
+                stage8_pixel[16 * ch +: 16] <= sum[16] ? 16'hFFFF : sum[15:0];
             end
         end
     endgenerate
-
-    always @(posedge clk) begin
-        held_pixel <= write_stage_pixel;
-        older_held_pixel <= held_pixel;
-    end
 
     // VALID PIPELINE
     always @(posedge clk) begin
@@ -197,13 +171,23 @@ module blend_unit (
     assign write_valid = stage8_valid;
     assign write_buffer = stage8_meta[8];
     assign write_address = stage8_meta[7:0];
-    assign write_pixel = write_stage_pixel;
+    assign write_pixel = stage8_pixel;
     assign write_tile_end = stage8_meta[9];
 
-    // A blend of the same pixel one or two cycles behind another would read a stale destination.
+    // PIXEL SPACING
+    // There is no forwarding between the read at stage 3 and the write at the end of stage 8, so two results
+    // for the same buffer and address must arrive at least 6 cycles apart.
+    wire [4:0] pixel_in_flight;
+
+    assign pixel_in_flight[0] = stage4_valid && stage4_meta[8:0] == stage3_meta[8:0];
+    assign pixel_in_flight[1] = stage5_valid && stage5_meta[8:0] == stage3_meta[8:0];
+    assign pixel_in_flight[2] = stage6_valid && stage6_meta[8:0] == stage3_meta[8:0];
+    assign pixel_in_flight[3] = stage7_valid && stage7_meta[8:0] == stage3_meta[8:0];
+    assign pixel_in_flight[4] = stage8_valid && stage8_meta[8:0] == stage3_meta[8:0];
+
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!forward_miss);
+        if (rst_n && stage3_valid) begin
+            assert (pixel_in_flight == 5'b0);
         end
     end
 
