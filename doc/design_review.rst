@@ -102,7 +102,8 @@ both levels through the flow.
      - Not adopted. The limit guards against runaway synthesis only. The size
        target is met through ``LANES`` after the first synthesis, and the
        planned sizes are corrected then.
-     - cell counts in the first synthesis run record (planned)
+     - first synthesis cell counts (*Fanon-RAST plan*, section Levels and
+       names)
    * - DR-11
      - A clockwise triangle gets zero coverage, though no winding is required.
      - minor

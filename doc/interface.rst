@@ -337,8 +337,11 @@ Job bus
 The dispatcher drives the job bus of each row at its west end, and every lane
 forwards it east through one register. ``vout_*`` is ``vin_*`` delayed by
 exactly one cycle, for every beat whether the lane took it or not. A lane takes
-the job when ``vin_valid`` is 1 and ``vin_lane`` equals ``strap_col``. Lane
-``c`` of a row receives a job at most once in any 8 cycles.
+the job when ``vin_valid`` is 1 and ``vin_lane`` equals ``strap_col``. Between
+resets, lane ``c`` of a row receives a job at most once in any 8 cycles. A
+reset of any length ends every job in the lane, and a job cut off this way
+never produces a result. The first job after a reset can therefore follow the
+last job before it by fewer than 8 cycles.
 
 The width is 6 x 22 (vertices) + 6 x 34 (slopes) + 9 + 9 + 4 + 3 + 4 + 1 + 1 =
 367 bits.

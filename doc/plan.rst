@@ -10,10 +10,10 @@ triangle to its pixel square and measures the area that is left. Two blenders
 compose the colored coverage into double-buffered SRAM, and finished tiles
 leave on the east edge as a stream of premultiplied RGBA16 pixels.
 
-The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns) and is
-planned at about 402,000 placed cells plus eight 64x64 SRAM macros. With 16
-lanes it finishes one 4x4 group every 8 cycles, which is two coverage results
-per cycle.
+The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns). It has
+16 lanes and synthesizes to about 425,600 cells plus eight 64x64 SRAM macros.
+It finishes one 4x4 group every 8 cycles, which is two coverage results per
+cycle.
 
 This document is the specification of the slice, together with its floorplan
 and clocking. The ports, bit layouts, registers and the outcome of colliding
@@ -34,36 +34,42 @@ Levels and names
    * - lane (hardened macro)
      - ``rast_lane``
      - ``LANES``, two rows
-     - 24,000 each
+     - about 24,800 each
    * - top
      - ``fanon_rast``
      - 1
-     - 18,000, plus 8 SRAMs
+     - about 29,700, plus 8 SRAMs
 
 The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
-are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes. We
-plan 16. The planned totals are:
+are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes.
+``LANES`` is the value whose total at first synthesis (``LANES`` x lane cells +
+top cells) is nearest 402,000. We do not pad or cut function to reach the
+size. The first synthesis at SS gave the lane 24,745 cells (6,233 flops,
+3,789 um\ :sup:`2`) and the top 29,701 cells, with the top synthesized against
+the lane's timing view. The two candidates nearest the target are:
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
-     - total planned cells
+     - total at first synthesis
      - results per cycle
-   * - 12
-     - 306,000
-     - 1.5
    * - 14
-     - 354,000
+     - about 375,400 (14 x 24,745 + about 29,000)
      - 1.75
    * - 16
-     - 402,000
+     - 425,621 (16 x 24,745 + 29,701)
      - 2.0
 
-After the first synthesis of both levels we set ``LANES`` to the value whose
-total (``LANES`` x lane cells + top cells) is nearest 402,000. The planned cell
-counts in this document are then replaced by the synthesized ones. We do not
-pad or cut function to reach the size.
+``LANES`` therefore stays 16. The top first came out at 35,594 cells with the
+lanes as black boxes, and at 29,648 after the reciprocal rework described in
+section tile_dispatch.
+
+Note that the placed slice is larger than the synthesized one. After
+placement the lane holds 26,964 cells and the top 40,569, about 472,000 placed
+cells in all. The lane gains repair buffers and port buffers, and the top gains
+the pipeline buffers of the channel crossings. The ``LANES`` rule counts
+synthesized cells.
 
 The accumulation SRAM is the kit's ``fakeregfile_64x64`` register file (64 words
 of 64 bits, one read and one write port, 8.36 x 28.0 um, every signal pin on its
@@ -177,10 +183,12 @@ Magnitudes are those of the two's complement values, so ``-2^23`` has magnitude
 **Reciprocal.** ``recip(m)`` takes ``a = |m|``, with 0 taken as 1, and computes
 ``r = floor((2^33 + a) / (2a))``, which is ``2^32/a`` rounded half up and never
 exceeds ``2^32``. The result is ``-r`` for negative ``m`` and ``r`` otherwise.
-Three pipelined dividers (``slope_recip``, one per edge) compute the three
-reciprocals of a triangle while the previous triangle is still being walked.
-Their latency is hidden behind a walk of three or more groups. A triangle of
-fewer than three groups can leave idle windows, and we accept this as a
+Three iterative radix-4 dividers (``slope_recip``, one per edge) compute the
+three reciprocals of a triangle while the previous triangle is still being
+walked. The dispatcher sets up one triangle at a time, so a pipelined divider
+would gain nothing. Set-up takes 19 cycles from the acceptance of the second
+beat to the first job, and a walk of three or more groups hides it. A triangle
+of fewer than three groups can leave idle windows, and we accept this as a
 limitation of the throughput.
 
 **Windows.** Jobs are issued in 8-cycle windows. A triangle's pixel slots are
@@ -419,12 +427,19 @@ vertices follow the same rule. After the four stages every vertex lies in
 coverage is ``min(q, 4096)`` in unsigned 1.12. An empty polygon has coverage 0.
 Taking the magnitude before rounding makes both windings give the same area.
 
-**Error bound.** The coverage differs from the exact area of the triangle in
-the pixel because the delivered slopes are quantized to 8.16, the reciprocal
-and each crossing are rounded, and the area is rounded to 1.12. The bound is
-measured by the model's self-test against an exact-area reference over steep,
-flat, long, near-axis and randomly placed edges in both windings. The measured
-bound is given in the model's self-test output.
+**Error bound.** For every pixel,
+``|coverage - 4096 x exact area| <= 16 + D/16`` LSB, where ``D`` is the larger
+axis extent of the triangle's longest edge in pixels. The model's self-test
+checks this bound against an exact-area reference over 3,000 triangles of ten
+edge classes in both windings, plus special cases. With exact slopes and
+crossings the model's area equals the exact area. Apart from the final rounding
+to 1.12, the error therefore comes only from the 8.16 slopes, the reciprocal
+and the rounding of each crossing to 1/256 pixel. Triangles whose edges are all
+16 pixels or shorter stay below 13.7 LSB. The long, shallow edge through pixel
+(4000, 10) gives 2048 against an exact 2016.
+
+The bound assumes that the set-up unit rounds its slopes to nearest. A set-up
+unit that truncates them roughly doubles the ``D`` term.
 
 Schedule and latency
 --------------------
@@ -432,36 +447,60 @@ Schedule and latency
 The lane runs a fixed schedule, so its latency L is one constant for every
 instance, every job and every vertex count. L counts the cycles from a job on
 ``vin_*`` at the lane's input to its result on ``rout_*`` at the same lane's
-output. It is measured by the lane testbench and reported as its
-``latency_cycles`` figure, and must not exceed 64. The planned budget is:
+output, and must not exceed 64. The lane testbench measures L = 47 and reports
+it as its ``latency_cycles`` figure. Cycles in the table count from the cycle
+in which the job is on ``vin_*``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 56 16 16
 
    * - step
      - cycles
+     - length
    * - job capture
+     - 0
      - 1
    * - pixel setup (pixel, local coordinates)
      - 1
-   * - left clip, 3-cycle frame plus multiply-round-clamp
+     - 1
+   * - left clip, pairs at 2 to 4, then multiply-round-clamp
+     - 2 to 7
      - 3 + 3
-   * - right, bottom and top clips, 8-cycle frame plus multiply-round-clamp
-     - 3 x (8 + 3)
-   * - shoelace, 8-cycle frame plus accumulate tail
+   * - right clip, pairs at 8 to 11
+     - 8 to 14
+     - 4 + 3
+   * - bottom clip, pairs at 15 to 20
+     - 15 to 23
+     - 6 + 3
+   * - top clip, pairs at 24 to 31
+     - 24 to 34
+     - 8 + 3
+   * - shoelace, terms at 35 to 42, products and 40-bit accumulate
+     - 35 to 44
      - 8 + 2
-   * - round, clamp and merge onto the result bus
-     - 2
-   * - total
-     - 53
+   * - absolute value
+     - 45
+     - 1
+   * - round, clamp and merge onto ``rout_*``
+     - 46
+     - 1
+   * - total, result on ``rout_*`` in cycle 47
+     -
+     - 47
 
-The left stage sees only the three triangle vertices, so its frame is 3
-cycles. A clipped triangle has at most 7 vertices, so the later frames are 8
-cycles. Each crossing is one multiply of a 25-bit distance by a 34-bit slope,
-split over the 3-cycle multiply-round-clamp pipeline. The shoelace takes one
-term per cycle. Its 40-bit accumulate with the clear and feedback mux is one
-cycle and is the lane's critical loop.
+Each clip stage reads one vertex pair a cycle and writes its output through a
+3-cycle multiply-round-clamp pipeline into one of two banks, which it
+alternates from job to job. The next stage loads 3 cycles after the last pair.
+The output arrays of the left, right, bottom and top stages hold 4, 6, 8 and 8
+vertices. The left and right stages emit their inside vertices and at most two
+crossings, and they cross only when a triangle vertex lies outside. The left
+clip therefore gives at most 4 vertices. The right clip gives at most 5,
+because the two crossings made by the left clip lie at x = 0 and count as
+inside. Each crossing is one multiply of a 25-bit distance by a 34-bit slope,
+split over the pipeline. The shoelace takes one term per cycle. Its 40-bit
+accumulate with the clear and feedback mux is one cycle and is the lane's
+critical loop.
 
 **Result timing.** A job sent to lane 0 of a row at cycle ``s`` reaches lane ``c`` at
 ``s + c``. Its result reaches the row's east end (the ``rout_*`` of lane
@@ -476,45 +515,53 @@ Lanes never stall. Nothing in the lane waits on anything downstream.
 Floorplan
 =========
 
-Sizes below are derived from the planned cell counts and an assumed average
-cell area of 0.1 um\ :sup:`2`, which we take as typical for ASAP7 logic.
-The assumption is replaced by the synthesized area at the first synthesis, and
-the same sums are then repeated.
+Sizes below are derived from the synthesized cell area of each level.
 
 Lane outline
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 30 50 20
 
    * - quantity
      - derivation
      - value
    * - cell area
-     - 24,000 x 0.1 um\ :sup:`2`
-     - 2,400 um\ :sup:`2`
-   * - outline area
-     - cell area / 0.58
-     - 4,140 um\ :sup:`2`
-   * - outline at 3:2
-     - height = sqrt(4,140 / 1.5)
-     - 79 x 53 um
+     - lane netlist at floorplan
+     - 3,796 um\ :sup:`2`
+   * - scan flop growth
+     - 6,233 flops x 0.0729 um\ :sup:`2` (SDFHx1 over DFFHQNx1)
+     - 454 um\ :sup:`2`
+   * - core area
+     - (3,796 + 454) / 0.58
+     - 7,328 um\ :sup:`2`
+   * - core at 3:2
+     - width = sqrt(1.5 x 7,328)
+     - 104.8 x 69.9 um
+   * - die
+     - core inset 1.728 um in x and 1.08 um in y, rounded up to 1.728 um in
+       x and 0.54 um in y
+     - 108.864 x 72.36 um
+   * - placed utilization
+     - after placement and repair
+     - 60%
    * - bus pins on west edge
      - 4 + 367 (job) + 1 + 27 (result)
      - 399
-   * - pin tracks on west edge
-     - 53 um on M4 (48 nm) and M6 (64 nm)
-     - 1,100 + 820
+   * - bus pin span
+     - 399 x 0.096 um on M4
+     - 38.3 of 72.36 um
 
 The long side runs along x, which is the data flow. The job port and its
 forwarding registers sit at the west edge, the clip stages follow in order
-along x, and the shoelace and the result port sit at the east edge. Bus pins
-are on M4 and M6, each at the same y and layer on the west and east edges, so
-lanes abut in rows with the buses connected pin to pin. The 399 bus pins use
-about a fifth of the available tracks. Clock, reset, strap and scan pins are on
-the south edge. The lane routes signals on M2 to M6 and has no signal above
-M6.
+along x, and the shoelace and the result port sit at the east edge. Every bus
+pin is on M4, two tracks (0.096 um) from the next, and every ``vin``/``rin``
+pin is at the height of its ``vout``/``rout`` twin, so lanes abut in rows with
+the buses connected pin to pin. M6 takes no signal pins because it carries the
+lane's supply straps, which are also its supply pins. Clock, reset, strap and
+scan pins are on the south edge on M3, which has no straps. The lane routes
+signals on M2 to M6 and has no signal above M6.
 
 Top outline
 -----------
@@ -522,23 +569,21 @@ Top outline
 The top is arranged west to east as ingress and dispatcher, the two rows of
 lanes, and then the blenders, color table, SRAMs, resolve and ``ahb_regs``.
 
-* Each row is ``P`` lanes abutted. At 16 lanes a row is 8 x 79 = 632 um long.
+* Each row is ``P`` lanes abutted. At 16 lanes a row is 8 x 108.864 = 870.9 um
+  long.
 * Row 0 is mirrored about x, so both rows face one central channel with their
-  south-edge pins. The channel is at most 10 um wide and holds only the clock
-  tree, the reset pipeline, the ``scan_en`` tree, strap ties, scan stitching,
-  and the pipelines between west and east (color-table write, credit take with
-  its clear color, credit return).
-* The two rows and the channel are 2 x 53 + 10 = 116 um high.
-* The SRAMs stand in two columns of four, 4 x 28.0 = 112 um high, with their
-  pin edges facing each other across the blend and resolve logic. The west
-  column is therefore mirrored about y.
-* The top's own logic is 18,000 x 0.1 / 0.58 = 3,100 um\ :sup:`2`, a strip of
-  about 27 um over the row height, split between the west and east ends.
+  south-edge pins. The channel is 30 placement rows (8.1 um) wide and holds
+  only the clock tree, the reset pipeline, the ``scan_en`` tree, strap ties,
+  scan stitching, and the pipelines between west and east (color-table write,
+  credit take with its clear color, credit return).
+* The two rows and the channel are 2 x 72.36 + 8.1 = 152.82 um high.
+* The west region, 13.8 um wide, holds the ingress and the dispatcher at 30%
+  density.
+* The east region, 76.0 um wide, holds the rest of the top's logic at 50%
+  density between two SRAM columns of four. The columns face each other with
+  their pin edges, so the west column is mirrored about y.
 
-At the planned sizes this is about 720 x 130 um. We plan the top outline at
-about 840 x 145 um, which takes lanes up to 92 x 62 um (5,700 um\ :sup:`2`,
-38% above the assumed area) without moving anything but the rows. The outline
-is set again from the synthesized lane outline by the same sums.
+With a 2.16 um margin all round, the top outline is 965.088 x 157.14 um.
 
 The triangle stream (259 pins) is on the west edge, the resolve stream (131
 pins) on the east edge, the AHB-Lite port, clocks and resets on the north edge,
@@ -600,12 +645,41 @@ crossings.
      - 70 ps
      - 100 ps
 
-Seam hold
----------
+Lane seams
+----------
 
 A lane-to-lane hop is flop to flop with almost no wire, and the top cannot add
-delay between abutted lanes. At FF the hold requirement on a seam is the sum
-of:
+delay between abutted lanes. Each lane's constraints therefore split the period
+at its bus and scan ports, so that every copy of the lane closes the seam
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - maximum delay
+     - minimum delay
+   * - ``vin_*``, ``rin_*`` (input)
+     - 120 ps
+     - -24 ps
+   * - ``vout_*``, ``rout_*`` (output)
+     - 793 ps
+     - -26 ps
+   * - ``scan_in`` (input)
+     - 650 ps
+     - -24 ps
+   * - ``scan_out`` (output)
+     - 263 ps
+     - -26 ps
+
+The sender's share of 120 ps covers the clock to QN of an SDFHx1 at SS
+(77 ps), its port buffer and the abutment wire. The receiver gets the rest less
+the setup uncertainty, 943 - 30 - 120 = 793 ps, so a seam path counts the
+uncertainty once. A scan chain leaves the lane through a lockup latch that
+opens on the falling edge, at 471 ps, so the scan ports are split 650/263 ps
+instead. Functional mode holds the lane's ``scan_en`` at 0.
+
+At FF the hold requirement on a seam is the sum of:
 
 * the difference in arrival at the two lanes' ``clk`` pins, held to 10 ps by
   the balanced tree,
@@ -615,12 +689,12 @@ of:
 * the hold uncertainty, 10 ps.
 
 That is 35 ps. Flat timing reads 4 to 6 ps worse than the lane alone, which
-brings it to about 41 ps. The lane closes this itself. Its constraints give
-``vin_*`` and ``rin_*`` a minimum input delay 50 ps below the neighbor's fastest
-clock-to-output at FF, so the router inserts the hold delay inside every lane,
-identically, and 9 ps of margin remain. The FF insertion estimate is replaced
-by the lane's extracted value, and flat timing at FF runs on every seam path
-before the lane is frozen.
+brings it to about 41 ps. The lane closes this itself. The fastest clock to QN
+at FF is 26 ps, and inputs are taken from 50 ps before that (-24 ps). The
+router then inserts the hold delay inside every lane, identically, and 9 ps of
+margin remain. An output must not change before 26 ps. The FF insertion
+estimate is replaced by the lane's extracted value, and flat timing at FF runs
+on every seam path before the lane is frozen.
 
 Port timing
 -----------
@@ -648,6 +722,10 @@ Port timing
      - south
      - both
      - 1.5 ns
+
+Functional mode holds ``scan_en`` and ``test_mode`` at 0. The test ports carry
+no data there and get budgets of 0 ps, because they are budgeted in ``shift``
+only.
 
 Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Every stream
 port is registered. The only combinational port paths are the asynchronous
@@ -825,3 +903,52 @@ Vt mix
 
 SLVT cells may be at most 25% of the cells at each level. LVT is unrestricted.
 The Vt script counts the share on the routed netlist.
+
+
+Verification
+============
+
+The model is the reference for both levels. Its self-test checks the
+arithmetic and the coverage error bound (section Function). The testbenches
+compare the RTL with cases generated from the model. Each run is named by its
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - testbench
+     - runs
+   * - lane
+     - ``vectors``, ``latency``, ``stream``, ``reset``, ``random`` (seeds 1
+       and 2)
+   * - top
+     - ``workload``, ``hazard``, ``zerocov``, ``clearcolor``, ``emptylast``,
+       ``onegroup``, ``random``, ``reset_compute``, ``reset_fabric``,
+       ``reset_min``, ``malformed``, ``registers``
+   * - top at ``LANES`` 12 and 14
+     - ``lanes12`` or ``lanes14``, ``hazard``, ``emptylast``, ``random``
+
+The lane testbench gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - result
+   * - mutants caught
+     - 29 of 30
+   * - control mutants caught
+     - 19 of 20
+   * - line coverage
+     - 100%
+   * - branch coverage
+     - 98.0%
+
+The two branches not reached are the saturation of a clip stage's vertex count
+and the clamp of a coverage above 4096.
+
+The surviving mutant holds the right clip's output bank select at 1 (two
+draws of one fault). It is equivalent under the 8-cycle job spacing. The right
+clip emits at most 5 vertices, so the bottom clip's last read of a job's output
+comes in the cycle before the next job's first write to the same bank.
