@@ -12,6 +12,30 @@ global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLA
 set scan_groups [list [list clk {4 5 6}] [list hclk {7}]]
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SCAN PINS
+# Each scan port moves along the south edge to below the cell it feeds or is fed by, since a chain's first
+# flop and its lockup latch are only known once the chains are stitched.
+set pin_depth 0.240
+set used_x {}
+foreach port [lsort [get_ports {scan_in* scan_out*}]] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set x ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  }
+  if {$x eq ""} {
+    continue
+  }
+  set x [expr {0.012 + round(($x - 0.012) / 0.192) * 0.192}]
+  while {[lsearch -exact $used_x $x] >= 0} {
+    set x [expr {$x + 0.192}]
+  }
+  lappend used_x $x
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+}
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

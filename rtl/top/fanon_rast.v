@@ -382,7 +382,8 @@ module fanon_rast #(
 
     // TAG REUSE CHECK
     // Tags are reused without tracking, which is safe only while every job reaches the color table read
-    // within 128 cycles of its issue. One job a row at a time is followed to check that.
+    // within 121 cycles of its issue: a tag comes back at least 128 cycles after its triangle's last window
+    // starts, and a job can issue in cycle 7 of a window. One job a row at a time is followed to check that.
     generate
         for (r = 0; r < 2; r = r + 1) begin : tag_check
             reg [7:0] in_flight;
@@ -425,7 +426,7 @@ module fanon_rast #(
 
             always @(posedge clk) begin
                 if (core_rst_n && tracking && read && ahead == 8'd0) begin
-                    assert (!age[7]);
+                    assert (age < 8'd121);
                 end
             end
         end

@@ -1,0 +1,110 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, from placement parasitics and ideal clocks unless the stage says otherwise. Hold is judged from the
+clock tree on, so placement rows leave it out. Overflow is the global placer's final overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`first-synthesis`
+     - rast_lane
+     - synthesis
+     - -3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,745
+     - 3,789
+   * - :doc:`first-synthesis`
+     - fanon_rast
+     - synthesis
+     - -2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,594
+     - 7,218
+   * - :doc:`lane-placement`
+     - rast_lane
+     - global and detailed placement
+     - -453.6 (scan_out)
+     - -895.7
+     - n/a
+     - 0.099
+     - n/a
+     - not recorded
+     - 4,401
+   * - :doc:`lane-placement`
+     - rast_lane
+     - global and detailed placement
+     - +11.8
+     - 0
+     - n/a
+     - 0.099
+     - n/a
+     - 26,964
+     - 4,458
+   * - :doc:`top-placement`
+     - fanon_rast
+     - global and detailed placement
+     - -611.4 (scan_en)
+     - -1,073,630
+     - n/a
+     - not recorded
+     - n/a
+     - not recorded
+     - 137,720
+   * - :doc:`top-placement`
+     - fanon_rast
+     - global and detailed placement
+     - -276.7
+     - -32,324
+     - n/a
+     - not recorded
+     - n/a
+     - not recorded
+     - 135,607
+   * - :doc:`top-placement`
+     - fanon_rast
+     - global and detailed placement
+     - -19.1
+     - -63.2
+     - n/a
+     - 0.099
+     - n/a
+     - 40,569
+     - 133,971
+   * - :doc:`top-placement`
+     - fanon_rast
+     - global and detailed placement
+     - -149.7
+     - -17,752
+     - n/a
+     - not recorded
+     - n/a
+     - not recorded
+     - 133,755
+   * - :doc:`top-placement`
+     - fanon_rast
+     - global and detailed placement
+     - +15.4
+     - 0
+     - n/a
+     - 0.099
+     - n/a
+     - 39,496
+     - 133,781
