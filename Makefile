@@ -18,7 +18,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-picture lane-views lane-flow-check \
+.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -47,6 +47,23 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(STAGE) $(LANE)/place "$(LANE)/floorplan/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/place.tcl" \
 	  env IN=$(LANE)/floorplan SDC=$(LANE_SDC) OUT=$(LANE)/place $(PNR) flow/rast_lane/place.tcl
+
+lane-cts: lane-place
+	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/rast_lane/cts.tcl" \
+	  env IN=$(LANE)/place SDC=$(LANE_SDC) SHIFT_SDC=constraints/rast_lane.shift.sdc OUT=$(LANE)/cts LIB_CORNERS="SS FF" \
+	  $(PNR) flow/rast_lane/cts.tcl
+
+lane-route: lane-cts
+	$(STAGE) $(LANE)/route "$(LANE)/cts/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/route.tcl" \
+	  env IN=$(LANE)/cts SDC=$(LANE_SDC) OUT=$(LANE)/route LIB_CORNERS="SS FF" THREADS=$(THREADS) \
+	  $(PNR) flow/rast_lane/route.tcl
+
+lane-final: lane-route
+	$(STAGE) $(LANE)/final "$(LANE)/route/rast_lane.def flow/gds.py" \
+	  $(PYTHON_EXE) flow/gds.py --def $(LANE)/route/rast_lane.def --top rast_lane --out $(LANE)/final/rast_lane.gds
+
+lane-signoff: lane-final
+	signoff run signoff/rast_lane.toml
 
 lane-picture: lane-place
 	$(STAGE) $(LANE)/picture "$(LANE)/place/rast_lane.def flow/picture.py" \

@@ -27,13 +27,15 @@ set outside [at_mean_arrival clk]
 # the setup uncertainty, 943 - 30 - 120 = 793 ps, so the seam path counts the uncertainty once.
 # The fastest clock to QN is that of DFFHQNx1_ASAP7_75t_L at FF, 26 ps (5 ps clock slew, 0.72 fF; SDFHx1 27 ps).
 # A receiver takes data from 26 - 50 = -24 ps and repairs its own hold, so every copy of the lane is the same;
-# the 50 ps cover the skew between neighbours. A sender must not change its outputs before 26 ps.
+# the 50 ps cover the skew between neighbours. The sender's side of that hold check is only that its outputs do
+# not change before -24 ps, which any flop meets; asking it for 26 ps as well would count the margin twice and
+# put hold cells on every output.
 set seam_inputs [get_ports {vin_* rin_*}]
 set seam_outputs [get_ports {vout_* rout_*}]
 set_input_delay {*}$outside -max 120 $seam_inputs
 set_input_delay {*}$outside -min -24 $seam_inputs
 set_output_delay {*}$outside -max 793 $seam_outputs
-set_output_delay {*}$outside -min -26 $seam_outputs
+set_output_delay {*}$outside -min 24 $seam_outputs
 
 # CONTROL FROM THE TOP
 # The lane reset and the scan enable come from the top's own flops and buffer trees, and cross up to a row of lanes.
@@ -56,4 +58,4 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 650 $scan_inputs
 set_input_delay {*}$outside -min -24 $scan_inputs
 set_output_delay {*}$outside -max 263 $scan_outputs
-set_output_delay {*}$outside -min -26 $scan_outputs
+set_output_delay {*}$outside -min 24 $scan_outputs

@@ -22,7 +22,7 @@ set outside [at_mean_arrival clk]
 
 # PORTS
 # The tester gives 1500 ps each way. Ports between abutted lanes keep the seam hold budget of the functional mode
-# (from -24 ps in, not before 26 ps out), because the chains hop from lane to lane.
+# (from -24 ps in, not before -24 ps out), because the chains hop from lane to lane.
 set timed_inputs [get_ports {vin_* rin_* scan_in* rst_n scan_en}]
 set seam_outputs [get_ports {vout_* rout_* scan_out*}]
 set straps [get_ports {strap_row strap_col*}]
@@ -31,4 +31,4 @@ set_input_delay {*}$outside -min -24 $timed_inputs
 set_input_delay {*}$outside -max 1500 $straps
 set_input_delay {*}$outside -min 0 $straps
 set_output_delay {*}$outside -max 1500 $seam_outputs
-set_output_delay {*}$outside -min -26 $seam_outputs
+set_output_delay {*}$outside -min 24 $seam_outputs

@@ -1,6 +1,11 @@
 # LIBRARIES
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+# Stages from the clock tree on load the slow and the fast corner together, for setup and hold repair.
+set corners [expr {[info exists ::env(LIB_CORNERS)] ? $::env(LIB_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -10,15 +15,20 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
   read_lef $lef
 }
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      read_liberty $lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*] {
+        read_liberty {*}$corner_option $lib
+      }
     }
   }
-}
-foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
-  read_liberty $lib
+  # Extra views are named for the slow corner; each corner takes its own file where one exists.
+  foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
+    set corner_lib [string map [list _ss.lib _[string tolower $lib_corner].lib] $lib]
+    read_liberty {*}$corner_option [expr {[file exists $corner_lib] ? $corner_lib : $lib}]
+  }
 }
 
 # CELLS NOT USED

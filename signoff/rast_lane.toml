@@ -35,7 +35,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["vout_*", "rout_*"]
 modes = ["func"]
-output_ns = [-0.026, 0.793]
+output_ns = [0.024, 0.793]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -49,7 +49,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.026, 0.263]
+output_ns = [0.024, 0.263]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -70,7 +70,7 @@ load_ff = 5.0
 name = ["*"]
 modes = ["shift"]
 input_ns = [-0.024, 1.500]
-output_ns = [-0.026, 1.500]
+output_ns = [0.024, 1.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

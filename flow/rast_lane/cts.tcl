@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/rast_lane.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# CLOCK TREE
+# The tree is priced on M5, where its trunks run, and bounded in skew so that it does not trade skew for
+# slack; the lane budget is 350 ps of insertion and 80 ps of skew, aimed at 250 and 50.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 40
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS FOLLOW THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+# SHIFT MODE HOLD
+# Shift mode moves every chain through SI at 5 ns; only its hold needs repair, at both corners.
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+estimate_parasitics -placement
+puts "CHECK SETUP BEGIN"
+check_setup -verbose
+puts "CHECK SETUP END"
+
+# REPORTS
+report_clock_skew
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $corners {
+  puts "CORNER $corner"
+  report_checks -path_delay min_max -corner $corner -format summary
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT)/rast_lane.odb
+write_def $::env(OUT)/rast_lane.def

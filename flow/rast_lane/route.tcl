@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/rast_lane.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+
+# FILL
+# Each row takes fill of its neighbours' threshold flavor, so every flavor's decaps and fillers are offered.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/rast_lane.spef
+read_spef $::env(OUT)/rast_lane.spef
+
+# CHECKS
+puts "CHECK SETUP BEGIN"
+check_setup -verbose
+puts "CHECK SETUP END"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $corners {
+  puts "CORNER $corner"
+  report_checks -path_delay min_max -corner $corner -format summary
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUT)/rast_lane.odb
+write_def $::env(OUT)/rast_lane.def
+write_verilog $::env(OUT)/rast_lane.v
