@@ -23,14 +23,17 @@ build/rast_lane/synth/rast_lane.v: tools/synth.tcl constraints/rast_lane.func.sd
 	grep FLOW-040 $(@D)/synth.log
 
 # TOP
+# The blenders' products missed by 110 ps after the clock tree through chains of slow full-adder cells, which
+# the synthesis estimate had passed; the top maps its adders without them.
+TOP_DONT_USE ?= FAx1_ASAP7_75t_*
 top-synth: build/fanon_rast/synth/fanon_rast.v
 
 ifeq ($(LANE_VIEW),)
 TOP_SOURCES := $(TOP_RTL) $(wildcard rtl/lane/*.v)
-TOP_SYNTH_ENV := BLACKBOXES=rast_lane MACRO_LIBS="$(SRAM_LIB)"
+TOP_SYNTH_ENV := BLACKBOXES=rast_lane MACRO_LIBS="$(SRAM_LIB)" DONT_USE="$(TOP_DONT_USE)"
 else
 TOP_SOURCES := $(TOP_RTL)
-TOP_SYNTH_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)"
+TOP_SYNTH_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)" DONT_USE="$(TOP_DONT_USE)"
 endif
 
 build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)

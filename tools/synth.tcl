@@ -19,6 +19,9 @@ if {[info exists ::env(MACRO_LIBS)]} {
 # Flops are swapped for SDFH scan flops in layout, so only flops with such a twin may be chosen, and only in LVT,
 # on which the port budgets rest. Clock gates come from the RTL alone. The rest is the kit's usual list.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+if {[info exists ::env(DONT_USE)]} {
+    set_dont_use $::env(DONT_USE)
+}
 
 # DESIGN
 set boxes {}
