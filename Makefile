@@ -18,7 +18,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-route top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -48,15 +48,17 @@ lane-place: lane-floorplan
 	$(STAGE) $(LANE)/place "$(LANE)/floorplan/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/place.tcl" \
 	  env IN=$(LANE)/floorplan SDC=$(LANE_SDC) OUT=$(LANE)/place $(PNR) flow/rast_lane/place.tcl
 
+LANE_LATE := DESIGN=rast_lane LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 MAX_SKEW=40
+
 lane-cts: lane-place
-	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/rast_lane/cts.tcl" \
-	  env IN=$(LANE)/place SDC=$(LANE_SDC) SHIFT_SDC=constraints/rast_lane.shift.sdc OUT=$(LANE)/cts LIB_CORNERS="SS FF" \
-	  $(PNR) flow/rast_lane/cts.tcl
+	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/cts.tcl" \
+	  env IN=$(LANE)/place SDC=$(LANE_SDC) SHIFT_SDC=constraints/rast_lane.shift.sdc OUT=$(LANE)/cts $(LANE_LATE) \
+	  $(PNR) flow/cts.tcl
 
 lane-route: lane-cts
-	$(STAGE) $(LANE)/route "$(LANE)/cts/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/route.tcl" \
-	  env IN=$(LANE)/cts SDC=$(LANE_SDC) OUT=$(LANE)/route LIB_CORNERS="SS FF" THREADS=$(THREADS) \
-	  $(PNR) flow/rast_lane/route.tcl
+	$(STAGE) $(LANE)/route "$(LANE)/cts/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/route.tcl" \
+	  env IN=$(LANE)/cts SDC=$(LANE_SDC) OUT=$(LANE)/route $(LANE_LATE) THREADS=$(THREADS) \
+	  $(PNR) flow/route.tcl
 
 lane-final: lane-route
 	$(STAGE) $(LANE)/final "$(LANE)/route/rast_lane.def flow/gds.py" \
@@ -102,8 +104,8 @@ clean:
 
 # LANE VIEWS
 # One session a corner, since a session with several corners loaded gives the fast view slow clock-to-output arcs.
-LANE_VIEW_STAGE ?= place
-lane-views: lane-place
+LANE_VIEW_STAGE ?= route
+lane-views: lane-route
 	for corner in SS TT FF; do \
 	  $(STAGE) $(LANE)/views/$$corner "$(LANE)/$(LANE_VIEW_STAGE)/rast_lane.odb $(LANE_SDC) flow/libs.tcl flow/rast_lane/views.tcl" \
 	    env IN=$(LANE)/$(LANE_VIEW_STAGE) SDC=$(LANE_SDC) OUT=$(LANE)/views/$$corner LIB_CORNER=$$corner \
@@ -134,3 +136,23 @@ top-place: top-floorplan
 top-picture: top-place
 	$(STAGE) $(TOP)/picture "$(TOP)/place/fanon_rast.def flow/picture.py" \
 	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png --width 2400
+
+TOP_LATE := DESIGN=fanon_rast LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_SKEW=40
+
+top-cts: top-place
+	$(STAGE) $(TOP)/cts "$(TOP)/place/fanon_rast.odb $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/cts.tcl" \
+	  env IN=$(TOP)/place SDC=$(TOP_SDC) SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/cts $(TOP_ENV) $(TOP_LATE) \
+	  $(PNR) flow/cts.tcl
+
+top-route: top-cts
+	$(STAGE) $(TOP)/route "$(TOP)/cts/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
+	  env IN=$(TOP)/cts SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
+	  $(PNR) flow/route.tcl
+
+top-final: top-route lane-final
+	$(STAGE) $(TOP)/final "$(TOP)/route/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
+	  $(PYTHON_EXE) flow/gds.py --def $(TOP)/route/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
+	  --lef $(LANE)/view/rast_lane.lef --gds $(LANE)/final/rast_lane.gds --blackbox fakeregfile_64x64
+
+top-signoff: top-final
+	signoff run signoff/fanon_rast.toml

@@ -82,8 +82,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # rst_n has no clock. It reaches the reset synchronizer, and the gates that pull tri_tready and res_tvalid low
 # while it is asserted. The input delay of 0 only gives the timer a start for the bounds below.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-# A bound of one clk period keeps its release inside one capture cycle of the synchronizer. On the way to
-# tri_tready and res_tvalid the timer takes their output budgets off, so the gates that force them get 563 and 473 ps.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# Two periods bound the gates that force tri_tready and res_tvalid low and the ingress accept that they
+# gate. rst_n stays asserted for at least 24 ns, and a beat taken in the first two cycles of an assertion is
+# dropped with the rest of the domain's state, so the forcing only has to be in place within two cycles.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports rst_n]
+# One period to the synchronizer's first stage keeps the release inside one of its capture cycles.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.release_sync.capture_stage*}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,14 +1,16 @@
+set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
-read_db $::env(IN)/rast_lane.odb
+read_db $::env(IN)/$design.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # CLOCK TREE
 # The tree is priced on M5, where its trunks run, and bounded in skew so that it does not trade skew for
-# slack; the lane budget is 350 ps of insertion and 80 ps of skew, aimed at 250 and 50.
+# slack; the lane budget is 350 ps of insertion and 80 ps of skew, aimed at 250 and 50, and the whole
+# hierarchy's 595 and 100.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40
+  -max_skew $::env(MAX_SKEW)
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS FOLLOW THE TREE
@@ -53,5 +55,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $::env(OUT)/rast_lane.odb
-write_def $::env(OUT)/rast_lane.def
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def

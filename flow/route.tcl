@@ -1,10 +1,11 @@
+set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
-read_db $::env(IN)/rast_lane.odb
+read_db $::env(IN)/$design.odb
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
@@ -34,8 +35,8 @@ check_placement -verbose
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/rast_lane.spef
-read_spef $::env(OUT)/rast_lane.spef
+write_spef $::env(OUT)/$design.spef
+read_spef $::env(OUT)/$design.spef
 
 # CHECKS
 puts "CHECK SETUP BEGIN"
@@ -59,6 +60,6 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $::env(OUT)/rast_lane.odb
-write_def $::env(OUT)/rast_lane.def
-write_verilog $::env(OUT)/rast_lane.v
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def
+write_verilog $::env(OUT)/$design.v

@@ -14,6 +14,11 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sink
+# From the clock tree on, the view carries the lane's own insertion as its clock tree path.
+if {[llength [get_cells -quiet clkbuf*]] > 0} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 source $platform/setRC.tcl
 if {[file exists $::env(IN)/rast_lane.spef]} {
