@@ -78,3 +78,9 @@ load_ff = 5.0
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that opens on the falling edge, so the hop to the next lane holds"
