@@ -91,7 +91,8 @@ module accum_buffer (
     // WRITTEN MASKS AND CLEAR COLORS
     // The masks are not reset, because a buffer is always taken, which clears its mask, before it is used.
     reg [511:0] written;                // {buffer, address}
-    reg [127:0] clear_latched;          // {buffer 1, buffer 0}
+    reg [63:0]  clear_buffer0;
+    reg [63:0]  clear_buffer1;
 
     always @(posedge clk) begin
         if (blend0_write_valid) begin
@@ -100,9 +101,13 @@ module accum_buffer (
         if (blend1_write_valid) begin
             written[{blend1_write_buffer, blend1_write_address}] <= 1'b1;
         end
-        if (credit_take_valid) begin
-            written[256 * credit_take_buffer +: 256] <= 256'b0;
-            clear_latched[64 * credit_take_buffer +: 64] <= clear_color;
+        if (credit_take_valid && credit_take_buffer) begin
+            written[511:256] <= 256'b0;
+            clear_buffer1 <= clear_color;
+        end
+        if (credit_take_valid && !credit_take_buffer) begin
+            written[255:0] <= 256'b0;
+            clear_buffer0 <= clear_color;
         end
     end
 
@@ -119,9 +124,9 @@ module accum_buffer (
     end
 
     assign blend0_read_pixel = blend_return_written[0] ? bank_data[{blend_return_buffer[0], 1'b0, blend_return_column[0]}]
-                                                      : clear_latched[64 * blend_return_buffer[0] +: 64];
+                                                      : (blend_return_buffer[0] ? clear_buffer1 : clear_buffer0);
     assign blend1_read_pixel = blend_return_written[1] ? bank_data[{blend_return_buffer[1], 1'b1, blend_return_column[1]}]
-                                                      : clear_latched[64 * blend_return_buffer[1] +: 64];
+                                                      : (blend_return_buffer[1] ? clear_buffer1 : clear_buffer0);
 
     // RESOLVE READ RETURN
     reg       resolve_return_buffer;
@@ -131,11 +136,12 @@ module accum_buffer (
     always @(posedge clk) begin
         resolve_return_buffer <= resolve_read_buffer;
         resolve_return_row <= resolve_address[5];
-        resolve_return_written <= written[{resolve_read_buffer, resolve_address} +: 2];
+        resolve_return_written[0] <= written[{resolve_read_buffer, resolve_address}];
+        resolve_return_written[1] <= written[{resolve_read_buffer, resolve_address[7:1], 1'b1}];
     end
 
     wire [2:0]  resolve_bank = {resolve_return_buffer, resolve_return_row, 1'b0};
-    wire [63:0] resolve_clear = clear_latched[64 * resolve_return_buffer +: 64];
+    wire [63:0] resolve_clear = resolve_return_buffer ? clear_buffer1 : clear_buffer0;
 
     assign resolve_read_data[63:0] = resolve_return_written[0] ? bank_data[resolve_bank] : resolve_clear;
     assign resolve_read_data[127:64] = resolve_return_written[1] ? bank_data[resolve_bank | 3'd1] : resolve_clear;
@@ -146,7 +152,7 @@ module accum_buffer (
     reg [3:0] row_done;                 // {buffer, row}
     reg       resolve_next;
 
-    assign resolve_start_valid = row_done[2 * resolve_next +: 2] == 2'b11;
+    assign resolve_start_valid = resolve_next ? (row_done[3:2] == 2'b11) : (row_done[1:0] == 2'b11);
     assign resolve_start_buffer = resolve_next;
 
     always @(posedge clk) begin
@@ -160,8 +166,13 @@ module accum_buffer (
             if (blend1_write_valid && blend1_write_tile_end) begin
                 row_done[{blend1_write_buffer, 1'b1}] <= 1'b1;
             end
+            if (resolve_start_valid && resolve_start_ready && resolve_next) begin
+                row_done[3:2] <= 2'b00;
+            end
+            if (resolve_start_valid && resolve_start_ready && !resolve_next) begin
+                row_done[1:0] <= 2'b00;
+            end
             if (resolve_start_valid && resolve_start_ready) begin
-                row_done[2 * resolve_next +: 2] <= 2'b00;
                 resolve_next <= ~resolve_next;
             end
         end
