@@ -29,10 +29,16 @@ foreach inst [$block getInsts] {
 
 set row_height 0.270
 set site_width 0.054
-set channel [expr {30 * $row_height}]
+# The channel is 28 rows, so that row 1 starts on a multiple of 2.16 um, where the cell rows meet the M4 tracks
+# and every lane pin lies on a track.
+set channel [expr {28 * $row_height}]
+# SRAMs stand on the same grid, which puts their M4 pins on tracks as well.
+set macro_grid 2.160
 set margin 2.160
 set density 0.50
-set west_density 0.30
+# The west region is kept at 20% because the router found the stream pins and the dispatcher's outputs to both
+# rows crowding the west end of the channel at 30% (37 violations that it could not clear).
+set west_density 0.20
 set ram_master [[ord::get_db] findMaster fakeregfile_64x64]
 set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
 set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
@@ -88,7 +94,7 @@ foreach inst [$block getInsts] {
   set x [lindex $column_x $buffer]
   set y [expr {$margin + $ram_pitch / 2 + $bank * ($ram_height + $ram_pitch)}]
   set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round(($y - $margin) / $row_height) * $row_height + $margin}]
+  set y [expr {round($y / $macro_grid) * $macro_grid}]
   $inst setOrient [expr {$buffer == 0 ? "MY" : "R0"}]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
