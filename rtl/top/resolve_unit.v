@@ -96,12 +96,20 @@ module resolve_unit (
         end
     end
 
+    // The beat counter is reset, because the last-beat flag that follows it reaches res_tlast even while idle.
     always @(posedge clk) begin
-        if (start_valid && !active) begin
-            buffer <= start_buffer;
+        if (!rst_n) begin
+            beat <= 7'd0;
+        end else if (start_valid && !active) begin
             beat <= 7'd0;
         end else if (issue) begin
             beat <= beat + 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_valid && !active) begin
+            buffer <= start_buffer;
         end
         arrival_last <= beat == 7'd127;
         arrival_buffer <= buffer;
