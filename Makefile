@@ -9,6 +9,7 @@ THREADS ?= 8
 LANE_VIEW ?= build/rast_lane/view/rast_lane_ss.lib
 include tools/synth.mk
 include tools/layout.mk
+include tools/checks.mk
 
 STAGE := flow/stage.sh
 PYTHON_EXE ?= python3
