@@ -10,7 +10,8 @@ show with a failing case. Every adopted fix is part of *Fanon-RAST plan* and
 
 Rows DR-1 to DR-11 are the findings of that review. Rows R2-1 to R2-5 are a
 second round of cases, found by reading the plan and the requirements, with no
-run.
+run. Row D-1 is a change to the plan made during design. It was checked by
+reasoning and by the testbench, with no separate review run.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Runs marked planned come with the first full pass of
@@ -69,8 +70,10 @@ both levels through the flow.
      - A compute reset mid-stream lets a beat be accepted and then dropped, so
        every later beat is paired with the wrong one.
      - serious
-     - ``tri_tready`` and ``res_tvalid`` are forced to 0 while ``rst_n`` is
-       low. A first-beat mark lets ingress resynchronize and flag the error.
+     - ``tri_tready`` and ``res_tvalid`` are forced to 0 within two ``clk``
+       periods of ``rst_n`` falling, and a beat taken in that time is dropped
+       with the domain's state. A first-beat mark lets ingress resynchronize
+       and flag the error.
      - top ``+test=reset_compute``, ``malformed``
    * - DR-7
      - An AHB write in the first ``hclk`` cycle after ``hresetn`` is
@@ -147,6 +150,18 @@ both levels through the flow.
      - Four-phase handshake of levels, a compute-side request after either
        reset, and minimum reset lengths.
      - top ``+test=reset_min``, ``reset_fabric``, ``reset_compute``
+   * - D-1
+     - The plan's blender had a read-modify-write loop of about 9 cycles with a
+       live forwarding compare. As built, the loop from the read at stage 3 to
+       the write at the end of stage 8 is 6 cycles, shorter than the 8-cycle
+       spacing of one pixel's results, so forwarding could never be reached
+       and its logic was dead. A broken forwarding compare survived every
+       test.
+     - minor
+     - Forwarding and ``blend_hazard`` are removed. An assertion in
+       ``blend_unit`` holds the rule that results for one buffer and address
+       enter the blender at least 6 cycles apart.
+     - top ``+test=hazard``, the ``blend_unit`` assertion
 
 The first round also checked these and found them sound: result bus slotting,
 the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle

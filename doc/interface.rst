@@ -325,8 +325,8 @@ sets the sticky stream error (``STATUS`` bit 0).
      - mark 1, ``tri_tlast`` 1
      - the beat and any held beat 0 dropped, error, next state expect first
 
-After a compute reset the state is expect first. ``tri_tready`` is 0 while
-``rst_n`` is low (forced asynchronously), and after either reset it stays 0
+After a compute reset the state is expect first. ``tri_tready`` is forced to 0
+by ``rst_n`` as given in section Resets, and after either reset it stays 0
 until the compute side has received the register values (see Clear-color
 handshake).
 
@@ -448,7 +448,8 @@ word:
      - A
 
 A pixel that no blend wrote in the tile gives the tile's latched clear color.
-``res_tvalid`` is 0 while ``rst_n`` is low (forced asynchronously).
+``res_tvalid`` is forced to 0 by ``rst_n`` as given in section Resets.
+``res_tlast`` is known from reset on, also while ``res_tvalid`` is 0.
 
 
 Registers
@@ -556,6 +557,11 @@ Resets
 Either reset can be asserted alone, in the middle of traffic. The minimum
 length of each is given and derived in *Fanon-RAST plan*, section Resets.
 
+``rst_n`` forces ``tri_tready`` and ``res_tvalid`` to 0 asynchronously, within
+two ``clk`` periods of its falling edge, and holds them at 0 while it is low. A
+triangle beat taken in those two cycles is dropped with the rest of the compute
+domain's state.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -564,11 +570,12 @@ length of each is given and derived in *Fanon-RAST plan*, section Resets.
      - outcome
    * - ``rst_n`` alone
      - Triangles, jobs, results and tiles in flight are dropped. A resolve in
-       progress stops at once with ``res_tvalid`` 0, and its partial tile never
-       gets ``res_tlast``. Both buffer credits return, the next tile uses
-       buffer 0, tags restart at 0 and ingress expects a first beat. The stream
-       error and ``TILES`` are cleared. The ``hclk`` registers are kept, and
-       the committed clear color crosses again after release.
+       progress stops with ``res_tvalid`` 0 within the two cycles given above,
+       and its partial tile never gets ``res_tlast``. Both buffer credits
+       return, the next tile uses buffer 0, tags restart at 0 and ingress
+       expects a first beat. The stream error and ``TILES`` are cleared. The
+       ``hclk`` registers are kept, and the committed clear color crosses
+       again after release.
    * - ``hresetn`` alone
      - The registers return to their reset values, so the committed clear
        color becomes 0. The ``clk`` side asks for the new values and holds
@@ -593,12 +600,16 @@ Where requests meet
    * - case
      - outcome
    * - one pixel in consecutive triangles
-     - The blends are applied in arrival order, which is triangle order. The
+     - The blends are applied one after the other in arrival order, which is
+       triangle order, and each reads the value stored by the one before. The
        two rows own disjoint pixels, so order is only defined within a row.
-       Results for one pixel arrive at least 8 cycles apart, and the blender
-       forwards an in-flight blend, so the result equals sequential blending.
+       The spacing that makes this hold is given in *Fanon-RAST plan*, section
+       blend_unit.
    * - a read and a write of one SRAM word in one cycle
-     - The read returns the old word. Forwarding gives the blend the new value.
+     - Cannot happen for one pixel, because a pixel's results arrive at least
+       8 cycles apart and its read comes 5 cycles before its write. A read and
+       a write of different words of one bank in one cycle are both served by
+       the SRAM's separate read and write ports.
    * - blends and resolve
      - They never use one buffer at the same time, because a buffer's credit is
        held from its tile's first job until its resolve ends.

@@ -11,7 +11,7 @@ compose the colored coverage into double-buffered SRAM, and finished tiles
 leave on the east edge as a stream of premultiplied RGBA16 pixels.
 
 The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns). It has
-16 lanes and synthesizes to about 425,600 cells plus eight 64x64 SRAM macros.
+16 lanes and synthesizes to about 430,400 cells plus eight 64x64 SRAM macros.
 It finishes one 4x4 group every 8 cycles, which is two coverage results per
 cycle.
 
@@ -38,7 +38,7 @@ Levels and names
    * - top
      - ``fanon_rast``
      - 1
-     - about 29,700, plus 8 SRAMs
+     - about 33,400, plus 8 SRAMs
 
 The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
 are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes.
@@ -63,7 +63,16 @@ the lane's timing view. The two candidates nearest the target are:
 
 ``LANES`` therefore stays 16. The top first came out at 35,594 cells with the
 lanes as black boxes, and at 29,648 after the reciprocal rework described in
-section tile_dispatch.
+section tile_dispatch. Removing the blend forwarding (section blend_unit)
+brought it to 28,697.
+
+Synthesis of the top maps its adders without the kit's full-adder cells
+(``FAx1_ASAP7_75t_*``). After the clock tree the blenders' 16x8 products missed
+setup by 110 ps through chains of these cells, which the synthesis estimate had
+passed. Without them the top grew to 32,942 cells, and the current RTL
+synthesizes to 33,391 cells. The lane synthesizes to 24,812 cells at sign-off.
+The ``LANES`` rule counts the first synthesis, so these later counts do not
+reopen it.
 
 Note that the placed slice is larger than the synthesized one. After
 placement the lane holds 26,964 cells and the top 40,569, about 472,000 placed
@@ -125,8 +134,8 @@ Units are placed west to east in the order of the data flow:
 * The two rows of lanes each forward jobs east one lane per cycle. Every lane
   takes the job addressed to it and puts its result on the row's result bus in
   a fixed time slot.
-* ``blend_unit`` and ``blend_hazard`` (one pair per row) take the row's results
-  at its east end and blend them into ``accum_buffer``.
+* ``blend_unit`` (one per row) takes the row's results at its east end and
+  blends them into ``accum_buffer``.
 * ``resolve_unit`` reads finished tiles out of ``accum_buffer`` onto the resolve
   stream.
 * ``ahb_regs`` holds the registers on the fabric clock ``hclk``.
@@ -148,7 +157,10 @@ dispatcher's window boundaries and credit waits.
 
 ``tri_tready`` is the AND of the skid buffer's ready, the ``rst_n`` port and a
 flag that the compute side holds a clear color received since its last reset.
-The ``rst_n`` term is asynchronous, so no beat is accepted by logic in reset.
+The ``rst_n`` term is asynchronous and gates the ingress accept as well. It
+takes effect within the time given in *Fanon-RAST interface*, section Resets.
+A beat taken before then is dropped with the rest of the compute domain's
+state.
 
 tile_dispatch
 -------------
@@ -256,8 +268,8 @@ resolved (128 cycles at full ``res_tready``). A tile therefore sustains the
 full rate when its jobs take at least about 205 cycles a row. Two full layers
 over the tile (256 cycles) do.
 
-blend_unit and blend_hazard
----------------------------
+blend_unit
+----------
 
 Row ``r``'s results leave the east end of row ``r`` and go to blender ``r``.
 For each result the blender reads the color at the result's tag and computes,
@@ -275,16 +287,24 @@ pixel unchanged and a full-coverage opaque source replaces it. Every blend
 writes the pixel and sets its written-mask bit, also when the coverage is 0.
 
 The destination ``dst`` is the buffer's latched clear color when the pixel's
-mask bit is 0. Otherwise it is the stored SRAM word, or the output of a blend
-of the same buffer and address that is still in flight, the youngest such blend
-winning. ``blend_hazard`` keeps a scoreboard of the in-flight writes and compares
-buffer bit and address ahead of the blend.
+mask bit is 0, and the stored SRAM word otherwise. There is no forwarding
+between blends in flight.
 
-The read-modify-write loop takes about 9 cycles (registered SRAM address, read
-data, three-stage multiply, add and round, write). Results of one row for the
-same pixel arrive no less than 8 cycles apart, so forwarding is always live and
-the outcome must equal sequential blending in arrival order. The top
-testbench must hit the forwarding compare at every distance that can occur.
+The blender is an 8-stage pipeline. A result is captured in stage 1, reads the
+color table in stage 2 and presents the SRAM read address in stage 3. The
+source product finishes in stage 5, the destination multiply and round take
+stages 6 and 7, and the saturated sum is written into the buffer at the end of
+stage 8. A result therefore sees the stored pixel whenever the previous result
+for the same buffer and address entered the blender at least 6 cycles
+earlier.
+
+Results of one row for one pixel arrive at least 8 cycles apart, so the rule
+always holds. Each lane takes at most one job in an 8-cycle window, a triangle
+starts in a fresh window, the tile-end job has a window of its own, and the two
+buffers alternate and are resolved before they are used again. Blends of one
+pixel are thus applied one after the other in arrival order, each on the value
+stored by the one before. An assertion in ``blend_unit`` checks the 6-cycle
+rule on every read.
 
 accum_buffer
 ------------
@@ -313,10 +333,15 @@ resolve_unit
 
 Resolve reads two banks each cycle, substitutes the latched clear color for
 every pixel whose mask bit is 0, and packs two pixels into a 128-bit beat. The
-output is a skid buffer, so ``res_tvalid`` is a register, forced low while the
-``rst_n`` port is low. A tile is 128 beats in raster order. After the last beat
-is accepted, the buffer's credit returns to the dispatcher and the resolved
-tile count (register ``TILES``) advances.
+output is a skid buffer, so ``res_tvalid`` is a register, forced low by the
+``rst_n`` port as given in *Fanon-RAST interface*, section Resets. A tile is
+128 beats in raster order. After the last beat is accepted, the buffer's credit
+returns to the dispatcher and the resolved tile count (register ``TILES``)
+advances.
+
+The beat counter is reset. The last-beat flag follows it into the output queue
+even while no tile is under way, so without the reset ``res_tlast`` would be
+unknown from reset until the first tile.
 
 ahb_regs
 --------
@@ -572,18 +597,27 @@ lanes, and then the blenders, color table, SRAMs, resolve and ``ahb_regs``.
 * Each row is ``P`` lanes abutted. At 16 lanes a row is 8 x 108.864 = 870.9 um
   long.
 * Row 0 is mirrored about x, so both rows face one central channel with their
-  south-edge pins. The channel is 30 placement rows (8.1 um) wide and holds
+  south-edge pins. The channel is 28 placement rows (7.56 um) wide and holds
   only the clock tree, the reset pipeline, the ``scan_en`` tree, strap ties,
   scan stitching, and the pipelines between west and east (color-table write,
   credit take with its clear color, credit return).
-* The two rows and the channel are 2 x 72.36 + 8.1 = 152.82 um high.
-* The west region, 13.8 um wide, holds the ingress and the dispatcher at 30%
-  density.
-* The east region, 76.0 um wide, holds the rest of the top's logic at 50%
-  density between two SRAM columns of four. The columns face each other with
-  their pin edges, so the west column is mirrored about y.
+* With 28 rows, row 1 starts at 2.16 + 72.36 + 7.56 = 82.08 um, a multiple of
+  2.16 um. There the cell rows meet the M4 tracks, so every lane pin lies on a
+  track. The SRAMs are placed on the same 2.16 um grid, which puts their M4 pins
+  on tracks as well.
+* The two rows and the channel are 2 x 72.36 + 7.56 = 152.28 um high.
+* The west region holds the ingress and the dispatcher (597 um\ :sup:`2`) at
+  20% density, which gives 20.736 um. At 30% the router could not clear the
+  crowding of the stream pins and the dispatcher's outputs to both rows at the
+  west end of the channel.
+* The east region holds the rest of the top's logic (4,202 um\ :sup:`2`) at
+  50% density between two SRAM columns of four, with a 2 um halo round each
+  SRAM, which gives 81.216 um. The columns face each other with their pin
+  edges, so the west column is mirrored about y.
 
-With a 2.16 um margin all round, the top outline is 965.088 x 157.14 um.
+Region widths are rounded up to 1.728 um. With a 2.16 um margin all round, the
+top outline is 20.736 + 870.912 + 81.216 + 4.32 = 977.184 um by
+152.28 + 4.32 = 156.6 um.
 
 The triangle stream (259 pins) is on the west edge, the resolve stream (131
 pins) on the east edge, the AHB-Lite port, clocks and resets on the north edge,
@@ -629,21 +663,41 @@ crossings.
    * - budget
      - target
      - limit
+     - as built
    * - lane insertion
      - 250 ps
      - 350 ps
+     - 164 ps (sign-off, SS)
    * - lane skew
      - 50 ps
      - 80 ps
+     - 13 ps (sign-off, SS)
    * - top clock port to lane ``clk`` pin
      -
      - 245 ps
+     - about 270 to 280 ps (estimate)
    * - insertion through the hierarchy
      -
      - 595 ps (245 + 350)
+     - about 450 ps (estimate)
    * - skew through the hierarchy
      - 70 ps
      - 100 ps
+     - not yet measured
+
+The lane's timing views are written from its routed database and carry its
+clock tree path, 161 to 192 ps at SS and 98 to 112 ps at FF. The top's tree
+balances this insertion. Its clock tree stage reports ``clk`` latencies of
+278.5 to 456.2 ps, with the lane ``clk`` pins at the short end and the top's
+own registers at about 440 to 460 ps. The whole hierarchy's insertion is
+therefore about 450 ps against the 595 ps limit. The port-to-pin segment is
+about 35 ps over its share, and the lane's short insertion more than makes up
+for it. ``hclk`` reaches its registers in 126.9 to 128.8 ps.
+
+The top's figures are estimates from the clock tree stage of the layout flow,
+not sign-off figures. The difference between neighboring lanes and the skew
+through the hierarchy are measured by the flat timing script. Until it runs,
+the figures used for them below are planned ones.
 
 Lane seams
 ----------
@@ -664,13 +718,13 @@ alone.
      - -24 ps
    * - ``vout_*``, ``rout_*`` (output)
      - 793 ps
-     - -26 ps
+     - 24 ps
    * - ``scan_in`` (input)
      - 650 ps
      - -24 ps
    * - ``scan_out`` (output)
      - 263 ps
-     - -26 ps
+     - 24 ps
 
 The sender's share of 120 ps covers the clock to QN of an SDFHx1 at SS
 (77 ps), its port buffer and the abutment wire. The receiver gets the rest less
@@ -682,19 +736,23 @@ instead. Functional mode holds the lane's ``scan_en`` at 0.
 At FF the hold requirement on a seam is the sum of:
 
 * the difference in arrival at the two lanes' ``clk`` pins, held to 10 ps by
-  the balanced tree,
-* the OCV gap between the two lanes' separate trees, about 15 ps (5% early on
-  one and 5% late on the other, over a lane insertion of about 150 ps at FF,
-  which is about half of its 300 ps at SS),
+  the balanced tree (planned),
+* the OCV gap between the two lanes' separate trees, about 11 ps (5% early on
+  one and 5% late on the other, over the lane's clock tree path of at most
+  112 ps at FF),
 * the hold uncertainty, 10 ps.
 
-That is 35 ps. Flat timing reads 4 to 6 ps worse than the lane alone, which
-brings it to about 41 ps. The lane closes this itself. The fastest clock to QN
+That is 31 ps. Flat timing reads 4 to 6 ps worse than the lane alone, which
+brings it to about 37 ps. The lane closes this itself. The fastest clock to QN
 at FF is 26 ps, and inputs are taken from 50 ps before that (-24 ps). The
-router then inserts the hold delay inside every lane, identically, and 9 ps of
-margin remain. An output must not change before 26 ps. The FF insertion
-estimate is replaced by the lane's extracted value, and flat timing at FF runs
-on every seam path before the lane is frozen.
+router then inserts the hold delay inside every lane, identically, and about
+13 ps of margin remain.
+
+The sender's side of the same check is only that its outputs do not change
+before -24 ps, which any flop meets, so the outputs carry a minimum delay of
+24 ps. Asking the sender to hold until 26 ps as well would count the margin
+twice and put hold cells on every output. Flat timing at FF runs on every seam
+path before the lane is frozen.
 
 Port timing
 -----------
@@ -730,7 +788,11 @@ only.
 Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Every stream
 port is registered. The only combinational port paths are the asynchronous
 gating of ``tri_tready`` and ``res_tvalid`` by ``rst_n``, which carry a maximum
-delay instead of a clocked budget.
+delay instead of a clocked budget. Two ``clk`` periods (1,886 ps) bound the
+paths from ``rst_n`` to the gates that force the two handshakes low and to the
+ingress accept that they gate, which meets the rule in *Fanon-RAST interface*,
+section Resets. The path to the first stage of ``reset_sync`` gets one period,
+so that the release falls inside one of its capture cycles.
 
 Port budgets count from the mean clock arrival at the port registers, which is
 the sign-off convention. The block's clock insertion therefore cancels and does
@@ -929,6 +991,11 @@ compare the RTL with cases generated from the model. Each run is named by its
    * - top at ``LANES`` 12 and 14
      - ``lanes12`` or ``lanes14``, ``hazard``, ``emptylast``, ``random``
 
+The top's ``hazard`` run sends chains of triangles over the same pixels at the
+closest spacing that the dispatcher allows. The assertion in ``blend_unit`` on
+the 6-cycle rule (section blend_unit) is checked in every top run. The blender
+has no forwarding compare, so the testbench has none to reach.
+
 The lane testbench gives these results:
 
 .. list-table::
@@ -952,3 +1019,78 @@ The surviving mutant holds the right clip's output bank select at 1 (two
 draws of one fault). It is equivalent under the 8-cycle job spacing. The right
 clip emits at most 5 vertices, so the bottom clip's last read of a job's output
 comes in the cycle before the next job's first write to the same bank.
+
+Lane sign-off
+-------------
+
+The routed lane passes the full sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - checks passed
+     - 27
+     - every applicable check
+   * - setup slack
+     - +16.8 ps
+     - 0
+   * - hold slack
+     - +5.1 ps
+     - 0
+   * - clock insertion, SS
+     - 164 ps
+     - 350 ps
+   * - clock skew, SS
+     - 13 ps
+     - 80 ps
+   * - static IR drop
+     - 0.44%
+     - 0.5%
+
+Scan shift simulation
+---------------------
+
+The scan check traces every chain of the routed netlists of both levels from
+``scan_out`` back to ``scan_in``, counting flops and inversions. It then
+shifts a random pattern of the chain's length plus 64 bits through each chain
+at 5 ns in the simulator and compares what comes out, allowing for the chain's
+inversions. A chain cut in its middle makes the check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+     - result
+   * - lane chains 0 and 1
+     - 3,117 and 3,116
+     - ``clk``
+     - pattern intact
+   * - top chains 0 to 3
+     - 24,928 to 24,936 (8 lanes each)
+     - ``clk``
+     - pattern intact
+   * - top chains 4 to 6
+     - 1,982 each
+     - ``clk``
+     - pattern intact
+   * - top chain 7
+     - 186
+     - ``hclk``
+     - pattern intact
+
+Four-state reset simulation
+---------------------------
+
+The reset check runs the top RTL from an unknown state through both resets at
+their minimum lengths (section Resets) and then watches the outputs for 400
+cycles. Every control output (``tri_tready``, ``res_tvalid``, ``res_tlast``,
+``ahb_hreadyout``, ``ahb_hresp``) stays known, and so does ``res_tdata``
+whenever ``res_tvalid`` is 1. The check found ``res_tlast`` unknown until the
+first tile, which the reset of the resolve beat counter fixed (section
+resolve_unit). With the reset of the result queue's valid bits removed, the
+check fails.
