@@ -22,11 +22,12 @@ options = technology.load_layout_options
 config = options.lefdef_config
 lefs = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef/asap7sc7p5t_28_*_1x_220121a.lef")))
-lefs += [os.path.join(platform, "lef/fakeregfile_64x64.lef")] + args.lef
+# Relative paths would be taken from the DEF's folder.
+lefs += [os.path.join(platform, "lef/fakeregfile_64x64.lef")] + [os.path.abspath(path) for path in args.lef]
 config.lef_files = lefs
 config.read_lef_with_def = False
 cell_gds = sorted(glob.glob(os.path.join(platform, "gds/asap7sc7p5t_28_*_220121a.gds")))
-config.macro_layout_files = cell_gds + args.gds
+config.macro_layout_files = cell_gds + [os.path.abspath(path) for path in args.gds]
 
 # MERGE
 layout = db.Layout()
@@ -43,6 +44,15 @@ for index in top.called_cells():
         empty.append(cell.name)
 if empty:
     sys.exit("gds: cells without a layout: " + ", ".join(sorted(empty)[:20]))
+
+# A hardened block read from its own GDS holds cells; one left as its LEF abstract holds only pin shapes.
+for path in args.gds:
+    block = db.Layout()
+    block.read(path)
+    for block_top in block.top_cells():
+        merged = layout.cell(block_top.name)
+        if merged is not None and merged.child_cells() == 0:
+            sys.exit("gds: %s was taken from its abstract, not from %s" % (block_top.name, path))
 
 layout.write(args.out)
 print("gds: wrote %s with %d cells" % (args.out, len(list(top.called_cells())) + 1))
