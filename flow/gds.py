@@ -54,5 +54,8 @@ for path in args.gds:
         if merged is not None and merged.child_cells() == 0:
             sys.exit("gds: %s was taken from its abstract, not from %s" % (block_top.name, path))
 
-layout.write(args.out)
+# No time stamps, so the same layout always streams to the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print("gds: wrote %s with %d cells" % (args.out, len(list(top.called_cells())) + 1))
