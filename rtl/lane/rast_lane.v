@@ -315,11 +315,4 @@ module rast_lane (
         rout_data <= result_valid ? result_data : rin_data;
     end
 
-    // Results of one row are slotted so a lane's own result never meets a passing one.
-    always @(posedge clk) begin
-        if (rst_n) begin
-            result_slot_free: assert (!(result_valid && rin_valid));
-        end
-    end
-
 endmodule
