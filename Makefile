@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-route top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -145,9 +145,14 @@ top-cts: top-place
 	  env IN=$(TOP)/place SDC=$(TOP_SDC) SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/cts $(TOP_ENV) $(TOP_LATE) \
 	  $(PNR) flow/cts.tcl
 
-top-route: top-cts
-	$(STAGE) $(TOP)/route "$(TOP)/cts/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
-	  env IN=$(TOP)/cts SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
+top-shift-hold: top-cts
+	$(STAGE) $(TOP)/shift_hold "$(TOP)/cts/fanon_rast.odb constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/shift_hold.tcl" \
+	  env IN=$(TOP)/cts SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/shift_hold $(TOP_ENV) $(TOP_LATE) \
+	  $(PNR) flow/shift_hold.tcl
+
+top-route: top-shift-hold
+	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
+	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 
 top-final: top-route lane-final

@@ -28,8 +28,11 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rast_lane -halo 
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
-# The SRAMs' supply pins are M4 rails, met by the M5 straps that cross them.
+# The SRAMs' supply pins are M4 rails. The core's thin M5 straps alone left 3.4% of drop at the corner SRAM,
+# so each SRAM gets its own wider M5 straps, close together, joined to the M6 straps above.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.192 -pitch 1.44 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
