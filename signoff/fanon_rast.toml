@@ -57,3 +57,47 @@ name = ["clk", "hclk", "rst_n"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of the top's scan chains ends in a lockup latch that opens on the falling edge"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and never answers with an error"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr", "ahb_htrans", "tri_tdata"]
+reason = "the register map decodes address bits 4 to 0 only, a transfer is told by htrans[1] alone, and beat bits 254 to 182 are reserved"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_config.cfg_request", "u_regs.cfg_req", "u_status.stream_error", "u_status.tile_count_gray"]
+reason = "the four-phase request and acknowledge, the clk side's request for the registers, the sticky stream error and the Gray-coded tile count, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_config.crossing_sync.capture_stage"]
+reason = "the clk side sees the fabric reset through a two-flop synchronizer and then asks for the registers again"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_status.compute_in_reset"]
+reason = "the compute domain's reset level reaches the STATUS register through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_data"]
+to = ["u_config.clear_color"]
+reason = "the register side holds the clear color stable while the four-phase request is high, and the clk side captures it on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n is asynchronous by the specification: it forces tri_tready, res_tvalid and the ingress accept low while asserted, and its release reaches the compute domain only through the two-flop reset synchronizer, which test mode bypasses"
