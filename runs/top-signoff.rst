@@ -1,0 +1,80 @@
+Top routing and first sign-off
+==============================
+
+The top was taken through the clock tree, routing and GDS with the lane's routed views, which carry the
+lane's own clock tree path, so the top's tree balances it: lane clock pins about 279 ps from the port and
+top registers about 456 ps, by the clock tree stage's report.
+
+Routing
+-------
+
+The first detailed route stopped on 1,675 pins without access: every SRAM pin and the bus pins of row 1's
+lanes. Row 1 started 82.62 um up, which is not on the 0.048 um pitch of the M4 tracks, and the SRAMs had
+been snapped to the cell rows only. Row 1 now starts on a multiple of 2.16 um, where the rows and the M4
+tracks meet (a 28-row channel, 7.56 um), and the SRAMs stand on the same grid.
+
+The second route left 37 violations that it could not clear in 14 iterations, all at the west end of the
+channel between x = 15 and 16 um, where the triangle pins, the dispatcher and its outputs to both rows
+meet. The run was stopped. The west region went from 30% to 20% density (20.7 um wide), and the third
+route finished with no violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - router violations
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - pins off track
+     - stopped on access
+     - n/a
+     - n/a
+   * - west region at 30%
+     - 37, not converging
+     - n/a
+     - n/a
+   * - west region at 20%
+     - 0
+     - +37.7
+     - +5.3
+
+Between the second and third runs the blenders' products moved off the kit's full-adder cells: after the
+clock tree they had missed by 110 ps through chains of FAx1 cells that the synthesis estimate passed.
+
+First whole sign-off
+--------------------
+
+The first whole run, on the routed top of commit d9e6434 with the resolve counter fix, was stopped before
+its mutant and DRC checks once the layout was rebuilt under it. What it had judged::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    FAIL  structure    3 of 6 items passed
+    FAIL  crossings    1 of 2 items passed
+    FAIL  parasitics   0 of 3 items passed
+    FAIL  slack        33 of 36 items passed
+            fail hold/shift/SS: -0.017664 ns, rst_n to u_reset_sync.release_sync.capture_stage$_DFF_P_/D
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=workload,seed=1: fails from seed2, ones: rast_lane.v:321: Assertion failed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.428 % (at most 2.5), 24 mV at u_accum.g_bank[7].u_ram.u_macro
+
+Causes and fixes:
+
+- structure: the top's lockup latches, the slave's constant ready and response, and the reserved or
+  undecoded input bits were not listed. They are now, each with its reason.
+- crossings: the crossings were not listed. The handshake, status and reset synchronizers, the held clear
+  color and rst_n are now listed with their schemes.
+- slack: shift-mode hold from rst_n to the reset synchronizer. The functional constraints take rst_n's
+  hold check out, and in the clock tree stage's shared session that exception stayed in force over the
+  shift constraints. Shift-mode hold is now repaired in a session of its own.
+- gatesim: the lanes run as RTL at the top, and the lane's slot assertion fired on random start states
+  before reset. The assertion was removed; the lane testbench checks the same rule at the ports.
+- ir: the corner SRAM drew its supply through the core's 0.12 um M5 straps alone. Each SRAM now has its own
+  M5 straps, 0.216 um wide on a 1.44 um pitch, joined to M6.
+- parasitics: 5,586 nets have no parasitics. They are exactly the 14 seams times 399 pins where abutted lanes
+  join pin to pin with no wire, and the routing check finds no open on them. This stays open as a fault of
+  the check (see signoff/pending).
