@@ -666,6 +666,189 @@ module fanon_rast_tb;
         return 0;
     endfunction
 
+    // REFERENCE COVERAGE
+    function automatic longint reciprocal(input longint slope);
+        longint magnitude;
+        longint result;
+
+        magnitude = (slope < 0) ? -slope : slope;
+        if (magnitude == 0)
+            magnitude = 1;
+        result = ((longint'(1) <<< 33) + magnitude) / (2 * magnitude);
+        return (slope < 0) ? -result : result;
+    endfunction
+
+    // One clip stage (axis 0 clips x, axis 1 clips y)
+    function automatic void clip_stage(input int axis, input longint bound, input bit keep_above,
+                                       input longint anchor [3][2], input longint slope [3], inout int count,
+                                       inout longint vertex [8][2], inout int line [8]);
+        longint kept [8][2];
+        int kept_line [8];
+        int kept_count;
+        int other;
+        int q;
+        bit p_in;
+        bit q_in;
+        longint across;
+        longint low;
+        longint high;
+
+        other = 1 - axis;
+        kept_count = 0;
+        for (int k = 0; k < count; k++) begin
+            q = (k + 1) % count;
+            p_in = keep_above ? (vertex[k][axis] >= bound) : (vertex[k][axis] <= bound);
+            q_in = keep_above ? (vertex[q][axis] >= bound) : (vertex[q][axis] <= bound);
+            if (p_in && kept_count < 8) begin
+                kept[kept_count] = vertex[k];
+                kept_line[kept_count] = line[k];
+                kept_count = kept_count + 1;
+            end
+            if (p_in != q_in) begin
+                if (line[k] == 3) begin
+                    across = vertex[k][other];
+                end else begin
+                    across = anchor[line[k]][other]
+                             + (((bound - anchor[line[k]][axis]) * slope[line[k]] + 32768) >>> 16);
+                    low = (vertex[k][other] < vertex[q][other]) ? vertex[k][other] : vertex[q][other];
+                    high = (vertex[k][other] > vertex[q][other]) ? vertex[k][other] : vertex[q][other];
+                    across = (across < low) ? low : (across > high) ? high : across;
+                end
+                if (kept_count < 8) begin
+                    kept[kept_count][axis] = bound;
+                    kept[kept_count][other] = across;
+                    kept_line[kept_count] = p_in ? 3 : line[k];
+                    kept_count = kept_count + 1;
+                end
+            end
+        end
+        count = kept_count;
+        vertex = kept;
+        line = kept_line;
+    endfunction
+
+    // Coverage of pixel (px, py) by a triangle given as its two beats, as a lane computes it
+    function automatic int reference_coverage(input logic [255:0] first, input logic [255:0] second, input int px,
+                                              input int py);
+        longint anchor [3][2];
+        longint dydx [3];
+        longint dxdy [3];
+        longint delivered_dydx;
+        longint delivered_dxdy;
+        longint vertex [8][2];
+        int line [8];
+        int count;
+        longint twice_area;
+        logic signed [39:0] wrapped;
+        longint magnitude;
+        longint quotient;
+
+        for (int v = 0; v < 3; v++) begin
+            anchor[v][0] = longint'($signed(first[44 * v +: 22])) - longint'(px) * 256;
+            anchor[v][1] = longint'($signed(first[44 * v + 22 +: 22])) - longint'(py) * 256;
+            vertex[v] = anchor[v];
+            line[v] = v;
+        end
+        for (int e = 0; e < 3; e++) begin
+            delivered_dydx = longint'($signed(second[48 * e +: 24]));
+            delivered_dxdy = longint'($signed(second[48 * e + 24 +: 24]));
+            if ((delivered_dydx < 0 ? -delivered_dydx : delivered_dydx)
+                <= (delivered_dxdy < 0 ? -delivered_dxdy : delivered_dxdy)) begin
+                dydx[e] = delivered_dydx;
+                dxdy[e] = reciprocal(delivered_dydx);
+            end else begin
+                dydx[e] = reciprocal(delivered_dxdy);
+                dxdy[e] = delivered_dxdy;
+            end
+        end
+
+        count = 3;
+        clip_stage(0, 0, 1'b1, anchor, dydx, count, vertex, line);
+        clip_stage(0, 256, 1'b0, anchor, dydx, count, vertex, line);
+        clip_stage(1, 0, 1'b1, anchor, dxdy, count, vertex, line);
+        clip_stage(1, 256, 1'b0, anchor, dxdy, count, vertex, line);
+        if (count == 0)
+            return 0;
+
+        twice_area = 0;
+        for (int k = 0; k < count; k++)
+            twice_area = twice_area + vertex[k][0] * vertex[(k + 1) % count][1]
+                         - vertex[(k + 1) % count][0] * vertex[k][1];
+        wrapped = 40'(twice_area);
+        magnitude = (wrapped < 0) ? -longint'(wrapped) : longint'(wrapped);
+        quotient = magnitude >> 5;
+        if ((magnitude & 31) > 16 || ((magnitude & 31) == 16 && quotient[0]))
+            quotient = quotient + 1;
+        return (quotient > 4096) ? 4096 : int'(quotient);
+    endfunction
+
+    // Slope as the setup unit delivers it, truncated and saturated to signed 8.16
+    function automatic logic [23:0] delivered_slope(input longint rise, input longint run);
+        longint slope;
+
+        if (run == 0)
+            return (rise > 0) ? 24'h7FFFFF : 24'h800000;
+        slope = rise * 65536 / run;
+        if (slope > 64'sh7FFFFF)
+            return 24'h7FFFFF;
+        if (slope < -64'sh800000)
+            return 24'h800000;
+        return 24'(slope);
+    endfunction
+
+    // The long edge runs from a vertex far outside the tile into pixel (corner_x, corner_y), and its slope in
+    // the steep axis is delivered as unit (0 or +-1 LSB), so the reciprocal takes its unit case. The far vertex
+    // is placed where the crossing made with that reciprocal lands inside the pixel and moves the polygon.
+    function automatic logic [511:0] unit_slope_triangle(input int tile_x, input int tile_y, input int corner_x,
+                                                         input int corner_y, input int edge_index,
+                                                         input int orientation, input int reach, input int unit,
+                                                         input logic [31:0] color);
+        longint layout [3][2];
+        longint vertex [3][2];
+        longint swapped;
+        logic [255:0] first;
+        logic [255:0] second;
+        int v;
+
+        layout[0] = '{-reach, 100 - longint'(reach) * 65536};
+        layout[1] = '{200, 200};
+        layout[2] = '{768, -1024};
+        for (int k = 0; k < 3; k++) begin
+            if (orientation[0])
+                layout[k][0] = 256 - layout[k][0];
+            if (orientation[1])
+                layout[k][1] = 256 - layout[k][1];
+            if (orientation[2]) begin
+                swapped = layout[k][0];
+                layout[k][0] = layout[k][1];
+                layout[k][1] = swapped;
+            end
+            v = (edge_index + k) % 3;
+            vertex[v][0] = longint'(tile_x * 16 + corner_x) * 256 + layout[k][0];
+            vertex[v][1] = longint'(tile_y * 16 + corner_y) * 256 + layout[k][1];
+        end
+
+        first = '0;
+        second = '0;
+        for (v = 0; v < 3; v++) begin
+            first[44 * v +: 22] = 22'(vertex[v][0]);
+            first[44 * v + 22 +: 22] = 22'(vertex[v][1]);
+            second[48 * v +: 24] = delivered_slope(vertex[(v + 1) % 3][1] - vertex[v][1],
+                                                   vertex[(v + 1) % 3][0] - vertex[v][0]);
+            second[48 * v + 24 +: 24] = delivered_slope(vertex[(v + 1) % 3][0] - vertex[v][0],
+                                                        vertex[(v + 1) % 3][1] - vertex[v][1]);
+        end
+        if (orientation[2])
+            second[48 * edge_index +: 24] = 24'(unit);
+        else
+            second[48 * edge_index + 24 +: 24] = 24'(unit);
+        first[163:132] = color;
+        first[172:164] = 9'(tile_x);
+        first[181:173] = 9'(tile_y);
+        first[255] = 1'b1;
+        return {second, first};
+    endfunction
+
     // SHADOW TILE
     logic [63:0] shadow [256];
     int shadow_tile_x = 0;
@@ -694,6 +877,24 @@ module fanon_rast_tb;
         source_q.push_back(triangle_word(right_first(shadow_tile_x, shadow_tile_y, corner_x, corner_y, sign_x,
                                                      sign_y, leg, color), 1'b0));
         source_q.push_back(triangle_word(right_second(sign_x, sign_y), last));
+    endtask
+
+    // Any triangle; every pixel of the groups it walks blends with the reference coverage
+    task automatic shadow_general(input logic [255:0] first, input logic [255:0] second, input logic last);
+        int group_x_first;
+        int group_x_last;
+        int group_y_first;
+        int group_y_last;
+
+        if (walk_groups(first, group_x_first, group_x_last, group_y_first, group_y_last))
+            for (int y = 4 * group_y_first; y < 4 * group_y_last + 4; y++)
+                for (int x = 4 * group_x_first; x < 4 * group_x_last + 4; x++)
+                    shadow[16 * y + x] = blend_pixel(first[163:132],
+                                                     reference_coverage(first, second, 16 * shadow_tile_x + x,
+                                                                        16 * shadow_tile_y + y),
+                                                     shadow[16 * y + x]);
+        source_q.push_back(triangle_word(first, 1'b0));
+        source_q.push_back(triangle_word(second, last));
     endtask
 
     task automatic shadow_finish();
@@ -754,7 +955,9 @@ module fanon_rast_tb;
     endfunction
 
     // WALK COUNT
-    function automatic int triangle_jobs(input logic [255:0] first, input logic last);
+    // Group range of a triangle's walk in its tile, as the dispatcher clamps the bounding box
+    function automatic bit walk_groups(input logic [255:0] first, output int group_x_first, output int group_x_last,
+                                       output int group_y_first, output int group_y_last);
         int xs [3];
         int ys [3];
         int x_min;
@@ -789,10 +992,22 @@ module fanon_rast_tb;
         x1 = ((x_max >>> 8) < origin_x + 15) ? (x_max >>> 8) : origin_x + 15;
         y0 = ((y_min >>> 8) > origin_y) ? (y_min >>> 8) : origin_y;
         y1 = ((y_max >>> 8) < origin_y + 15) ? (y_max >>> 8) : origin_y + 15;
-        if (x0 > x1 || y0 > y1)
+        group_x_first = (x0 - origin_x) >> 2;
+        group_x_last = (x1 - origin_x) >> 2;
+        group_y_first = (y0 - origin_y) >> 2;
+        group_y_last = (y1 - origin_y) >> 2;
+        return x0 <= x1 && y0 <= y1;
+    endfunction
+
+    function automatic int triangle_jobs(input logic [255:0] first, input logic last);
+        int group_x_first;
+        int group_x_last;
+        int group_y_first;
+        int group_y_last;
+
+        if (!walk_groups(first, group_x_first, group_x_last, group_y_first, group_y_last))
             return last ? 2 : 0;
-        return 16 * (((x1 - origin_x) >> 2) - ((x0 - origin_x) >> 2) + 1)
-                  * (((y1 - origin_y) >> 2) - ((y0 - origin_y) >> 2) + 1);
+        return 16 * (group_x_last - group_x_first + 1) * (group_y_last - group_y_first + 1);
     endfunction
 
     function automatic longint stream_jobs();
@@ -985,6 +1200,32 @@ module fanon_rast_tb;
         if (figure < FIGURE_FLOOR)
             fail($sformatf("results per cycle %0.4f below %0.2f", figure, FIGURE_FLOOR));
         check_registers_idle(1'b0, out_count / TILE_BEATS + 1);
+    endtask
+
+    task automatic run_random();
+        logic [63:0] clear;
+        logic [511:0] beats;
+        logic [31:0] color;
+
+        run_vectors("random", 40, SINK_RANDOM, 0);
+
+        // UNIT SLOPES
+        clear = {random_word(), random_word()};
+        commit_clear(clear);
+        for (int orientation = 0; orientation < 8; orientation++)
+            for (int unit = -1; unit <= 1; unit++) begin
+                shadow_begin(200 + orientation, 250 + unit, clear);
+                for (int e = 0; e < 3; e++) begin
+                    color = random_word();
+                    beats = unit_slope_triangle(200 + orientation, 250 + unit, 4 + 3 * e, 5 + 2 * e, e, orientation,
+                                                1 + random_below(15), unit, {8'hFF, color[23:0]});
+                    shadow_general(beats[255:0], beats[511:256], e == 2);
+                end
+                shadow_finish();
+            end
+        wait_drained("unit slopes");
+        $display("random: unit slope tiles matched");
+        check_registers_idle(1'b0, out_count / TILE_BEATS + 24);
     endtask
 
     task automatic run_reset_compute();
@@ -1448,7 +1689,7 @@ module fanon_rast_tb;
             "onegroup":
                 run_vectors("onegroup", 0, SINK_STRETCHES, 3000);
             "random":
-                run_vectors("random", 40, SINK_RANDOM, 0);
+                run_random();
             "lanes12", "lanes14": begin
                 if (test_name != $sformatf("lanes%0d", LANES))
                     fail($sformatf("%s needs the design built with its LANES, this one has %0d", test_name, LANES));
