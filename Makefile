@@ -162,3 +162,4 @@ top-final: top-route lane-final
 
 top-signoff: top-final
 	signoff run signoff/fanon_rast.toml
+include flow/checks.mk

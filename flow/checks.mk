@@ -1,0 +1,90 @@
+# OWN PHYSICAL CHECKS
+# Inputs are copied first, since the flow rebuilds the routed databases in place.
+CHECK_RUN := build/own_checks
+CHECK_INPUT := $(CHECK_RUN)/input
+CHECK_DAMAGED := $(CHECK_RUN)/damaged
+CHECK_STA := sta -threads 2 -no_splash -exit
+CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LANE_NETLIST=$(CHECK_INPUT)/rast_lane.v LANE_SPEF=$(CHECK_INPUT)/rast_lane.spef \
+  TOP_NETLIST=$(CHECK_INPUT)/fanon_rast.v TOP_SPEF=$(CHECK_INPUT)/fanon_rast.spef
+ROUTED := $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef $(LANE)/route/rast_lane.def \
+  $(TOP)/route/fanon_rast.v $(TOP)/route/fanon_rast.spef $(TOP)/route/fanon_rast.def
+# The views are copied but not made prerequisites, since the main makefile would rebuild the lane for them.
+LANE_VIEWS := $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib
+FLAT_SESSIONS := flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF
+VIEW_SESSIONS := view_func_SS view_func_FF view_shift_SS view_shift_FF
+LANE_SESSIONS := lane_SS lane_TT lane_FF
+
+.PHONY: vt-check vt-check-fails ir-sum ir-sum-fails flat-timing flat-timing-fails model-agreement model-agreement-fails
+
+$(CHECK_INPUT)/stamp: $(ROUTED)
+	mkdir -p $(CHECK_INPUT)
+	cp $(ROUTED) $(LANE_VIEWS) $(CHECK_INPUT)/
+	touch $@
+
+# SLVT SHARE
+vt-check: $(CHECK_INPUT)/stamp
+	python3 flow/checks/vt_share.py --lane $(CHECK_INPUT)/rast_lane.def --top $(CHECK_INPUT)/fanon_rast.def
+
+vt-check-fails: $(CHECK_INPUT)/stamp
+	mkdir -p $(CHECK_DAMAGED)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(CHECK_INPUT)/rast_lane.def > $(CHECK_DAMAGED)/rast_lane.def
+	! python3 flow/checks/vt_share.py --lane $(CHECK_DAMAGED)/rast_lane.def --top $(CHECK_INPUT)/fanon_rast.def
+	head -c 2000000 $(CHECK_INPUT)/rast_lane.def > $(CHECK_DAMAGED)/rast_lane_cut.def
+	! python3 flow/checks/vt_share.py --lane $(CHECK_DAMAGED)/rast_lane_cut.def --top $(CHECK_INPUT)/fanon_rast.def
+
+# SUPPLY DROP THROUGH THE HIERARCHY
+ir-sum:
+	python3 flow/checks/ir_sum.py --lane build/signoff/rast_lane/report.json --top build/signoff/fanon_rast/report.json
+
+ir-sum-fails:
+	mkdir -p $(CHECK_DAMAGED)
+	printf '{"figures": {"ir_drop_pct": 0.45}, "checks": {"ir": {"items": [{"name": "drop/VDD", "text": "0.45 %%"}, {"name": "drop/VSS", "text": "0.43 %%"}]}}}\n' > $(CHECK_DAMAGED)/lane_report.json
+	printf '{"figures": {"ir_drop_pct": 2.7}, "checks": {"ir": {"items": [{"name": "drop/VDD", "text": "2.7 %%"}, {"name": "drop/VSS", "text": "2.4 %%"}]}}}\n' > $(CHECK_DAMAGED)/top_report.json
+	! python3 flow/checks/ir_sum.py --lane $(CHECK_DAMAGED)/lane_report.json --top $(CHECK_DAMAGED)/top_report.json
+	printf '{"figures": {"power_mw": 1.0}}\n' > $(CHECK_DAMAGED)/top_no_ir.json
+	! python3 flow/checks/ir_sum.py --lane $(CHECK_DAMAGED)/lane_report.json --top $(CHECK_DAMAGED)/top_no_ir.json
+
+# FLAT TIMING
+# Each session reads one corner and one mode. Run with make -j2 to take two sessions at a time.
+$(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
+	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
+	! grep -q '^Error' $(@D)/log
+
+$(CHECK_RUN)/lane_%/clock_arrivals.tsv: $(CHECK_INPUT)/stamp flow/checks/lane_clock.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	env $(CHECK_ENV) CORNER=$* OUT=$(@D) SDC=constraints/rast_lane.func.sdc $(CHECK_STA) flow/checks/lane_clock.tcl > $(@D)/log 2>&1
+	! grep -q '^Error' $(@D)/log
+
+flat-timing: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS:%=$(CHECK_RUN)/%/clock_arrivals.tsv)
+	python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_RUN)
+
+# The damaged run keeps the sessions but loses the SS clock arrivals of one lane's flops.
+flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS:%=$(CHECK_RUN)/%/clock_arrivals.tsv)
+	rm -rf $(CHECK_DAMAGED)/timing && mkdir -p $(CHECK_DAMAGED)/timing
+	cp -r $(FLAT_SESSIONS:%=$(CHECK_RUN)/%) $(LANE_SESSIONS:%=$(CHECK_RUN)/%) $(CHECK_DAMAGED)/timing/
+	sed -i -e 's/^\(row\[0\]\.column\[3\]\.u_lane\/[^\t]*\t\)\([0-9.]*\)$$/\1999/' $(CHECK_DAMAGED)/timing/flat_func_SS/clock_arrivals.tsv
+	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
+	rm $(CHECK_DAMAGED)/timing/lane_TT/clock_arrivals.tsv
+	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
+
+# MODEL AGREEMENT
+$(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
+	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc \
+	  LANE_VIEW=$(CHECK_INPUT)/rast_lane_$(shell echo $(word 2,$(subst _, ,$*)) | tr A-Z a-z).lib \
+	  $(CHECK_STA) flow/checks/view_timing.tcl > $(@D)/log 2>&1
+	! grep -q '^Error' $(@D)/log
+
+model-agreement: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv)
+	python3 flow/checks/hierarchy_timing.py agreement --run $(CHECK_RUN)
+
+# The damaged run times the top at SS with the lane's fast view, as a wrong corner's view would be.
+model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv)
+	rm -rf $(CHECK_DAMAGED)/agreement && mkdir -p $(CHECK_DAMAGED)/agreement/view_func_SS
+	cp -r $(FLAT_SESSIONS:%=$(CHECK_RUN)/%) $(patsubst %,$(CHECK_RUN)/%,$(filter-out view_func_SS,$(VIEW_SESSIONS))) $(CHECK_DAMAGED)/agreement/
+	env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/agreement/view_func_SS SDC=constraints/fanon_rast.func.sdc \
+	  LANE_VIEW=$(CHECK_INPUT)/rast_lane_ff.lib $(CHECK_STA) flow/checks/view_timing.tcl > $(CHECK_DAMAGED)/agreement/view_func_SS/log 2>&1
+	! python3 flow/checks/hierarchy_timing.py agreement --run $(CHECK_DAMAGED)/agreement

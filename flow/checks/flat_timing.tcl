@@ -1,0 +1,126 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT)
+set lane_master rast_lane
+
+# LIBRARIES
+# One corner a session, so that no clock latency mixes corners.
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# NETLISTS
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design fanon_rast
+
+set lanes [get_cells -filter "ref_name == $lane_master" *]
+if {[llength $lanes] == 0} {
+  error "no $lane_master instance in $::env(TOP_NETLIST)"
+}
+
+# CONSTRAINTS
+# The SDC goes in ahead of the parasitics, so that its port loads are annotated and the design is timed with
+# parasitics once. Its reference registers for the port budgets are then chosen from arrivals without wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+}
+
+# ANNOTATION
+# Drivers without parasitics are counted, since figures from them are not those of the layout.
+with_output_to_variable annotation { report_parasitic_annotation }
+puts $annotation
+foreach kind {unannotated partially} {
+  set $kind [expr {[regexp "Found (\\d+) $kind" $annotation -> count] ? $count : 0}]
+}
+
+# TIMING
+set figures [open $out/figures.tsv w]
+puts $figures "lanes\t[llength $lanes]"
+puts $figures "setup_wns\t[sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $figures "setup_tns\t[sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $figures "hold_wns\t[sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $figures "hold_tns\t[sta::format_time [sta::total_negative_slack_cmd min] 3]"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $out/setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $out/hold_ends.rpt
+
+# LANE PORT SLACK
+# A port has no timing node of its own. Paths through an input end on the loads inside the lane, and paths
+# through an output reach the loads outside it, so the worst slack of those loads is that of the port.
+proc leaf_loads {net} {
+  set loads {}
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  $iterator finish
+  return $loads
+}
+
+set pins [open $out/lane_pins.tsv w]
+foreach lane $lanes {
+  set lane_name [get_full_name $lane]
+  foreach port [get_pins -of_objects $lane] {
+    set direction [get_property $port direction]
+    set net [get_nets -quiet -of_objects $port]
+    set loads {}
+    if {[llength $net]} {
+      foreach load [leaf_loads $net] {
+        set inside [string equal -length [string length $lane_name/] $lane_name/ [get_full_name $load]]
+        if {$inside == ($direction eq "input")} {
+          lappend loads $load
+        }
+      }
+    }
+    set setup INF
+    set hold INF
+    foreach load $loads {
+      set setup [expr {min($setup, [get_property $load slack_max])}]
+      set hold [expr {min($hold, [get_property $load slack_min])}]
+    }
+    puts $pins "[get_full_name $port]\t$direction\t[llength $loads]\t$setup\t$hold"
+  }
+}
+close $pins
+
+# CLOCK INSERTION
+# Insertion is the late arrival of the rising clock at each flop's clock pin; skew is the spread of those arrivals.
+if {[llength [get_clocks -quiet clk]]} {
+  set arrivals [open $out/clock_arrivals.tsv w]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    puts $arrivals "[get_full_name $pin]\t[get_property $pin arrival_max_rise]"
+  }
+  close $arrivals
+
+  # The lane's clock pin is taken at the loads of its clock port inside the lane, the root of its own tree.
+  set roots [open $out/lane_clock_pins.tsv w]
+  foreach lane $lanes {
+    set lane_name [get_full_name $lane]
+    foreach load [leaf_loads [get_nets $lane_name/clk]] {
+      if {![string equal -length [string length $lane_name/] $lane_name/ [get_full_name $load]]} continue
+      puts $roots "$lane_name\t[get_full_name $load]\t[get_property $load arrival_max_rise]"
+    }
+  }
+  close $roots
+}
+
+puts $figures "unannotated_drivers\t$unannotated"
+puts $figures "partially_annotated_drivers\t$partially"
+close $figures

@@ -1,0 +1,47 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set lane_master rast_lane
+
+# LIBRARIES
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $::env(LANE_VIEW)
+
+# DESIGN
+read_verilog $::env(TOP_NETLIST)
+link_design fanon_rast
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_SPEF)
+
+set lanes [get_cells -filter "ref_name == $lane_master" *]
+if {[llength $lanes] == 0} {
+  error "no $lane_master instance in $::env(TOP_NETLIST)"
+}
+if {[llength [get_lib_cells -quiet */$lane_master]] == 0} {
+  error "$lane_master is not timed by its view"
+}
+
+# LANE PORT SLACK
+set pins [open $out/lane_pins.tsv w]
+foreach lane $lanes {
+  foreach port [get_pins -of_objects $lane] {
+    puts $pins "[get_full_name $port]\t[get_property $port direction]\t1\t[get_property $port slack_max]\t[get_property $port slack_min]"
+  }
+}
+close $pins
+
+# FIGURES
+set figures [open $out/figures.tsv w]
+puts $figures "lanes\t[llength $lanes]"
+puts $figures "setup_wns\t[sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $figures "hold_wns\t[sta::format_time [sta::worst_slack_cmd min] 3]"
+close $figures
