@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -155,9 +155,15 @@ top-route: top-shift-hold
 	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 
-top-final: top-route lane-final
-	$(STAGE) $(TOP)/final "$(TOP)/route/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
-	  $(PYTHON_EXE) flow/gds.py --def $(TOP)/route/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
+# The last shift-mode hold misses after extraction are repaired on the routed database.
+top-eco: top-route
+	$(STAGE) $(TOP)/eco "$(TOP)/route/fanon_rast.odb $(TOP)/route/fanon_rast.spef $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl" \
+	  env IN=$(TOP)/route SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 OUT=$(TOP)/eco \
+	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
+
+top-final: top-eco lane-final
+	$(STAGE) $(TOP)/final "$(TOP)/eco/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
+	  $(PYTHON_EXE) flow/gds.py --def $(TOP)/eco/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
 	  --lef $(LANE)/view/rast_lane.lef --gds $(LANE)/final/rast_lane.gds --blackbox fakeregfile_64x64
 
 top-signoff: top-final

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/fanon_rast/synth/fanon_rast.v"
-def = "build/fanon_rast/route/fanon_rast.def"
+def = "build/fanon_rast/eco/fanon_rast.def"
 gds = "build/fanon_rast/final/fanon_rast.gds"
 
 # MODES

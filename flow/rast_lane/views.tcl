@@ -3,12 +3,13 @@ read_db $::env(IN)/rast_lane.odb
 
 # TIMING VIEW CONSTRAINTS
 # The view is written without the port driving cell, since the model would otherwise count the slow driver into
-# every arc at every corner.
+# every arc at every corner, and without the derates, which the top applies to the view's arcs again.
 set source [open $::env(SDC)]
 set view_sdc $::env(OUT)/view_$corner.sdc
 set sink [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  set command [string trim $line]
+  if {![string match "set_driving_cell*" $command] && ![string match "set_timing_derate*" $command]} {
     puts $sink $line
   }
 }

@@ -1,0 +1,54 @@
+set design $::env(DESIGN)
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/$design.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach corner $corners {
+  read_spef -corner $corner $::env(IN)/$design.spef
+}
+
+# ECO ROUND
+# Hold is repaired on the extracted wires with a wider margin than before routing, then only the touched
+# nets are routed again.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+
+# FILL
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/$design.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT)/$design.spef
+}
+
+# REPORTS
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+read_sdc $::env(SDC)
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def
+write_verilog $::env(OUT)/$design.v
