@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -94,6 +94,17 @@ check-floorplan-fails: lane-place
 
 # TOP
 top: top-place
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, then the project's own checks.
+signoff: lane-final top-final
+	status=0; \
+	signoff run signoff/rast_lane.toml || status=1; \
+	signoff run signoff/fanon_rast.toml || status=1; \
+	for check in scan-check reset-check vt-check flat-timing model-agreement ir-sum; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # VERIFICATION
 bench:

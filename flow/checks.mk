@@ -7,7 +7,7 @@ CHECK_STA := sta -threads 2 -no_splash -exit
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LANE_NETLIST=$(CHECK_INPUT)/rast_lane.v LANE_SPEF=$(CHECK_INPUT)/rast_lane.spef \
   TOP_NETLIST=$(CHECK_INPUT)/fanon_rast.v TOP_SPEF=$(CHECK_INPUT)/fanon_rast.spef
 ROUTED := $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef $(LANE)/route/rast_lane.def \
-  $(TOP)/route/fanon_rast.v $(TOP)/route/fanon_rast.spef $(TOP)/route/fanon_rast.def
+  $(TOP)/eco/fanon_rast.v $(TOP)/eco/fanon_rast.spef $(TOP)/eco/fanon_rast.def
 # The views are copied but not made prerequisites, since the main makefile would rebuild the lane for them.
 LANE_VIEWS := $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib
 FLAT_SESSIONS := flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF
