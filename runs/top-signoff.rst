@@ -78,3 +78,80 @@ Causes and fixes:
 - parasitics: 5,586 nets have no parasitics. They are exactly the 14 seams times 399 pins where abutted lanes
   join pin to pin with no wire, and the routing check finds no open on them. This stays open as a fault of
   the check (see signoff/pending).
+
+Shift-mode hold after extraction
+--------------------------------
+
+With shift-mode hold repaired in its own session, the second whole run still found rst_n into the reset
+synchronizer 2.4 ps short at FF once the wires were extracted. An ECO stage now reads the routed database
+with its extracted parasitics, repairs shift-mode hold with a 15 ps margin and routes only the touched nets
+again (no router violations after it; shift hold +15.4 ps, functional setup +23.9 ps, hold +14.8 ps in the
+layout flow). The lane's views were also written again without the lane's derates.
+
+Second whole sign-off
+---------------------
+
+On the ECO'd top of commit 7f27c3d's flow (sources of commit c39699b), run with ``--record``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  parasitics   0 of 3 items passed
+    SIGNOFF OPEN fanon_rast (not signed off): 28 passed; open: parasitics
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack (sign-off, lanes by their views)
+     - +29.9 ps
+     - 0
+   * - hold slack
+     - +13.2 ps
+     - 0
+   * - IR drop, top (VDD, VSS)
+     - 1.86%, 2.16%
+     - 2.5%
+   * - IR drop, lane plus top (VDD, VSS)
+     - 2.30%, 2.59%
+     - 3%
+   * - power (workload activity)
+     - 320.4 mW
+     - none
+   * - throughput
+     - 1.959 results a cycle
+     - 1.95
+
+The IR figures are static, with the supplies ideal over every M9 strap; the plan's feed under a bump array
+was not modelled. Figures that rest on the SRAMs' typical-only views are estimates.
+
+Own checks on the same layout
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, functional setup at SS / hold at FF
+     - +7.3 ps / +5.1 ps, pass
+   * - flat timing, shift setup at SS / hold at FF
+     - +737.7 ps / +5.1 ps, pass
+   * - clock through the hierarchy at SS (FF)
+     - insertion 465.7 ps (283.5), skew 41.1 ps (33.6), neighbouring lanes within 8.6 ps (5.8), pass
+   * - lane clock alone at SS, TT, FF
+     - insertion 186.7, 137.7, 110.3 ps, skew at most 13.1 ps, pass
+   * - SLVT share
+     - lane 17.1%, top 11.2%, whole design 16.6%, pass
+   * - model agreement
+     - fail: job bus pins within 7.2 ps, result bus pins up to 52.1 ps, shift mode up to 70.9 ps
+   * - scan shift, four-state reset
+     - pass (run on the previous routed top)
+
+The model-agreement miss stays open in the pending list with its figures.
