@@ -108,3 +108,73 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - n/a
      - 39,496
      - 133,781
+   * - :doc:`lane-signoff`
+     - rast_lane
+     - routed, extracted (layout flow)
+     - +5.4
+     - 0
+     - +5.1
+     - n/a
+     - 0
+     - 28,933
+     - 4,698
+   * - :doc:`lane-signoff`
+     - rast_lane
+     - sign-off
+     - +16.8
+     - 0
+     - +5.1
+     - n/a
+     - 0
+     - 28,933
+     - 4,667 (cells)
+   * - :doc:`top-signoff`
+     - fanon_rast
+     - routed, west region at 30%
+     - n/a
+     - n/a
+     - n/a
+     - 789 (global)
+     - 37, stopped
+     - not recorded
+     - not recorded
+   * - :doc:`top-signoff`
+     - fanon_rast
+     - routed, extracted (layout flow)
+     - +37.7
+     - 0
+     - +5.3
+     - 22 edges
+     - 0
+     - 42,179
+     - 134,243
+   * - :doc:`top-signoff`
+     - fanon_rast
+     - first sign-off
+     - n/a
+     - n/a
+     - -17.7 (shift)
+     - n/a
+     - 0
+     - 42,179
+     - n/a
+   * - :doc:`top-signoff`
+     - fanon_rast
+     - ECO on the routed database
+     - +23.9
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - 43,369
+     - n/a
+   * - :doc:`top-signoff`
+     - fanon_rast
+     - second sign-off
+     - +29.9
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 43,369
+     - 6,280 (cells)

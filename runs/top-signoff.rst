@@ -152,6 +152,6 @@ Own checks on the same layout
    * - model agreement
      - fail: job bus pins within 7.2 ps, result bus pins up to 52.1 ps, shift mode up to 70.9 ps
    * - scan shift, four-state reset
-     - pass (run on the previous routed top)
+     - pass on this layout: 10 chains, 186 to 24,936 flops; every control output known after reset
 
 The model-agreement miss stays open in the pending list with its figures.
