@@ -67,6 +67,7 @@ plus Verilator, KLayout's Python module, Python 3 and GNU make. The ASAP7 platfo
     make bench                  sign-off function checks of both testbenches
     make lane-place             lane synthesis, floorplan and placement
     make top-place              lane views, top synthesis, floorplan and placement
+    make signoff                both levels from sources to GDS, the sign-off command on each, the own checks
     make lane-signoff           lane clock tree, routing, GDS and the whole sign-off run
     make top-signoff            the same for the top, with the lane's views and GDS
     make scan-check reset-check scan shift and four-state reset simulations
