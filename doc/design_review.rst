@@ -14,8 +14,8 @@ run. Row D-1 is a change to the plan made during design. It was checked by
 reasoning and by the testbench, with no separate review run.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
-top ``+test=workload``. Runs marked planned come with the first full pass of
-both levels through the flow.
+top ``+test=workload``. Layout figures come from the first full pass of both
+levels through the flow and the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +91,14 @@ both levels through the flow.
      - A balanced binary tree in the channel feeds every lane. The lane's
        ``vin_*`` and ``rin_*`` minimum input delay is 50 ps below the
        neighbor's fastest clock-to-output at FF.
-     - flat timing and hierarchy skew scripts (planned)
+     - flat timing and hierarchy skew scripts: hold at FF +5.1 ps flat, neighbouring lanes within 8.6 ps at SS
    * - DR-9
      - Point feeds on an M9 grid can drop 2.7% in the top alone at the
        slice's estimated 1.4 to 1.8 W/mm\ :sup:`2`, leaving nothing for the lane.
      - serious (estimate)
      - IR is split 0.5% to the lane and 2.5% to the top. The top is fed under
        each bump and analyzed placed, with the workload's power.
-     - IR sum script (planned)
+     - sign-off IR at both levels and the IR sum script: lane 0.44%, top 2.16% at worst, sum 2.59%
    * - DR-10
      - A lane of 72,000 cells passes a cell limit of twice the planned size.
      - serious (as reported)
@@ -141,7 +141,7 @@ both levels through the flow.
      - None needed. Port budgets count from the mean clock arrival at the port
        registers, so the insertion cancels. The integration notes carry the
        insertion for the chip clock tree.
-     - sign-off port budget timing at the top (planned)
+     - sign-off slack and clocks checks at the top, with port budgets from the mean arrival (passed)
    * - R2-5
      - A reset of one domain alone can leave the toggle handshake of the clear
        color out of step, so a commit is lost or the compute side waits
