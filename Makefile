@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -106,6 +106,20 @@ signoff: lane-final top-final
 	done; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# The views that chip integration takes: the lane's abstract, timing views and GDS, the top's GDS, netlist,
+# parasitics and constraints of both modes.
+handoff: lane-final top-final
+	rm -rf build/handoff
+	mkdir -p build/handoff/rast_lane build/handoff/fanon_rast
+	cp $(LANE)/view/rast_lane.lef $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib \
+	  $(LANE)/final/rast_lane.gds $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef build/handoff/rast_lane/
+	cp $(TOP)/final/fanon_rast.gds $(TOP)/eco/fanon_rast.v $(TOP)/eco/fanon_rast.spef \
+	  build/handoff/fanon_rast/
+	cp $(TOP)/synth/fanon_rast.v build/handoff/fanon_rast/fanon_rast.synth.v
+	cp constraints/fanon_rast.func.sdc constraints/fanon_rast.shift.sdc constraints/rast_lane.func.sdc \
+	  constraints/rast_lane.shift.sdc build/handoff/
+
 # VERIFICATION
 bench:
 	signoff run signoff/rast_lane.toml --only lock,design,bench
@@ -124,8 +138,10 @@ lane-views: lane-route
 	    $(PNR) flow/rast_lane/views.tcl || exit 1; \
 	done
 	mkdir -p $(LANE)/view
-	cp $(LANE)/views/SS/rast_lane.lef $(LANE)/views/SS/rast_lane_ss.lib $(LANE)/views/TT/rast_lane_tt.lib \
-	  $(LANE)/views/FF/rast_lane_ff.lib $(LANE)/view/
+	# Copied only when changed, so that the top is not synthesized again for nothing.
+	for view in SS/rast_lane.lef SS/rast_lane_ss.lib TT/rast_lane_tt.lib FF/rast_lane_ff.lib; do \
+	  cmp -s $(LANE)/views/$$view $(LANE)/view/$$(basename $$view) || cp $(LANE)/views/$$view $(LANE)/view/; \
+	done
 
 # TOP LAYOUT
 TOP_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
