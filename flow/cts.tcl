@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 # PORT BUDGETS FOLLOW THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
@@ -25,9 +26,11 @@ repair_timing -hold -hold_margin 5
 # SHIFT MODE HOLD
 # Shift mode moves every chain through SI at 5 ns; only its hold needs repair, at both corners.
 read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 

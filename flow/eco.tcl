@@ -1,9 +1,10 @@
 set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# Constraints define the clocks anew, so they are propagated after reading.
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach corner $corners {
@@ -15,6 +16,17 @@ foreach corner $corners {
 # nets are routed again.
 remove_fillers
 global_route -start_incremental
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en by case analysis, which repair leaves alone, and placement estimates missed its long
+# wires over the lanes: sign-off found one of its buffers driving scan enables 450 um away at 1.19 ns of slew.
+# The hold is lifted while the extracted wires are repaired.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 1 [get_ports scan_en]
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -45,6 +57,7 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

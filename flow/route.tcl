@@ -1,9 +1,10 @@
 set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Constraints define the clocks anew, so they are propagated after reading.
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

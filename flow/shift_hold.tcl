@@ -1,15 +1,17 @@
 set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 # SHIFT MODE HOLD
 # A session of its own with the shift constraints alone: the functional ones take rst_n's hold check out as an
 # asynchronous input, and that exception would stay in force over the shift constraints in a shared session.
 read_sdc $::env(SHIFT_SDC)
+# Constraints define the clocks anew, so they are propagated after reading.
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -placement
+
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
