@@ -20,7 +20,8 @@ global_route -start_incremental
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, which repair leaves alone, and placement estimates missed its long
 # wires over the lanes: sign-off found one of its buffers driving scan enables 450 um away at 1.19 ns of slew.
-# The hold is lifted while the extracted wires are repaired.
+# The hold is lifted while the extracted wires are repaired. A margin of 40% instead of 20% put in 1,110
+# buffers and broke setup by 41 ps.
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 20 -cap_margin 20
