@@ -11,7 +11,7 @@ compose the colored coverage into double-buffered SRAM, and finished tiles
 leave on the east edge as a stream of premultiplied RGBA16 pixels.
 
 The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns). It has
-16 lanes and synthesizes to about 430,400 cells plus eight 64x64 SRAM macros.
+16 lanes and synthesizes to about 429,300 cells plus eight 64x64 SRAM macros.
 It finishes one 4x4 group every 8 cycles, which is two coverage results per
 cycle.
 
@@ -38,7 +38,7 @@ Levels and names
    * - top
      - ``fanon_rast``
      - 1
-     - about 33,400, plus 8 SRAMs
+     - about 32,300, plus 8 SRAMs
 
 The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
 are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes.
@@ -70,7 +70,7 @@ Synthesis of the top maps its adders without the kit's full-adder cells
 (``FAx1_ASAP7_75t_*``). After the clock tree the blenders' 16x8 products missed
 setup by 110 ps through chains of these cells, which the synthesis estimate had
 passed. Without them the top grew to 32,942 cells, and the current RTL
-synthesizes to 33,391 cells. The lane synthesizes to 24,812 cells at sign-off.
+synthesizes to 32,304 cells against the lane views written without derates. The lane synthesizes to 24,812 cells at sign-off.
 The ``LANES`` rule counts the first synthesis, so these later counts do not
 reopen it.
 
