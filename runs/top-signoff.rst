@@ -155,3 +155,25 @@ Own checks on the same layout
      - pass on this layout: 10 chains, 186 to 24,936 flops; every control output known after reset
 
 The model-agreement miss stays open in the pending list with its figures.
+
+Clean rebuild and third sign-off
+--------------------------------
+
+A rebuild of the top from its sources gave a netlist of 32,280 cells (the earlier layout had been synthesized
+against lane views that still carried derates), and its sign-off failed slew: one buffer drove scan enables
+450 um away at 1.19 ns. Both modes hold scan_en by case analysis, which repair leaves alone, and placement
+estimates missed the long wire over the lanes. The ECO stage now lifts the hold and repairs the extracted
+wires (79 slew misses, 477 buffers) before shift-mode hold. Five pins stay over, worst 0.419 ns; a round at
+a 40% margin cleared more but broke setup by 41 ps, so it was not kept::
+
+    FAIL->OPEN  electrical   7 of 13 items passed
+            slew/func/SS: 5 pins over; worst load_slew23209/A 0.4193 ns (at most 0.32)
+    OPEN  parasitics   0 of 3 items passed
+    PASS  slack, clocks, ir, lvs, drc, mutants, levels and the rest
+    SIGNOFF OPEN fanon_rast (not signed off): 27 passed; open: parasitics, electrical
+
+Figures: setup +26.4 ps, hold +15.4 ps, clock insertion 439 ps and skew 23 ps at the top's registers,
+IR 1.95% (VDD) and 2.16% (VSS), power 321.0 mW. Own checks on the same layout: flat setup +2.8 ps at SS and
+hold +5.1 ps at FF, shift +742.7 / +5.1 ps; hierarchy insertion 471.2 ps and skew 34.3 ps, neighbouring
+lanes within 7.0 ps; IR sums 2.39% and 2.59%; SLVT 17.5% over the design; scan shift 10 of 10 chains;
+model agreement fails as before.

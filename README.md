@@ -14,28 +14,29 @@ design review in doc/design_review.rst.
 ## Status
 
 The design is **not signed off**. The lane (`rast_lane`) passes the sign-off command whole: SIGNOFF PASS,
-28 checks. The top (`fanon_rast`) ends SIGNOFF OPEN: 28 checks pass and one stays open, the parasitics
-check, which counts the 5,586 pin-to-pin nets between abutted lanes as unrouted (a fault of the check,
-listed in signoff/pending with the check that stands in). The project's model-agreement check also
-fails and is listed there. Both levels were routed to GDS from one build; the top's GDS holds the lanes'
-own layout.
+28 checks. The top (`fanon_rast`) ends SIGNOFF OPEN: 27 checks pass and two stay open in signoff/pending.
+The parasitics check counts the 5,586 pin-to-pin nets between abutted lanes as unrouted, which is a fault
+of the check (the routing check finds no open, and the floorplan check holds every pin to its twin). Five
+pins stay over the slew limit after the ECO (worst 0.419 ns against 0.32 ns). The project's
+model-agreement check also fails and is listed there. Both levels were built from one clean flow to GDS;
+the top's GDS holds the lanes' own layout.
 
 RTL freeze is declared at commit `282cb73`, the last commit that changes rtl/. The figures below come
-from the sign-off runs and own checks recorded in runs/ on the sources of commit `c39699b` (RTL of
-`282cb73`, flow scripts of `7f27c3d` onwards).
+from the sign-off runs and own checks of the flow at commit `f718672`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock | 1.06 GHz at SS, 0.63 V, 100 C, hold at FF | lane setup +16.8 ps, hold +5.1 ps; top setup +29.9 ps, hold +13.2 ps (sign-off); flat: setup +7.3 ps, hold +5.1 ps | runs/lane-signoff.rst, runs/top-signoff.rst |
-| shift mode | 200 MHz | flat: setup +737.7 ps, hold +5.1 ps | runs/top-signoff.rst |
+| compute clock | 1.06 GHz at SS, 0.63 V, 100 C, hold at FF | lane setup +16.8 ps, hold +5.1 ps; top setup +26.4 ps, hold +15.4 ps (sign-off); flat setup +2.8 ps, hold +5.1 ps | runs/lane-signoff.rst, runs/top-signoff.rst |
+| shift mode | 200 MHz | flat setup +742.7 ps, hold +5.1 ps | flat timing script |
 | lane latency | one constant, at most 64 cycles | 47 cycles for all 16 strap values | lane testbench, FIGURE latency_cycles |
 | throughput | at least 1.95 results a cycle with 16 lanes | 1.959 | top testbench, +test=workload |
 | lane clock | insertion at most 350 ps, skew at most 80 ps | 186.7 / 13.1 ps at SS, 110.3 / 12.4 ps at FF | flat timing script |
-| clock through the hierarchy | insertion at most 595 ps, skew at most 100 ps | 465.7 ps, 41.1 ps at SS; neighbouring lanes within 8.6 ps | flat timing script |
-| model agreement | lane views within 10 ps of flat timing | job bus within 7.2 ps; result bus up to 52.1 ps, shift mode up to 70.9 ps: **open** | model-agreement script |
-| IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.44%, top 1.86% (VDD) and 2.16% (VSS), sum 2.30% and 2.59% | sign-off, IR sum script |
-| SLVT share | at most 25% of cells | lane 17.1%, top 11.2%, whole design 16.6% | SLVT script |
-| size | about 402,000 placed cells | synthesis 16 x 24,812 + 33,367 = 430,359; routed 16 x 28,933 + 43,369 = 506,297 | runs/first-synthesis.rst |
+| clock through the hierarchy | insertion at most 595 ps, skew at most 100 ps | 471.2 ps, 34.3 ps at SS; neighbouring lanes within 7.0 ps | flat timing script |
+| model agreement | lane views within 10 ps of flat timing | job bus within 7.2 ps; result bus and shift mode beyond 10 ps: **open** | model-agreement script |
+| slew | Liberty limits | 5 pins over at SS, worst 0.419 ns: **open** | sign-off electrical |
+| IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.44%, top 1.95% (VDD) and 2.16% (VSS), sums 2.39% and 2.59% | sign-off, IR sum script |
+| SLVT share | at most 25% of cells | lane 17.1%, top 20.8%, whole design 17.5% | SLVT script |
+| size | about 402,000 placed cells | synthesis 16 x 24,812 + 32,280 = 429,272; routed 16 x 28,933 + 44,496 = 507,424 | runs/first-synthesis.rst, SLVT script |
 | lane outline | about 3:2 at 58% | 108.864 x 72.36 um, 63% routed | runs/lane-placement.rst |
 | top outline | about 840 x 145 um planned | 977.184 x 156.6 um | doc/plan.rst, Floorplan |
 | channel between rows | at most 10 um | 7.56 um | flow/check_floorplan.py |
@@ -46,16 +47,16 @@ from the sign-off runs and own checks recorded in runs/ on the sources of commit
 
 Open:
 
-- the parasitics check's count of the abutted seam nets (signoff/pending, a fault of the check);
-- model agreement: the lane's result bus and shift-mode arcs in its views differ from flat timing by more
-  than 10 ps, cause not yet found;
+- the parasitics check's count of the abutted seam nets (a fault of the check);
+- five slew misses left by the ECO's scan-enable repair; a wider repair margin broke setup;
+- model agreement: the lane views' result bus and shift-mode arcs differ from flat timing by more than
+  10 ps, cause not yet found;
 - IR drop is judged with ideal supplies over every M9 strap, not fed under a bump array;
-- the routed cell count is 26% over the planned 402,000, mostly clock, hold and port buffers (the lane
-  alone carries about 1,200 hold buffers for its seam and shift-mode hold);
+- the routed cell count is 26% over the planned 402,000, mostly clock, hold and repair buffers;
 - the clock segment from the port to the lanes' pins is about 279 ps against the planned 245 ps, inside
   the 595 ps total;
-- the top's mutant draw leaves survivors that the testbench reasons equivalent under the protocol
-  (doc/plan.rst, Verification).
+- the flow reads both versions of the kit's SIMPLE RVT fast library, taking delays from the later one;
+- the top's mutant draw leaves survivors that the testbench reasons equivalent under the protocol.
 
 ## Building
 
