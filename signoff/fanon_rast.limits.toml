@@ -65,3 +65,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_results_per_cycle"
 min = 1.95
+
+[[goal]]
+figure = "die_area_um2"
+max = 153030

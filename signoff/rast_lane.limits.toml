@@ -24,3 +24,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 7880
