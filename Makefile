@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 PICTURE := $(PYTHON_EXE)
 LANE := build/rast_lane
 TOP := build/fanon_rast
-LANE_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
 .PHONY: all signoff handoff lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
@@ -133,7 +133,7 @@ clean:
 LANE_VIEW_STAGE ?= route
 lane-views: lane-route
 	for corner in SS TT FF; do \
-	  $(STAGE) $(LANE)/views/$$corner "$(LANE)/$(LANE_VIEW_STAGE)/rast_lane.odb $(LANE_SDC) flow/libs.tcl flow/rast_lane/views.tcl" \
+	  $(STAGE) $(LANE)/views/$$corner "$(LANE)/$(LANE_VIEW_STAGE)/rast_lane.odb $(LANE_SDC) flow/libs.tcl flow/kit_libs.tcl flow/rast_lane/views.tcl" \
 	    env IN=$(LANE)/$(LANE_VIEW_STAGE) SDC=$(LANE_SDC) OUT=$(LANE)/views/$$corner LIB_CORNER=$$corner \
 	    $(PNR) flow/rast_lane/views.tcl || exit 1; \
 	done
@@ -144,7 +144,7 @@ lane-views: lane-route
 	done
 
 # TOP LAYOUT
-TOP_SCRIPTS := flow/libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 TOP_SDC := constraints/fanon_rast.func.sdc
 TOP_NETLIST ?= $(TOP)/synth/fanon_rast.v
 TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

@@ -46,13 +46,13 @@ ir-sum-fails:
 
 # FLAT TIMING
 # Each session reads one corner and one mode. Run with make -j2 to take two sessions at a time.
-$(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl
+$(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl flow/kit_libs.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
 	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
 
-$(CHECK_RUN)/lane_%/clock_arrivals.tsv: $(CHECK_INPUT)/stamp flow/checks/lane_clock.tcl
+$(CHECK_RUN)/lane_%/clock_arrivals.tsv: $(CHECK_INPUT)/stamp flow/checks/lane_clock.tcl flow/kit_libs.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) CORNER=$* OUT=$(@D) SDC=constraints/rast_lane.func.sdc $(CHECK_STA) flow/checks/lane_clock.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
@@ -70,7 +70,7 @@ flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS
 	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
 
 # MODEL AGREEMENT
-$(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl
+$(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl flow/kit_libs.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
 	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc \

@@ -15,14 +15,11 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
   read_lef $lef
 }
 
+source [file join [file dirname [info script]] kit_libs.tcl]
 foreach lib_corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*] {
-        read_liberty {*}$corner_option $lib
-      }
-    }
+  foreach lib [kit_liberty_files $platform $lib_corner] {
+    read_liberty {*}$corner_option $lib
   }
   # Extra views are named for the slow corner; each corner takes its own file where one exists.
   foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {

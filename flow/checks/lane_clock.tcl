@@ -3,12 +3,9 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 
 # LIBRARIES
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      read_liberty $lib
-    }
-  }
+source flow/kit_libs.tcl
+foreach lib [kit_liberty_files $platform $corner] {
+  read_liberty $lib
 }
 
 # DESIGN

@@ -4,12 +4,9 @@ set out $::env(OUT)
 set lane_master rast_lane
 
 # LIBRARIES
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      read_liberty $lib
-    }
-  }
+source flow/kit_libs.tcl
+foreach lib [kit_liberty_files $platform $corner] {
+  read_liberty $lib
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $::env(LANE_VIEW)
