@@ -10,8 +10,8 @@ ROUTED := $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef $(LANE)/route/r
   $(TOP)/eco/fanon_rast.v $(TOP)/eco/fanon_rast.spef $(TOP)/eco/fanon_rast.def
 # The views are copied but not made prerequisites, since the main makefile would rebuild the lane for them.
 LANE_VIEWS := $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib
-FLAT_SESSIONS := flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF
-VIEW_SESSIONS := view_func_SS view_func_FF view_shift_SS view_shift_FF
+FLAT_SESSIONS := flat_func_SS flat_func_TT flat_func_FF flat_shift_SS flat_shift_TT flat_shift_FF
+VIEW_SESSIONS := view_func_SS view_func_TT view_func_FF view_shift_SS view_shift_TT view_shift_FF
 LANE_SESSIONS := lane_SS lane_TT lane_FF
 
 .PHONY: vt-check vt-check-fails ir-sum ir-sum-fails flat-timing flat-timing-fails model-agreement model-agreement-fails
@@ -45,10 +45,13 @@ ir-sum-fails:
 	! python3 flow/checks/ir_sum.py --lane $(CHECK_DAMAGED)/lane_report.json --top $(CHECK_DAMAGED)/top_no_ir.json
 
 # FLAT TIMING
-# Each session reads one corner and one mode. Run with make -j2 to take two sessions at a time.
-$(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl flow/kit_libs.tcl
+# Each session reads one corner and one mode. Run with make -j3 to take three sessions at a time. A flat session
+# times again by path the lane pins where the view session of its mode and corner differs.
+$(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl flow/kit_libs.tcl flow/open_gates.tcl \
+  $(CHECK_RUN)/view_%/lane_pins.tsv
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
+	  VIEW_PINS=$(CHECK_RUN)/view_$*/lane_pins.tsv \
 	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
 
@@ -70,7 +73,7 @@ flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS
 	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
 
 # MODEL AGREEMENT
-$(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl flow/kit_libs.tcl
+$(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl flow/kit_libs.tcl flow/open_gates.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
 	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc \
@@ -88,3 +91,36 @@ model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SE
 	env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/agreement/view_func_SS SDC=constraints/fanon_rast.func.sdc \
 	  LANE_VIEW=$(CHECK_INPUT)/rast_lane_ff.lib $(CHECK_STA) flow/checks/view_timing.tcl > $(CHECK_DAMAGED)/agreement/view_func_SS/log 2>&1
 	! python3 flow/checks/hierarchy_timing.py agreement --run $(CHECK_DAMAGED)/agreement
+
+# CELLS ADDED BY LAYOUT
+# The census of added buffers, inverters and other cells, by class and by the stage that added them.
+BUFFER_RUN := $(CHECK_RUN)/buffers
+LANE_STAGES := floorplan place cts route
+TOP_STAGES := floorplan place cts route eco
+
+.PHONY: buffer-count buffer-count-fails
+
+buffer-count:
+	rm -rf $(BUFFER_RUN) && mkdir -p $(BUFFER_RUN)/input
+	cp $(LANE)/synth/rast_lane.v $(BUFFER_RUN)/input/rast_lane.synth.v
+	cp $(TOP)/synth/fanon_rast.v $(BUFFER_RUN)/input/fanon_rast.synth.v
+	for stage in $(LANE_STAGES); do \
+	  cp $(LANE)/$$stage/rast_lane.def $(BUFFER_RUN)/input/rast_lane.$$stage.def && \
+	  cp $(LANE)/$$stage/log $(BUFFER_RUN)/input/rast_lane.$$stage.log || exit 1; \
+	done
+	for stage in $(TOP_STAGES); do \
+	  cp $(TOP)/$$stage/fanon_rast.def $(BUFFER_RUN)/input/fanon_rast.$$stage.def && \
+	  cp $(TOP)/$$stage/log $(BUFFER_RUN)/input/fanon_rast.$$stage.log || exit 1; \
+	done
+	python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/input \
+	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/out
+	python3 flow/checks/buffer_count.py --level fanon_rast --input $(BUFFER_RUN)/input \
+	  --stages floorplan,place,cts,route,eco --out $(BUFFER_RUN)/out
+
+# The lane's routed DEF loses its last lines, so the census must fail.
+buffer-count-fails:
+	rm -rf $(BUFFER_RUN)/damaged && mkdir -p $(BUFFER_RUN)/damaged
+	cp $(BUFFER_RUN)/input/rast_lane.* $(BUFFER_RUN)/damaged/
+	head -c 20000000 $(BUFFER_RUN)/input/rast_lane.route.def > $(BUFFER_RUN)/damaged/rast_lane.route.def
+	! python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/damaged \
+	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/damaged/out

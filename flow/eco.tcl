@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+source $::env(FLOW_DIR)/open_gates.tcl
+time_through_clock_gates
 # Constraints define the clocks anew, so they are propagated after reading.
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 # A session of its own with the shift constraints alone: the functional ones take rst_n's hold check out as an
 # asynchronous input, and that exception would stay in force over the shift constraints in a shared session.
 read_sdc $::env(SHIFT_SDC)
+source $::env(FLOW_DIR)/open_gates.tcl
+time_through_clock_gates
 # Constraints define the clocks anew, so they are propagated after reading.
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

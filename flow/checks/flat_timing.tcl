@@ -27,6 +27,8 @@ if {[llength $lanes] == 0} {
 # parasitics once. Its reference registers for the port budgets are then chosen from arrivals without wires.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/open_gates.tcl
+time_through_clock_gates
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -71,10 +73,61 @@ proc leaf_loads {net} {
   return $loads
 }
 
+# The slack property of a pin inside the design can read tens of ps better than the worst path through it (seen
+# on the result bus between lanes). Where a view session's figures are given, every pin that differs from them by
+# more than 5 ps is timed again by its worst path.
+set view_slack {}
+if {[info exists ::env(VIEW_PINS)]} {
+  set source [open $::env(VIEW_PINS)]
+  foreach line [split [string trim [read $source]] "\n"] {
+    lassign [split $line "\t"] name direction count setup hold
+    dict set view_slack $name [list $setup $hold]
+  }
+  close $source
+  if {[dict size $view_slack] == 0} {
+    error "no pin in $::env(VIEW_PINS)"
+  }
+}
+
+proc differs {first second} {
+  set first_infinite [string equal -nocase $first inf]
+  set second_infinite [string equal -nocase $second inf]
+  if {$first_infinite || $second_infinite} {
+    return [expr {$first_infinite != $second_infinite}]
+  }
+  return [expr {abs($first - $second) > 5.0}]
+}
+
+# Both ends of a seam net share their loads, so each set of loads is searched once. A search takes about a
+# second at this size, so at most 1,500 are made; the pins beyond keep their property.
+set searched {}
+set search_limit 1500
+proc path_slack {loads delay property} {
+  global searched search_limit
+  set key [list $delay {*}[lsort [lmap load $loads { get_full_name $load }]]]
+  if {[dict exists $searched $key]} {
+    return [dict get $searched $key]
+  }
+  if {[dict size $searched] >= $search_limit} {
+    return $property
+  }
+  set slack INF
+  foreach load $loads {
+    set paths [find_timing_paths -through $load -path_delay $delay]
+    if {[llength $paths]} {
+      set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  dict set searched $key $slack
+  return $slack
+}
+
 set pins [open $out/lane_pins.tsv w]
+set retimed [open $out/path_pins.tsv w]
 foreach lane $lanes {
   set lane_name [get_full_name $lane]
   foreach port [get_pins -of_objects $lane] {
+    set name [get_full_name $port]
     set direction [get_property $port direction]
     set net [get_nets -quiet -of_objects $port]
     set loads {}
@@ -92,9 +145,25 @@ foreach lane $lanes {
       set setup [expr {min($setup, [get_property $load slack_max])}]
       set hold [expr {min($hold, [get_property $load slack_min])}]
     }
-    puts $pins "[get_full_name $port]\t$direction\t[llength $loads]\t$setup\t$hold"
+    set port_name [lindex [split $name /] end]
+    set compared [regexp {^(vin_|vout_|rin_|rout_|scan_|rst_n)} $port_name]
+    if {$compared && [dict exists $view_slack $name]} {
+      lassign [dict get $view_slack $name] view_setup view_hold
+      if {[differs $setup $view_setup]} {
+        set property $setup
+        set setup [path_slack $loads max $setup]
+        puts $retimed "$name\tsetup\t$property\t$setup"
+      }
+      if {[differs $hold $view_hold]} {
+        set property $hold
+        set hold [path_slack $loads min $hold]
+        puts $retimed "$name\thold\t$property\t$hold"
+      }
+    }
+    puts $pins "$name\t$direction\t[llength $loads]\t$setup\t$hold"
   }
 }
+close $retimed
 close $pins
 
 # CLOCK INSERTION

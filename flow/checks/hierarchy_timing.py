@@ -180,12 +180,19 @@ def agreement(args):
     print(f"{'mode':6} {'corner':6} {'check':6} {'ports':7} {'pins':>6} {'no path':>8} {'over':>6} "
           f"{'view-flat ps':>17}  worst pin")
     for mode in ("func", "shift"):
-        for corner, check, column in (("SS", "setup", 3), ("FF", "hold", 4)):
+        for corner, check, column in [(corner, check, column) for corner in ("SS", "TT", "FF")
+                                      for check, column in (("setup", 3), ("hold", 4))]:
             read_figures(run / f"flat_{mode}_{corner}", FLAT_KEYS)
             read_figures(run / f"view_{mode}_{corner}", VIEW_KEYS)
             flat_rows = read_table(run / f"flat_{mode}_{corner}" / "lane_pins.tsv", 5)
             view_rows = read_table(run / f"view_{mode}_{corner}" / "lane_pins.tsv", 5)
             view = {row[0]: row for row in view_rows}
+            retimed = (run / f"flat_{mode}_{corner}" / "path_pins.tsv")
+            if not retimed.exists():
+                raise Unreadable(f"{retimed}: missing")
+            if check == "setup":
+                count = len(retimed.read_text().splitlines())
+                print(f"{mode:6} {corner:6} pins timed again by path in the flat session: {count}")
             compared = 0
             for group in PORT_GROUPS:
                 differences = []

@@ -16,6 +16,8 @@ read_verilog $::env(TOP_NETLIST)
 link_design fanon_rast
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/open_gates.tcl
+time_through_clock_gates
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 

@@ -3,13 +3,16 @@ read_db $::env(IN)/rast_lane.odb
 
 # TIMING VIEW CONSTRAINTS
 # The view is written without the port driving cell, since the model would otherwise count the slow driver into
-# every arc at every corner, and without the derates, which the top applies to the view's arcs again.
+# every arc at every corner. The derates stay: the model writer leaves them out of its delay arcs, for the top to
+# derate, but its setup and hold arcs then carry the lane's own early and late paths, as flat timing does.
+# The scan enable is left free, so that one view carries the arcs of both modes; the top's case analysis then
+# picks the mode.
 set source [open $::env(SDC)]
 set view_sdc $::env(OUT)/view_$corner.sdc
 set sink [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
   set command [string trim $line]
-  if {![string match "set_driving_cell*" $command] && ![string match "set_timing_derate*" $command]} {
+  if {![string match "set_driving_cell*" $command] && ![string match "set_case_analysis*scan_en*" $command]} {
     puts $sink $line
   }
 }
