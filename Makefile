@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff handoff lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff top-abstract lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -107,18 +107,37 @@ signoff: lane-final top-final
 	exit $$status
 
 # HAND-OFF VIEWS
-# The views that chip integration takes: the lane's abstract, timing views and GDS, the top's GDS, netlist,
-# parasitics and constraints of both modes.
-handoff: lane-final top-final
-	rm -rf build/handoff
-	mkdir -p build/handoff/rast_lane build/handoff/fanon_rast
-	cp $(LANE)/view/rast_lane.lef $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib \
-	  $(LANE)/final/rast_lane.gds $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef build/handoff/rast_lane/
-	cp $(TOP)/final/fanon_rast.gds $(TOP)/eco/fanon_rast.v $(TOP)/eco/fanon_rast.spef \
-	  build/handoff/fanon_rast/
-	cp $(TOP)/synth/fanon_rast.v build/handoff/fanon_rast/fanon_rast.synth.v
-	cp constraints/fanon_rast.func.sdc constraints/fanon_rast.shift.sdc constraints/rast_lane.func.sdc \
-	  constraints/rast_lane.shift.sdc build/handoff/
+# The views that chip integration takes, for both levels: GDS, abstract, timing views, netlists, parasitics and the
+# constraints of both modes as sign-off reads them. The extraction rules have one corner, so each corner's
+# parasitics are the same extraction under its corner's name.
+HANDOFF := build/handoff
+HANDOFF_STA := sta -threads 2 -no_splash -exit
+
+top-abstract: top-eco
+	$(STAGE) $(TOP)/abstract "$(TOP)/eco/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
+	  env IN=$(TOP)/eco OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
+
+handoff: lane-final lane-views top-final top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rast_lane $(HANDOFF)/fanon_rast
+	cp $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib \
+	  $(LANE)/view/rast_lane_ff.lib $(LANE)/route/rast_lane.v $(HANDOFF)/rast_lane/
+	cp $(TOP)/final/fanon_rast.gds $(TOP)/abstract/fanon_rast.lef $(TOP)/eco/fanon_rast.v $(HANDOFF)/fanon_rast/
+	cat $(TOP)/eco/fanon_rast.v $(LANE)/route/rast_lane.v > $(HANDOFF)/fanon_rast/fanon_rast_with_lanes.v
+	for corner in ss tt ff; do \
+	  cp $(LANE)/route/rast_lane.spef $(HANDOFF)/rast_lane/rast_lane_$$corner.spef; \
+	  cp $(TOP)/eco/fanon_rast.spef $(HANDOFF)/fanon_rast/fanon_rast_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=rast_lane NETLIST=$(LANE)/route/rast_lane.v SPEF=$(LANE)/route/rast_lane.spef \
+	    SDC=constraints/rast_lane.$$mode.sdc OUT=$(HANDOFF)/rast_lane/rast_lane.$$mode.sdc \
+	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/rast_lane/sdc_$$mode.log 2>&1 || exit 1; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=fanon_rast NETLIST=$(TOP)/eco/fanon_rast.v SPEF=$(TOP)/eco/fanon_rast.spef \
+	    EXTRA_LIBS="$(TOP_LIBS)" SDC=constraints/fanon_rast.$$mode.sdc OUT=$(HANDOFF)/fanon_rast/fanon_rast.$$mode.sdc \
+	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/fanon_rast/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	! grep -l '^Error' $(HANDOFF)/*/sdc_*.log
+	ls -l $(HANDOFF)/rast_lane $(HANDOFF)/fanon_rast
 
 # VERIFICATION
 bench:
@@ -144,7 +163,7 @@ lane-views: lane-route
 	done
 
 # TOP LAYOUT
-TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 TOP_SDC := constraints/fanon_rast.func.sdc
 TOP_NETLIST ?= $(TOP)/synth/fanon_rast.v
 TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -178,7 +197,7 @@ top-shift-hold: top-cts
 	  $(PNR) flow/shift_hold.tcl
 
 top-route: top-shift-hold
-	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
+	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl flow/fanon_rast/global_route.tcl" \
 	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 

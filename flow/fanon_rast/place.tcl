@@ -37,9 +37,14 @@ foreach port [lsort [get_ports {scan_in* scan_out*}]] {
 }
 
 # REPAIR
+# Both modes hold scan_en and test_mode by case analysis, which repair leaves alone. They are freed while the
+# design is repaired, so that the enables' long wires over the lanes and along the channel get their buffer
+# tree here, and not only after routing.
 estimate_parasitics -placement
 buffer_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
