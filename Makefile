@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff handoff top-abstract lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -143,6 +143,10 @@ handoff: lane-final lane-views top-final top-abstract
 bench:
 	signoff run signoff/rast_lane.toml --only lock,design,bench
 	signoff run signoff/fanon_rast.toml --only lock,design,bench
+
+# The lane's slot assertion must fire when a neighbour's result meets the lane's own.
+lane-slot-assert-fails:
+	sh tests/lane/slot_assert_fails.sh
 
 clean:
 	rm -rf build/*

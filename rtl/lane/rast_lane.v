@@ -315,4 +315,25 @@ module rast_lane (
         rout_data <= result_valid ? result_data : rin_data;
     end
 
+    // SLOT CHECK
+    // The marker holds its pattern only once a reset has loaded it, because random or all-ones start
+    // values (gate simulation of the top) match a 32-bit pattern only by chance, so no judgement is made
+    // before the first reset.
+    localparam [31:0] RESET_MARK = 32'h5A3C_96E1;
+
+    reg [31:0] reset_mark;                         // read by the assertion only
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_mark <= RESET_MARK;
+        end
+    end
+
+    // Results of one row are slotted so a lane's own result never meets a passing one.
+    always @(posedge clk) begin
+        if (rst_n && reset_mark == RESET_MARK) begin
+            result_slot_free: assert (!(result_valid && rin_valid));
+        end
+    end
+
 endmodule

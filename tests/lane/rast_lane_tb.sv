@@ -345,6 +345,7 @@ module rast_lane_tb;
   int passthrough_checked = 0;
   int cycle_limit = 1000000;
   bit reset_applied = 1'b0;
+  bit reset_noise = 1'b0;
   bit last_rst_low = 1'b1;
   logic last_vin_valid = 1'b0;
   logic [2:0] last_vin_lane = 3'd0;
@@ -408,9 +409,11 @@ module rast_lane_tb;
       finish_fail($sformatf("watchdog, run exceeded %0d cycles", cycle_limit));
 
     // JOB PASS-THROUGH
-    if (cycle > 0 && (vout_valid !== last_vin_valid || vout_lane !== last_vin_lane || vout_data !== last_vin_data))
-      report_error($sformatf("vout valid %b lane %0d differs from vin of the previous cycle (valid %b lane %0d)%s",
-                             vout_valid, vout_lane, last_vin_valid, last_vin_lane,
+    // A reset cycle clears the valid bit, and the lane and data still follow.
+    if (cycle > 0 && (vout_valid !== (last_rst_low ? 1'b0 : last_vin_valid) || vout_lane !== last_vin_lane
+                      || vout_data !== last_vin_data))
+      report_error($sformatf("vout valid %b lane %0d differs from vin of the previous cycle (valid %b lane %0d%s)%s",
+                             vout_valid, vout_lane, last_vin_valid, last_vin_lane, last_rst_low ? ", in reset" : "",
                              (vout_data !== last_vin_data) ? ", data differs" : ""));
 
     // RESULT BUS
@@ -518,7 +521,10 @@ module rast_lane_tb;
       sent_cycle[t % HISTORY] = t;
     end else begin
       other_lane = strap_col + 3'(1 + random_below(7));
-      if (!hold_reset && chance(vin_busy)) begin
+      if (hold_reset && reset_noise) begin
+        vin_valid = chance(50);
+        vin_lane = 3'(random_below(8));
+      end else if (!hold_reset && chance(vin_busy)) begin
         vin_valid = 1'b1;
         vin_lane = other_lane;
       end else begin
@@ -529,7 +535,10 @@ module rast_lane_tb;
     end
 
     rin_data = R'(next_random());
-    rin_valid = !hold_reset && chance(rin_busy) && !result_due(t + 1);
+    if (hold_reset)
+      rin_valid = reset_noise && chance(50);
+    else
+      rin_valid = chance(rin_busy) && !result_due(t + 1);
   endtask
 
   task automatic idle(input int cycles, input int vin_busy, input int rin_busy);
@@ -806,6 +815,9 @@ module rast_lane_tb;
     send_vector(0, 0, 0);
     drain(0, 0);
     cycle_limit = 200000;
+
+    // Jobs, own ones too, and passing results arrive during every reset below and must leave nothing behind.
+    reset_noise = 1'b1;
 
     for (int pass = 0; pass < 3; pass++) begin
       for (offset = 0; offset <= latency + 2; offset++) begin
