@@ -343,6 +343,14 @@ reset of any length ends every job in the lane, and a job cut off this way
 never produces a result. The first job after a reset can therefore follow the
 last job before it by fewer than 8 cycles.
 
+A cycle in which ``rst_n`` is low clears ``vout_valid`` and ``rout_valid`` for
+the next cycle, whatever ``vin_valid`` and ``rin_valid`` were. A job offered in
+that cycle, to this lane or another, is neither taken nor passed on, and a
+result passing through is dropped. ``vout_lane``, ``vout_data`` and
+``rout_data`` still follow their inputs. At the top all lanes get the same
+reset in the same cycle, so the jobs and results of a row are dropped
+together.
+
 The width is 6 x 22 (vertices) + 6 x 34 (slopes) + 9 + 9 + 4 + 3 + 4 + 1 + 1 =
 367 bits.
 
@@ -386,7 +394,11 @@ The result bus of each row starts at the west end with ``rin_valid`` 0 and ends
 at the row's blender. ``rout_*`` is one register. It takes the lane's own result
 in the cycle the result is ready and ``rin_*`` in every other cycle. A lane's
 own result and a valid ``rin`` never meet in one cycle, and the lane asserts
-this. The width is 13 + 8 + 4 + 1 + 1 = 27 bits.
+this. The assertion judges only after the lane's first reset has ended,
+because until then the flops hold whatever they started with (as in gate
+simulation from random or all-ones states). If the two do meet, ``rout_*``
+carries the lane's own result and the passing one is lost. The width is 13 +
+8 + 4 + 1 + 1 = 27 bits.
 
 .. list-table:: ``rin_data``
    :header-rows: 1
@@ -451,6 +463,14 @@ A pixel that no blend wrote in the tile gives the tile's latched clear color.
 ``res_tvalid`` is forced to 0 by ``rst_n`` as given in section Resets.
 ``res_tlast`` is known from reset on, also while ``res_tvalid`` is 0.
 
+The last beat of a tile is held under back-pressure like every other beat,
+with ``res_tlast`` at 1. The tile is counted in ``TILES``, and its buffer's
+credit returns to the dispatcher, only when that beat is accepted. A tile that
+needs the buffer therefore waits at its first job for as long as the last beat
+waits, and the ingress fills behind it (see Where requests meet). Beats of the
+next tile that are ready queue behind the held beat, and its first beat can
+follow in the next cycle.
+
 
 Registers
 =========
@@ -512,7 +532,9 @@ read-only registers are ignored.
    * - 2
      - commit pending. 1 while a commit waits or a transfer is in progress,
        and 0 once the compute side has taken the last committed value and its
-       acknowledge has been seen on ``hclk``.
+       acknowledge has been seen on ``hclk``. It also reads 1 during a
+       transfer that the ``clk`` side asked for, and while a commit waits
+       for the compute side to leave reset.
 
 The clear color is premultiplied RGBA16 and goes to the output unchanged for
 unwritten pixels. Its reset value 0 is transparent black. ``TILES`` counts
@@ -575,19 +597,53 @@ domain's state.
        return, the next tile uses buffer 0, tags restart at 0 and ingress
        expects a first beat. The stream error and ``TILES`` are cleared. The
        ``hclk`` registers are kept, and the committed clear color crosses
-       again after release.
+       again after release. A commit made while ``rst_n`` is low waits, with
+       ``STATUS`` bit 2 at 1, and crosses after release.
    * - ``hresetn`` alone
      - The registers return to their reset values, so the committed clear
        color becomes 0. The ``clk`` side asks for the new values and holds
-       ``tri_tready`` at 0 until they arrive. Tiles in flight continue with
-       the clear colors they latched, and a tile whose first job issues before
-       the new values arrive latches the value captured before.
+       ``tri_tready`` at 0 until they arrive. ``tri_tready`` is 0 from the
+       sixth ``clk`` edge after ``hresetn`` falls (the fifth when the
+       synchronizer resolves at once), and beats accepted before then are
+       used as usual. Tiles in flight continue with the clear colors
+       they latched, also with beats accepted after the new values arrive,
+       and a tile whose buffer is taken before the new values arrive latches
+       the value captured before.
    * - both
      - Each domain behaves as above. The ``clk`` side captures the reset
        values once both resets have been released.
 
 An access in the first ``hclk`` cycle after ``hresetn`` is served, and a beat
 offered in the first cycle that ``tri_tready`` is 1 is accepted.
+
+Transfers on the three ports meet the resets as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - transfer
+     - outcome
+   * - triangle beat offered while ``rst_n`` falls or is low
+     - Not accepted. The master can keep it offered through the reset, and it
+       is accepted as a new beat in the first cycle that ``tri_tready`` is 1.
+   * - triangle whose first beat was accepted before ``rst_n``
+     - Lost. Its second beat, offered after release, meets an ingress that
+       expects a first beat, so it is dropped and sets the stream error.
+   * - resolve beat while ``rst_n`` falls
+     - ``res_tvalid`` goes to 0 without a handshake, as given above, and the
+       tile is not continued after release.
+   * - AHB transfer while ``rst_n`` is low
+     - Served normally.
+   * - AHB transfer at an ``hclk`` edge with ``hresetn`` low
+     - A transfer whose address phase is sampled at such an edge is ignored,
+       also when its data phase comes after the release. A write whose data
+       phase ends at such an edge is lost. Read data of these transfers is not
+       defined. The master must drive IDLE during the reset, as AHB-Lite
+       requires.
+   * - triangle or resolve beat while ``hresetn`` is low
+     - The compute side runs on. ``tri_tready`` behaves as given in the table
+       above, and the resolve stream is not affected.
 
 
 Where requests meet
@@ -605,25 +661,53 @@ Where requests meet
        two rows own disjoint pixels, so order is only defined within a row.
        The spacing that makes this hold is given in *Fanon-RAST plan*, section
        blend_unit.
+   * - one pixel in two tiles in flight, also of the same tile coordinates
+     - Independent. The tiles use different buffers, so every pixel of the
+       second tile starts from its own clear color while the first tile is
+       still blended or resolved.
    * - a read and a write of one SRAM word in one cycle
      - Cannot happen for one pixel, because a pixel's results arrive at least
        8 cycles apart and its read comes 5 cycles before its write. A read and
        a write of different words of one bank in one cycle are both served by
        the SRAM's separate read and write ports.
+   * - the two blenders on one accumulation bank
+     - Cannot happen. Row ``r`` owns the pixels with ``y[1] = r``, which map
+       to banks ``{y[1], x[0]}`` of a buffer, so each blender reads and
+       writes only its own two banks. Assertions in ``accum_buffer`` check
+       this in every cycle.
    * - blends and resolve
      - They never use one buffer at the same time, because a buffer's credit is
-       held from its tile's first job until its resolve ends.
+       held from its tile's first job until its last resolve beat is accepted.
+   * - a tag reused while results of its earlier triangle are in flight
+     - Cannot happen, as derived in *Fanon-RAST plan*, section tile_dispatch,
+       so a color-table write never meets a read of the same tag. An
+       assertion in the top checks it.
+   * - a credit return in the cycle of a tile end or a tile start
+     - Both take effect. A returned credit can be taken from the next cycle,
+       so a tile that waits for it issues its first job one cycle after the
+       return.
+   * - back-pressure on the last beat of a tile
+     - The beat and ``res_tlast`` are held, and ``TILES`` and the buffer's
+       credit wait for its acceptance, as given in section Resolve stream.
    * - a clear-color commit while tiles are in flight
-     - The new color applies to the first tile whose first job issues after
-       the commit has reached the ``clk`` domain. Tiles already started keep
-       their latched color. ``STATUS`` bit 2 reads 0 once the commit has been
-       taken.
+     - A tile latches the clear color that the ``clk`` side holds when its
+       buffer is taken, 3 cycles after its first job issues, and keeps it.
+       With the dispatcher idle and a credit free, the take is at the 22nd
+       ``clk`` edge after the one that accepted the second beat of the tile's
+       first triangle. A commit captured at an earlier edge applies to the
+       tile, and one captured at that edge or later applies to the next
+       tile. A tile gets a new color for certain when ``STATUS`` bit 2 has
+       read 0 before its first beat is offered.
    * - ``CLEAR_RG`` written without a following ``CLEAR_BA`` write
      - No effect on rendering until the next ``CLEAR_BA`` write.
    * - a read directly after a write to the same register
      - The read returns the written value.
    * - an AHB access while the compute domain is in reset
-     - Served normally. A committed value crosses after ``rst_n`` is released.
+     - Served normally. A committed value crosses after ``rst_n`` is released,
+       and ``STATUS`` bit 2 reads 1 until it has.
+   * - several commits while one transfer is in progress
+     - They cross as one transfer with the values current at its start, as
+       given in section Clear-color handshake.
    * - ``tri_tlast`` on a triangle with no group in its tile
      - One tile-end job with zero coverage is issued to each row, so the tile
        is always resolved. Its blend leaves its pixel unchanged.

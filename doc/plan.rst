@@ -157,10 +157,10 @@ dispatcher's window boundaries and credit waits.
 
 ``tri_tready`` is the AND of the skid buffer's ready, the ``rst_n`` port and a
 flag that the compute side holds a clear color received since its last reset.
-The ``rst_n`` term is asynchronous and gates the ingress accept as well. It
-takes effect within the time given in *Fanon-RAST interface*, section Resets.
-A beat taken before then is dropped with the rest of the compute domain's
-state.
+The ``rst_n`` term is asynchronous and gates the port only. It takes effect
+within the time given in *Fanon-RAST interface*, section Resets. The skid
+buffer can still take a beat in the cycles before the synchronized reset
+arrives, and that beat is dropped with the rest of the compute domain's state.
 
 tile_dispatch
 -------------
@@ -251,12 +251,13 @@ uses of a tag, so they cannot break the argument.
 **Buffer credits.** The dispatcher holds two buffer credits after reset. Tiles
 use buffers 0, 1, 0, 1 and so on, starting with 0 after reset. At a tile's
 first issued job the dispatcher takes the credit of that tile's buffer. If the
-credit is not there, no job issues until it returns. At the same moment the
-buffer's written mask is cleared and its clear color is latched from the
-committed clear color held in the ``clk`` domain. The latched color travels
-east with the credit-take event, so it is exactly the value that was current
-when the first job issued. Every job and result carries the buffer bit. A
-buffer's credit returns when its resolve has sent its last beat.
+credit is not there, no job issues until it returns. The credit-take event
+reaches ``accum_buffer`` through the channel pipeline 3 cycles after the first
+job issues. There the buffer's written mask is cleared and its clear color is
+latched from the committed clear color held in the ``clk`` domain, so a commit
+captured in those 3 cycles already applies to the tile. Every job and result
+carries the buffer bit. A buffer's credit returns when the last beat of its
+resolve has been accepted.
 
 A buffer swap needs no drain. Tile B's first jobs can follow tile A's last jobs
 in the next window, and the results of both tiles are in flight together in
@@ -532,7 +533,7 @@ critical loop.
 ``P-1``) at ``s + L + P - 1``, whatever ``c`` is. Jobs leave the dispatcher at
 most one per cycle on each row, so two results never meet on one bus cycle, and results leave the
 row in issue order. An assertion in the lane checks that its own result and a
-valid ``rin`` never meet.
+valid ``rin`` never meet, from the end of the lane's first reset on.
 
 Lanes never stall. Nothing in the lane waits on anything downstream.
 

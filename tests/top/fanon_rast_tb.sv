@@ -37,6 +37,7 @@ module fanon_rast_tb;
     localparam int SINK_RANDOM = 1;
     localparam int SINK_STRETCHES = 2;
     localparam int SINK_HOLD = 3;
+    localparam int SINK_HOLD_LAST = 4;
 
     localparam logic [1:0] HTRANS_IDLE = 2'b00;
     localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -172,7 +173,13 @@ module fanon_rast_tb;
     event beat_accepted;
 
     logic [127:0] expect_q [$];
+    logic [127:0] expect_alt_q [$];     // the same beat, or the one a tile gives with its other permitted clear color
+    int tile_choice = 0;                // 0 open, 1 first expectation, 2 alternate
+    int alternate_tiles = 0;
     int sink_mode = SINK_HOLD;
+    int last_hold_cycles = 0;
+    int last_hold_left = 0;
+    bit last_held = 1'b0;
     int stretch_left = 0;
     bit stretch_low = 1'b0;
     int beat_in_tile = 0;
@@ -366,6 +373,8 @@ module fanon_rast_tb;
     // RESOLVE SINK
     always @(posedge clk) begin
         logic [127:0] expected;
+        logic [127:0] alternate;
+        int next_beat;
 
         rst_high_cycles <= rst_n ? rst_high_cycles + 1 : 0;
 
@@ -383,10 +392,19 @@ module fanon_rast_tb;
                 if (expect_q.size() == 0)
                     fail("resolve beat with no tile outstanding");
                 expected = expect_q.pop_front();
+                alternate = expect_alt_q.pop_front();
+                if (beat_in_tile == 0)
+                    tile_choice = 0;
+                if (expected !== alternate && tile_choice == 0)
+                    tile_choice = (res_tdata === alternate) ? 2 : 1;
+                if (tile_choice == 2)
+                    expected = alternate;
                 if (res_tdata !== expected)
                     fail($sformatf("resolve beat %0d of tile %0d (y %0d, x %0d): got %032h, expected %032h",
                                    beat_in_tile, tiles_resolved, beat_in_tile >> 3, 2 * (beat_in_tile & 7),
                                    res_tdata, expected));
+                if (beat_in_tile == TILE_BEATS - 1 && tile_choice == 2)
+                    alternate_tiles = alternate_tiles + 1;
                 if (res_tlast !== (beat_in_tile == TILE_BEATS - 1))
                     fail($sformatf("res_tlast is %b on beat %0d of a tile", res_tlast, beat_in_tile));
                 beat_in_tile <= (beat_in_tile + 1) % TILE_BEATS;
@@ -417,6 +435,17 @@ module fanon_rast_tb;
                 end
                 stretch_left = stretch_left - 1;
                 res_tready <= !stretch_low;
+            end
+            // Holds the last beat of every tile for last_hold_cycles, deciding one beat ahead because
+            // res_tready is registered.
+            SINK_HOLD_LAST: begin
+                next_beat = (res_tvalid === 1'b1 && res_tready && rst_n === 1'b1) ? beat_in_tile + 1 : beat_in_tile;
+                if (next_beat != TILE_BEATS - 1)
+                    last_hold_left = last_hold_cycles;
+                last_held = (next_beat == TILE_BEATS - 1) && last_hold_left > 0;
+                if (last_held)
+                    last_hold_left = last_hold_left - 1;
+                res_tready <= !last_held;
             end
             default:
                 res_tready <= 1'b0;
@@ -570,9 +599,14 @@ module fanon_rast_tb;
             known_out[b] = out_mem[1 + b];
     endtask
 
+    task automatic expect_beat(input logic [127:0] beat, input logic [127:0] alternate);
+        expect_q.push_back(beat);
+        expect_alt_q.push_back(alternate);
+    endtask
+
     task automatic push_expected_file(input int first, input int last);
         for (int k = first; k <= last; k++)
-            expect_q.push_back(out_mem[k]);
+            expect_beat(out_mem[k], out_mem[k]);
     endtask
 
     task automatic push_source_words(input int first, input int last);
@@ -582,7 +616,7 @@ module fanon_rast_tb;
 
     task automatic send_known();
         for (int b = 0; b < TILE_BEATS; b++)
-            expect_q.push_back(known_out[b]);
+            expect_beat(known_out[b], known_out[b]);
         source_q.push_back(triangle_word(known_first, 1'b0));
         source_q.push_back(triangle_word(known_second, 1'b1));
     endtask
@@ -853,6 +887,7 @@ module fanon_rast_tb;
     logic [63:0] shadow [256];
     int shadow_tile_x = 0;
     int shadow_tile_y = 0;
+    bit shadow_sends = 1'b1;
 
     task automatic shadow_begin(input int tile_x, input int tile_y, input logic [63:0] clear);
         shadow_tile_x = tile_x;
@@ -874,9 +909,11 @@ module fanon_rast_tb;
                 shadow[16 * y + x] = blend_pixel(color,
                                                  right_coverage(x, y, corner_x, corner_y, sign_x, sign_y, leg),
                                                  shadow[16 * y + x]);
-        source_q.push_back(triangle_word(right_first(shadow_tile_x, shadow_tile_y, corner_x, corner_y, sign_x,
-                                                     sign_y, leg, color), 1'b0));
-        source_q.push_back(triangle_word(right_second(sign_x, sign_y), last));
+        if (shadow_sends) begin
+            source_q.push_back(triangle_word(right_first(shadow_tile_x, shadow_tile_y, corner_x, corner_y, sign_x,
+                                                         sign_y, leg, color), 1'b0));
+            source_q.push_back(triangle_word(right_second(sign_x, sign_y), last));
+        end
     endtask
 
     // Any triangle; every pixel of the groups it walks blends with the reference coverage
@@ -899,7 +936,7 @@ module fanon_rast_tb;
 
     task automatic shadow_finish();
         for (int b = 0; b < TILE_BEATS; b++)
-            expect_q.push_back({shadow[2 * b + 1], shadow[2 * b]});
+            expect_beat({shadow[2 * b + 1], shadow[2 * b]}, {shadow[2 * b + 1], shadow[2 * b]});
     endtask
 
     task automatic send_synthetic(input int tile_x, input int tile_y, input int group_x, input int group_y,
@@ -907,6 +944,22 @@ module fanon_rast_tb;
         shadow_begin(tile_x, tile_y, clear);
         shadow_triangle(4 * group_x, 4 * group_y, 1, 1, 3, color, 1'b1);
         shadow_finish();
+    endtask
+
+    task automatic send_synthetic_either(input int tile_x, input int tile_y, input int group_x, input int group_y,
+                                         input logic [31:0] color, input logic [63:0] clear,
+                                         input logic [63:0] alternate);
+        logic [63:0] other [256];
+
+        shadow_begin(tile_x, tile_y, alternate);
+        shadow_sends = 1'b0;
+        shadow_triangle(4 * group_x, 4 * group_y, 1, 1, 3, color, 1'b1);
+        shadow_sends = 1'b1;
+        other = shadow;
+        shadow_begin(tile_x, tile_y, clear);
+        shadow_triangle(4 * group_x, 4 * group_y, 1, 1, 3, color, 1'b1);
+        for (int b = 0; b < TILE_BEATS; b++)
+            expect_beat({shadow[2 * b + 1], shadow[2 * b]}, {other[2 * b + 1], other[2 * b]});
     endtask
 
     // Chains of four-group triangles. Each starts in the group where the one before ended, or in a group
@@ -1071,6 +1124,7 @@ module fanon_rast_tb;
         source_abort = 1'b1;
         source_q.delete();
         expect_q.delete();
+        expect_alt_q.delete();
         wait (!source_busy);
         source_abort = 1'b0;
         tiles_resolved = 0;
@@ -1154,6 +1208,15 @@ module fanon_rast_tb;
         wait_drained("forwarding chains");
         $display("hazard: forwarding chains matched");
         check_registers_idle(1'b0, out_count / TILE_BEATS + 3);
+
+        // ONE TILE TWICE
+        // Back to back in the two buffers, so the second tile blends its pixels while the first one still
+        // blends and resolves the same pixels, and each must start from the clear color.
+        send_hazard_chain(79, 302, 20, group_x, group_y, clear);
+        send_hazard_chain(79, 302, 20, group_x, group_y, clear);
+        wait_drained("one tile twice");
+        $display("hazard: one tile twice in a row matched");
+        check_registers_idle(1'b0, out_count / TILE_BEATS + 5);
     endtask
 
     task automatic run_workload();
@@ -1228,6 +1291,100 @@ module fanon_rast_tb;
         check_registers_idle(1'b0, out_count / TILE_BEATS + 24);
     endtask
 
+    task automatic run_clearcolor();
+        logic [63:0] old_color;
+        logic [63:0] new_color;
+        longint accepted_at;
+        longint written_at;
+        longint taken_at;
+        int alternates;
+        int old_tiles;
+        int new_tiles;
+
+        run_vectors("clearcolor", 5, SINK_STRETCHES, 0);
+
+        // COMMIT AGAINST A TILE START
+        // A one-triangle tile and a commit start a swept number of cycles apart. The tile's first job issues 19
+        // cycles after its second beat and its buffer is taken 3 cycles later, with the color then held.
+        sink_mode = SINK_ALWAYS;
+        source_gap_percent = 0;
+        old_tiles = 0;
+        new_tiles = 0;
+        for (int delay = -12; delay < 12; delay++) begin
+            old_color = committed_clear;
+            new_color = {random_word(), random_word()};
+            alternates = alternate_tiles;
+            accept_cycles.delete();
+            fork
+                begin
+                    repeat ((delay < 0) ? -delay : 0)
+                        @(posedge clk);
+                    send_synthetic_either(102 + delay, 40, (delay + 12) % 4, ((delay + 12) / 4) % 4, random_color8(),
+                                          old_color, new_color);
+                end
+                begin
+                    repeat ((delay > 0) ? delay : 0)
+                        @(posedge clk);
+                    ahb_write(REG_CLEAR_RG, new_color[31:0]);
+                    ahb_write(REG_CLEAR_BA, new_color[63:32]);
+                    written_at = cycle;
+                end
+            join
+            while (accept_cycles.size() < 2)
+                @(posedge clk);
+            accepted_at = accept_cycles[1];
+            ahb_poll(REG_STATUS, 32'h4, 32'h0, "commit against a tile start never taken");
+            taken_at = cycle;
+            committed_clear = new_color;
+            wait_drained($sformatf("commit %0d cycles after a tile", delay));
+
+            if (alternate_tiles != alternates) begin
+                new_tiles = new_tiles + 1;
+                if (written_at > accepted_at + 22)
+                    fail($sformatf("a tile used a color committed %0d cycles after its second beat, after its buffer was taken",
+                                   written_at - accepted_at));
+            end else begin
+                old_tiles = old_tiles + 1;
+                if (taken_at < accepted_at + 22)
+                    fail($sformatf("a tile kept the old color although the commit was taken %0d cycles after its second beat",
+                                   taken_at - accepted_at));
+            end
+        end
+        if (old_tiles == 0 || new_tiles == 0)
+            fail($sformatf("the commit sweep did not cross a buffer take: %0d tiles old, %0d new", old_tiles, new_tiles));
+        $display("clearcolor: commits against a tile start, %0d tiles kept the old color, %0d took the new one",
+                 old_tiles, new_tiles);
+        check_registers_idle(1'b0, out_count / TILE_BEATS + 24);
+    endtask
+
+    task automatic run_onegroup();
+        run_vectors("onegroup", 0, SINK_STRETCHES, 3000);
+
+        // CREDIT RETURNS AGAINST TILE ENDS
+        // Tile A is followed by tile B of fourteen one-group triangles and by tile C, which waits for A's buffer.
+        // The last beat of every tile is held for a swept time, so A's credit returns at every offset from the
+        // starts of B's triangles, its last one included.
+        sink_mode = SINK_HOLD_LAST;
+        source_gap_percent = 0;
+        for (int hold = 0; hold < 48; hold++) begin
+            last_hold_cycles = hold;
+            shadow_begin(100 + hold, 300, committed_clear);
+            shadow_triangle(random_below(13), random_below(13), 1, 1, 2, random_color8(), 1'b1);
+            shadow_finish();
+            shadow_begin(100 + hold, 301, committed_clear);
+            for (int t = 0; t < 14; t++)
+                shadow_triangle(4 * (t % 4) + random_below(2), 4 * (t / 4) + random_below(2), 1, 1, 2,
+                                random_color8(), t == 13);
+            shadow_finish();
+            shadow_begin(100 + hold, 302, committed_clear);
+            shadow_triangle(random_below(13), random_below(13), -1, 1, 2, random_color8(), 1'b1);
+            shadow_finish();
+            wait_drained($sformatf("tile ends with the last beat held %0d cycles", hold));
+        end
+        $display("onegroup: credit returns against tile ends matched");
+        check_registers_idle(1'b0, out_count / TILE_BEATS + 144);
+    endtask
+
     task automatic run_reset_compute();
         logic [31:0] value;
         int target;
@@ -1275,6 +1432,30 @@ module fanon_rast_tb;
         ahb_expect(REG_CLEAR_RG, known_clear[31:0], "CLEAR_RG after rst_n");
         ahb_expect(REG_CLEAR_BA, known_clear[63:32], "CLEAR_BA after rst_n");
         ahb_expect(REG_STATUS, 32'h0, "STATUS after rst_n");
+
+        // HALF A TRIANGLE ACROSS RST_N
+        // The first beat is taken before the reset and the second one is offered through it, so after release
+        // it is a lone second beat and no tile may come of the pair.
+        source_gap_percent = 0;
+        beats_sent = 0;
+        source_q.push_back(triangle_word(known_first, 1'b0));
+        while (beats_sent != 1)
+            @(posedge clk);
+        repeat (random_below(20))
+            @(posedge clk);
+        #(inside_cycle());
+        rst_n = 1'b0;
+        rst_assert_time = $realtime;
+        source_q.push_back(triangle_word(known_second, 1'b1));
+        release_rst_n(random_ns(RST_MIN_NS, 40.0));
+        wait_tri_ready("after rst_n with a second beat offered");
+        while (beats_sent != 2)
+            @(posedge clk);
+        wait_drained("half a triangle across rst_n");
+        ahb_poll(REG_STATUS, 32'h1, 32'h1, "second beat offered through rst_n not dropped as a lone beat");
+        send_known();
+        wait_drained("known tile after half a triangle");
+        $display("reset_compute: the second beat offered through rst_n was dropped, known tile matched");
     endtask
 
     task automatic run_reset_fabric();
@@ -1282,6 +1463,9 @@ module fanon_rast_tb;
         logic [31:0] staged_ba;
         real asserted_at;
         int first_word;
+        int group_x;
+        int group_y;
+        logic [271:0] held_words [$];
 
         take_known_tile();
         start_up();
@@ -1352,6 +1536,48 @@ module fanon_rast_tb;
         send_synthetic(41, 9, 0, 3, random_color8(), committed_clear);
         wait_drained("commit after hresetn");
         $display("reset_fabric: first-cycle write and read served, new clear color used");
+
+        // HRESETN WHILE A TILE STREAMS
+        // The tile's first four triangles and its buffer take come before the reset, and the other ones are
+        // offered from the cycle hresetn falls, with the ingress empty. Beats can be taken up to the fifth clk
+        // edge after the fall and the rest wait for the new values. The tile keeps its color.
+        commit_clear({random_word(), random_word()});
+        sink_mode = SINK_RANDOM;
+        source_gap_percent = 0;
+        beats_sent = 0;
+        group_x = 0;
+        group_y = 0;
+        send_hazard_chain(42, 9, 24, group_x, group_y, committed_clear);
+        held_words = source_q[8:$];
+        source_q = source_q[0:7];
+        while (beats_sent < 8)
+            @(posedge clk);
+        repeat (200)
+            @(posedge clk);
+        #(0.3);
+        hresetn <= 1'b0;
+        asserted_at = $realtime;
+        foreach (held_words[k])
+            source_q.push_back(held_words[k]);
+        repeat (5)
+            @(posedge clk);
+        #(DRIVE_SKEW_NS);
+        first_word = beats_sent;
+        while ($realtime < asserted_at + 12.0) begin
+            @(posedge clk);
+            if (tri_tready !== 1'b0)
+                fail("tri_tready high at the sixth clk edge after hresetn fell or later");
+        end
+        @(posedge hclk);
+        hresetn <= 1'b1;
+        if (beats_sent != first_word)
+            fail("triangle beats taken while hresetn was low");
+        committed_clear = '0;
+        wait_drained("tile streaming through hresetn");
+        send_synthetic(43, 9, 1, 2, random_color8(), committed_clear);
+        wait_drained("tile after hresetn");
+        $display("reset_fabric: %0d beats taken after hresetn fell, the tile kept its color, the next one used the reset value",
+                 first_word - 8);
     endtask
 
     task automatic run_reset_min();
@@ -1546,6 +1772,9 @@ module fanon_rast_tb;
         logic [31:0] rg;
         logic [31:0] ba;
         logic [31:0] value;
+        logic [63:0] commits [3];
+        logic [63:0] color;
+        int held_beats;
 
         take_known_tile();
         start_up();
@@ -1664,11 +1893,111 @@ module fanon_rast_tb;
         ahb_expect(REG_CLEAR_RG, {rg[31:8], known_clear[7:0]}, "CLEAR_RG after halfword and byte writes");
         ahb_expect(REG_CLEAR_BA, {ba[31:24], known_clear[55:48], ba[15:0]}, "CLEAR_BA after byte and halfword writes");
 
+        // SEVERAL COMMITS IN ONE TRANSFER
+        // The second and third commits are made while the first one crosses, so they cross as one with the
+        // values of the third.
+        @(posedge hclk);
+        for (int k = 0; k < 3; k++) begin
+            commits[k] = {random_word(), random_word()};
+            ahb_set(2 * k, REG_CLEAR_RG, 1'b1, commits[k][31:0]);
+            ahb_set(2 * k + 1, REG_CLEAR_BA, 1'b1, commits[k][63:32]);
+        end
+        ahb_set(6, REG_STATUS, 1'b0, 32'h0);
+        ahb_run(7);
+        if (sequence_rdata[6][2] !== 1'b1)
+            fail($sformatf("STATUS reads %08h after three commits, bit 2 not set", sequence_rdata[6]));
+        ahb_poll(REG_STATUS, 32'h4, 32'h0, "back-to-back commits never taken");
+        committed_clear = commits[2];
+        send_synthetic(14, 34, 0, 2, random_color8(), committed_clear);
+        wait_drained("tile after back-to-back commits");
+        ahb_poll(REG_TILES, 32'hFFFF_FFFF, 32'd2, "TILES after the tile of the back-to-back commits");
+
+        // LAST BEAT HELD
+        // While the last beat of the first tile waits, TILES keeps its count and the buffer's credit stays out, so
+        // the third tile cannot start and the ingress fills.
+        sink_mode = SINK_HOLD_LAST;
+        last_hold_cycles = 600;
+        source_gap_percent = 0;
+        beats_sent = 0;
+        for (int k = 0; k < 6; k++)
+            send_synthetic(20 + k, 35, k % 4, 3 - k % 4, random_color8(), committed_clear);
+        wait (last_held);
+        repeat (150)
+            @(posedge clk);
+        if (res_tvalid !== 1'b1 || res_tlast !== 1'b1)
+            fail("the held last beat is not offered");
+        ahb_expect(REG_TILES, 32'd2, "TILES while the last beat of a tile waits");
+        held_beats = beats_sent;
+        repeat (300) begin
+            @(posedge clk);
+            if (beats_sent != held_beats)
+                fail("a triangle beat was taken while a buffer's credit waited for its last resolve beat");
+        end
+        if (held_beats >= 12 || tri_tready !== 1'b0)
+            fail($sformatf("%0d of 12 beats taken and tri_tready %b while a last beat is held", held_beats, tri_tready));
+        ahb_poll(REG_TILES, 32'hFFFF_FFFF, 32'd3, "TILES after the held last beat was taken");
+        sink_mode = SINK_RANDOM;
+        wait_drained("tiles behind a held last beat");
+        ahb_poll(REG_TILES, 32'hFFFF_FFFF, 32'd8, "TILES after the tiles behind a held last beat");
+
+        // COMMIT WHILE RST_N IS LOW
+        color = {random_word(), random_word()};
+        @(posedge clk);
+        #(inside_cycle());
+        assert_rst_n();
+        ahb_write(REG_CLEAR_RG, color[31:0]);
+        ahb_write(REG_CLEAR_BA, color[63:32]);
+        for (int k = 0; k < 8; k++) begin
+            ahb_read(REG_STATUS, value);
+            if (value[2] !== 1'b1)
+                fail($sformatf("STATUS reads %08h while rst_n is low, the commit is not pending", value));
+        end
+        release_rst_n(100.0);
+        ahb_poll(REG_STATUS, 32'h4, 32'h0, "commit made while rst_n was low never taken");
+        committed_clear = color;
+        wait_tri_ready("after rst_n with a commit pending");
+        send_synthetic(15, 34, 3, 1, random_color8(), committed_clear);
+        wait_drained("tile after a commit made while rst_n was low");
+
         // HRESETN CLEARS THE REGISTERS
         pulse_hresetn_min();
         ahb_expect(REG_CLEAR_RG, 32'h0, "CLEAR_RG after hresetn");
         ahb_expect(REG_CLEAR_BA, 32'h0, "CLEAR_BA after hresetn");
         ahb_expect(REG_ID, ID_VALUE, "ID after hresetn");
+
+        // HRESETN ACROSS TRANSFERS
+        // Transfer k has its address phase at edge k + 1 and its data phase at edge k + 2, and hresetn is low at
+        // edges 4 to 7. Transfer 2 loses its data phase, 3 to 6 are ignored (6 although its data phase is after
+        // the reset) and 7 is the first one served.
+        rg = random_word();
+        ba = random_word();
+        @(posedge hclk);
+        ahb_set(0, REG_CLEAR_RG, 1'b1, rg);
+        ahb_set(1, REG_CLEAR_BA, 1'b1, ba);
+        ahb_set(2, REG_CLEAR_RG, 1'b1, ~rg);
+        ahb_set(3, REG_CLEAR_BA, 1'b1, ~ba);
+        ahb_set(4, REG_CLEAR_RG, 1'b1, rg ^ 32'h5555_5555);
+        ahb_set(5, REG_CLEAR_BA, 1'b1, ba ^ 32'h5555_5555);
+        ahb_set(6, REG_CLEAR_RG, 1'b1, ~rg);
+        ahb_set(7, REG_CLEAR_RG, 1'b0, 32'h0);
+        fork
+            ahb_run(8);
+            begin
+                repeat (3)
+                    @(posedge hclk);
+                hresetn <= 1'b0;
+                repeat (4)
+                    @(posedge hclk);
+                hresetn <= 1'b1;
+            end
+        join
+        if (sequence_rdata[7] !== 32'h0)
+            fail($sformatf("CLEAR_RG reads %08h after writes across hresetn", sequence_rdata[7]));
+        ahb_expect(REG_CLEAR_BA, 32'h0, "CLEAR_BA after writes across hresetn");
+        committed_clear = '0;
+        wait_tri_ready("after hresetn across transfers");
+        send_synthetic(16, 34, 2, 2, random_color8(), committed_clear);
+        wait_drained("tile after hresetn across transfers");
         $display("registers: all checks passed");
     endtask
 
@@ -1683,11 +2012,11 @@ module fanon_rast_tb;
             "zerocov":
                 run_vectors("zerocov", 10, SINK_RANDOM, 0);
             "clearcolor":
-                run_vectors("clearcolor", 5, SINK_STRETCHES, 0);
+                run_clearcolor();
             "emptylast":
                 run_vectors("emptylast", 20, SINK_RANDOM, 0);
             "onegroup":
-                run_vectors("onegroup", 0, SINK_STRETCHES, 3000);
+                run_onegroup();
             "random":
                 run_random();
             "lanes12", "lanes14": begin
