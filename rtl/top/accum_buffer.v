@@ -2,6 +2,7 @@
 module accum_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         credit_take_valid,
     input  wire         credit_take_buffer,
@@ -103,12 +104,35 @@ module accum_buffer (
         end
         if (credit_take_valid && credit_take_buffer) begin
             written[511:256] <= 256'b0;
-            clear_buffer1 <= clear_color;
         end
         if (credit_take_valid && !credit_take_buffer) begin
             written[255:0] <= 256'b0;
-            clear_buffer0 <= clear_color;
         end
+    end
+
+    wire clear0_clk;
+    wire clear1_clk;
+
+    clock_gate clear0_gate (
+        .clk(clk),
+        .enable(credit_take_valid && !credit_take_buffer),
+        .test_enable(scan_en),
+        .gated_clk(clear0_clk)
+    );
+
+    clock_gate clear1_gate (
+        .clk(clk),
+        .enable(credit_take_valid && credit_take_buffer),
+        .test_enable(scan_en),
+        .gated_clk(clear1_clk)
+    );
+
+    always @(posedge clear0_clk) begin
+        clear_buffer0 <= clear_color;
+    end
+
+    always @(posedge clear1_clk) begin
+        clear_buffer1 <= clear_color;
     end
 
     // BLEND READ RETURN

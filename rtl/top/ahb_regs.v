@@ -2,6 +2,7 @@
 module ahb_regs (
     input  wire        hclk,
     input  wire        hresetn,
+    input  wire        scan_en,
 
     input  wire        ahb_hsel,
     input  wire [31:0] ahb_haddr,
@@ -122,9 +123,17 @@ module ahb_regs (
     end
 
     // Held through hresetn, so a capture still in progress on the clk side sees stable data.
-    always @(posedge hclk) begin
-        if (transfer_start)
-            cfg_data <= {clear_ba, committed_rg};
+    wire transfer_clk;
+
+    clock_gate transfer_gate (
+        .clk(hclk),
+        .enable(transfer_start),
+        .test_enable(scan_en),
+        .gated_clk(transfer_clk)
+    );
+
+    always @(posedge transfer_clk) begin
+        cfg_data <= {clear_ba, committed_rg};
     end
 
     // STATUS FROM CLK DOMAIN

@@ -3,6 +3,7 @@ module config_receiver (
     input  wire        clk,
     input  wire        rst_n,        // synchronized
     input  wire        hresetn,      // raw fabric reset
+    input  wire        scan_en,
     input  wire        cfg_req,
     input  wire [63:0] cfg_data,
     output reg         cfg_ack,
@@ -50,9 +51,18 @@ module config_receiver (
         end
     end
 
-    always @(posedge clk) begin
-        if (capture)
-            clear_color <= cfg_data;
+    // CLEAR COLOR
+    wire capture_clk;
+
+    clock_gate capture_gate (
+        .clk(clk),
+        .enable(capture),
+        .test_enable(scan_en),
+        .gated_clk(capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        clear_color <= cfg_data;
     end
 
 endmodule

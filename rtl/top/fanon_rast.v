@@ -73,6 +73,7 @@ module fanon_rast #(
     ahb_regs u_regs (
         .hclk             (hclk),
         .hresetn          (hresetn),
+        .scan_en          (scan_en),
         .ahb_hsel         (ahb_hsel),
         .ahb_haddr        (ahb_haddr),
         .ahb_htrans       (ahb_htrans),
@@ -96,6 +97,7 @@ module fanon_rast #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .hresetn     (hresetn),
+        .scan_en     (scan_en),
         .cfg_req     (cfg_req),
         .cfg_data    (cfg_data),
         .cfg_ack     (cfg_ack),
@@ -125,6 +127,7 @@ module fanon_rast #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .rst_n_async (rst_n),
+        .scan_en     (scan_en),
         .cfg_ready   (cfg_ready),
         .tri_tvalid  (tri_tvalid),
         .tri_tready  (tri_tready),
@@ -154,6 +157,7 @@ module fanon_rast #(
     ) u_dispatch (
         .clk                  (clk),
         .rst_n                (core_rst_n),
+        .scan_en              (scan_en),
         .tri_valid            (tri_valid),
         .tri_ready            (tri_ready),
         .tri_beat0            (tri_beat0),
@@ -271,6 +275,7 @@ module fanon_rast #(
 
     color_table u_color_table (
         .clk         (clk),
+        .scan_en     (scan_en),
         .write_valid (color_pipe_valid[EAST_STAGES-1]),
         .write_tag   (color_pipe_last[35:32]),
         .write_color (color_pipe_last[31:0]),
@@ -326,6 +331,7 @@ module fanon_rast #(
     accum_buffer u_accum (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
+        .scan_en               (scan_en),
         .credit_take_valid     (take_pipe_valid[EAST_STAGES-1]),
         .credit_take_buffer    (take_pipe_buffer[EAST_STAGES-1]),
         .clear_color           (clear_color),

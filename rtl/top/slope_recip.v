@@ -2,6 +2,7 @@
 module slope_recip (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire        in_negative,
     input  wire [23:0] in_magnitude,  // of the signed 8.16 slope, up to 2^23
@@ -40,21 +41,28 @@ module slope_recip (
     reg  [23:0] divisor;
     reg  [25:0] triple;
     reg         negative;
+    reg         unit;
+    wire        operand_clk;
 
-    always @(posedge clk) begin
-        if (start) begin
-            divisor <= in_magnitude;
-            triple <= {2'b00, in_magnitude} + {1'b0, in_magnitude, 1'b0};
-            negative <= in_negative;
-        end
+    clock_gate operand_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    // Slopes 0 and 1 both give exactly 2^32. Their steps run on with a divisor of 0 or 1 and are
+    // overridden at the output.
+    always @(posedge operand_clk) begin
+        divisor <= in_magnitude;
+        triple <= {2'b00, in_magnitude} + {1'b0, in_magnitude, 1'b0};
+        negative <= in_negative;
+        unit <= (in_magnitude[23:1] == 23'd0);
     end
 
     // FIRST THREE BITS
-    // Slopes 0 and 1 both give exactly 2^32. Their steps run on with a divisor of 0 or 1 and are
-    // overridden at the output.
     wire below_eight = (in_magnitude[23:3] == 21'd0);
 
-    reg         unit;
     reg  [1:0]  head_bits;              // quotient bits 31..30
     reg  [3:0]  head_remainder;
 
@@ -105,12 +113,20 @@ module slope_recip (
         endcase
     end
 
-    always @(posedge clk) begin
+    wire step_clk;
+
+    clock_gate step_gate (
+        .clk(clk),
+        .enable(start | running),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+    );
+
+    always @(posedge step_clk) begin
         if (start) begin
-            unit <= (in_magnitude[23:1] == 23'd0);
             remainder <= {20'd0, head_remainder};
             quotient <= {head_bits, 6'd0, in_magnitude};
-        end else if (running) begin
+        end else begin
             remainder <= remainder_next;
             quotient <= {quotient[31:30], quotient[27:0], digit};
         end

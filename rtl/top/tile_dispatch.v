@@ -4,6 +4,7 @@ module tile_dispatch #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         tri_valid,
     output wire         tri_ready,
@@ -85,13 +86,20 @@ module tile_dispatch #(
     wire y02 = coarse_y0 < coarse_y2;
     wire y12 = coarse_y1 < coarse_y2;
 
-    always @(posedge clk) begin
-        if (setup_start) begin
-            box_min_x <= (x01 & x02) ? coarse_x0 : (x12 ? coarse_x1 : coarse_x2);
-            box_max_x <= (~x01 & ~x02) ? coarse_x0 : (~x12 ? coarse_x1 : coarse_x2);
-            box_min_y <= (y01 & y02) ? coarse_y0 : (y12 ? coarse_y1 : coarse_y2);
-            box_max_y <= (~y01 & ~y02) ? coarse_y0 : (~y12 ? coarse_y1 : coarse_y2);
-        end
+    wire setup_clk;
+
+    clock_gate setup_gate (
+        .clk(clk),
+        .enable(setup_start),
+        .test_enable(scan_en),
+        .gated_clk(setup_clk)
+    );
+
+    always @(posedge setup_clk) begin
+        box_min_x <= (x01 & x02) ? coarse_x0 : (x12 ? coarse_x1 : coarse_x2);
+        box_max_x <= (~x01 & ~x02) ? coarse_x0 : (~x12 ? coarse_x1 : coarse_x2);
+        box_min_y <= (y01 & y02) ? coarse_y0 : (y12 ? coarse_y1 : coarse_y2);
+        box_max_y <= (~y01 & ~y02) ? coarse_y0 : (~y12 ? coarse_y1 : coarse_y2);
     end
 
     // CLAMP TO TILE
@@ -109,15 +117,21 @@ module tile_dispatch #(
     reg [1:0] staged_gy_first;
     reg [1:0] staged_gy_last;
     reg       staged_no_groups;
+    wire      range_clk;
 
-    always @(posedge clk) begin
-        if (box_valid) begin
-            staged_gx_first <= (min_tile_x < tile_x) ? 2'd0 : box_min_x[1:0];
-            staged_gx_last <= (max_tile_x > tile_x) ? 2'd3 : box_max_x[1:0];
-            staged_gy_first <= (min_tile_y < tile_y) ? 2'd0 : box_min_y[1:0];
-            staged_gy_last <= (max_tile_y > tile_y) ? 2'd3 : box_max_y[1:0];
-            staged_no_groups <= range_empty;
-        end
+    clock_gate range_gate (
+        .clk(clk),
+        .enable(box_valid),
+        .test_enable(scan_en),
+        .gated_clk(range_clk)
+    );
+
+    always @(posedge range_clk) begin
+        staged_gx_first <= (min_tile_x < tile_x) ? 2'd0 : box_min_x[1:0];
+        staged_gx_last <= (max_tile_x > tile_x) ? 2'd3 : box_max_x[1:0];
+        staged_gy_first <= (min_tile_y < tile_y) ? 2'd0 : box_min_y[1:0];
+        staged_gy_last <= (max_tile_y > tile_y) ? 2'd3 : box_max_y[1:0];
+        staged_no_groups <= range_empty;
     end
 
     // RECIPROCALS
@@ -138,6 +152,7 @@ module tile_dispatch #(
             slope_recip u_recip (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(scan_en),
                 .start(setup_start),
                 .in_negative(x_major[k] ? edge_dydx[k][23] : edge_dxdy[k][23]),
                 .in_magnitude(x_major[k] ? dydx_magnitude : dxdy_magnitude),
@@ -147,9 +162,8 @@ module tile_dispatch #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (setup_start)
-            staged_x_major <= x_major;
+    always @(posedge setup_clk) begin
+        staged_x_major <= x_major;
     end
 
     // An empty triangle finishes its set-up with the box, and its dividers run on unheeded.
@@ -231,16 +245,29 @@ module tile_dispatch #(
         end
     end
 
+    // The triangle's own fields load only as it issues.
+    wire triangle_clk;
+
+    clock_gate triangle_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(triangle_clk)
+    );
+
+    always @(posedge triangle_clk) begin
+        gx_first <= staged_gx_first;
+        gx_last <= staged_gx_last;
+        gy_last <= staged_gy_last;
+        triangle_last <= tri_last;
+    end
+
     always @(posedge clk) begin
         if (start) begin
             window_cycle <= 3'd1;
             pixel <= 3'd1;
             group_x <= staged_gx_first;
             group_y <= staged_gy_first;
-            gx_first <= staged_gx_first;
-            gx_last <= staged_gx_last;
-            gy_last <= staged_gy_last;
-            triangle_last <= tri_last;
         end else if (walk_active) begin
             window_cycle <= window_cycle + 3'd1;
             if (issue) begin
@@ -296,14 +323,17 @@ module tile_dispatch #(
     end
 
     // A triangle without groups sends its tile-end job with zero geometry.
+    always @(posedge triangle_clk) begin
+        job_vertices <= staged_no_groups ? 132'd0 : head_vertices;
+        job_slopes <= staged_no_groups ? 204'd0 : {staged_slopes[2], staged_slopes[1], staged_slopes[0]};
+        job_tile_x <= head_tile_x;
+        job_tile_y <= head_tile_y;
+        job_tag <= next_tag;
+        job_buffer <= buffer_select;
+    end
+
     always @(posedge clk) begin
         if (start) begin
-            job_vertices <= staged_no_groups ? 132'd0 : head_vertices;
-            job_slopes <= staged_no_groups ? 204'd0 : {staged_slopes[2], staged_slopes[1], staged_slopes[0]};
-            job_tile_x <= head_tile_x;
-            job_tile_y <= head_tile_y;
-            job_tag <= next_tag;
-            job_buffer <= buffer_select;
             job_lane <= 3'd0;
             job_group <= staged_no_groups ? 4'd0 : {staged_gy_first, staged_gx_first};
             job_start <= 3'd0;
@@ -341,9 +371,8 @@ module tile_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (start)
-            color_write_data <= head_color;
+    always @(posedge triangle_clk) begin
+        color_write_data <= head_color;
     end
 
 endmodule

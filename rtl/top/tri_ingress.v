@@ -3,6 +3,7 @@ module tri_ingress (
     input  wire         clk,
     input  wire         rst_n,        // synchronized
     input  wire         rst_n_async,  // raw port, gates tri_tready only
+    input  wire         scan_en,
     input  wire         cfg_ready,
 
     input  wire         tri_tvalid,
@@ -54,11 +55,29 @@ module tri_ingress (
 
     // The skid register samples the port whenever it is empty, so its load does
     // not wait for tri_tvalid.
-    always @(posedge clk) begin
-        if (ready_q)
-            skid_beat <= port_beat;
-        if (main_load)
-            main_beat <= skid_valid ? skid_beat : port_beat;
+    wire skid_clk;
+    wire main_clk;
+
+    clock_gate skid_gate (
+        .clk(clk),
+        .enable(ready_q),
+        .test_enable(scan_en),
+        .gated_clk(skid_clk)
+    );
+
+    clock_gate main_gate (
+        .clk(clk),
+        .enable(main_load),
+        .test_enable(scan_en),
+        .gated_clk(main_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_beat <= port_beat;
+    end
+
+    always @(posedge main_clk) begin
+        main_beat <= skid_valid ? skid_beat : port_beat;
     end
 
     assign tri_tready = ready_q & rst_n_async;
@@ -90,15 +109,23 @@ module tri_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_first)
-            first_beat <= beat_data;
+    wire first_clk;
+
+    clock_gate first_gate (
+        .clk(clk),
+        .enable(take_first),
+        .test_enable(scan_en),
+        .gated_clk(first_clk)
+    );
+
+    always @(posedge first_clk) begin
+        first_beat <= beat_data;
     end
 
     // TRIANGLE QUEUE
     localparam ENTRY_BITS = 182 + 144 + 1;
 
-    reg [ENTRY_BITS-1:0] entry [0:1];
+    wire [ENTRY_BITS-1:0] entry [0:1];
     reg                  write_slot;
     reg                  read_slot;
     reg [1:0]            count;
@@ -120,10 +147,26 @@ module tri_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (push)
-            entry[write_slot] <= {beat_last, beat_data[143:0], first_beat};
-    end
+    genvar s;
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : slot
+            reg [ENTRY_BITS-1:0] stored;
+            wire                 slot_clk;
+
+            clock_gate slot_gate (
+                .clk(clk),
+                .enable(push & (write_slot == s[0])),
+                .test_enable(scan_en),
+                .gated_clk(slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                stored <= {beat_last, beat_data[143:0], first_beat};
+            end
+
+            assign entry[s] = stored;
+        end
+    endgenerate
 
     wire [ENTRY_BITS-1:0] head = entry[read_slot];
 
