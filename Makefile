@@ -96,14 +96,16 @@ check-floorplan-fails: lane-place
 top: top-place
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each, then the project's own checks.
-signoff: lane-final top-final
+# Both levels from their sources to GDS, the sign-off command on each (side by side), then the project's own
+# checks, whose timing sessions run six at a time.
+signoff: lane-final lane-views top-final
 	status=0; \
-	signoff run signoff/rast_lane.toml || status=1; \
+	signoff run signoff/rast_lane.toml > build/signoff_rast_lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/fanon_rast.toml || status=1; \
-	for check in scan-check reset-check vt-check flat-timing model-agreement ir-sum; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	wait $$lane || status=1; \
+	cat build/signoff_rast_lane.log; \
+	$(MAKE) -k -j6 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
+	$(MAKE) ir-sum || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -201,7 +203,7 @@ top-shift-hold: top-cts
 	  $(PNR) flow/shift_hold.tcl
 
 top-route: top-shift-hold
-	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl flow/fanon_rast/global_route.tcl" \
+	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
 	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 

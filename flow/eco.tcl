@@ -20,16 +20,26 @@ remove_fillers
 global_route -start_incremental
 
 # SCAN ENABLE TREE
-# Both modes hold scan_en by case analysis, which repair leaves alone, and placement estimates missed its long
-# wires over the lanes: sign-off found one of its buffers driving scan enables 450 um away at 1.19 ns of slew.
-# The hold is lifted while the extracted wires are repaired. A margin of 40% instead of 20% put in 1,110
-# buffers and broke setup by 41 ps.
+# Both modes hold scan_en by case analysis, which repair leaves alone. Placement builds the enable's tree with the
+# case analysis lifted; here it is lifted again, so that the tree is repaired on the extracted wires. A margin of
+# 20% instead of 10% buffered 438 nets instead of 269, most of them functional, and broke setup by 48 ps.
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 1 [get_ports scan_en]
 
+# FUNCTIONAL SETUP AND HOLD
+# The repair's buffers lengthen some functional paths, which are recovered here on the extracted wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 3
+
+# SHIFT HOLD
+read_sdc $::env(ECO_SDC)
+time_through_clock_gates
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -11,10 +11,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 estimate_parasitics -global_routing
-set global_route_repair $::env(FLOW_DIR)/$design/global_route.tcl
-if {[file exists $global_route_repair]} {
-  source $global_route_repair
-}
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 detailed_placement
