@@ -105,7 +105,7 @@ signoff: lane-final lane-views top-final
 	wait $$lane || status=1; \
 	cat build/signoff_rast_lane.log; \
 	$(MAKE) -k -j6 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
-	$(MAKE) ir-sum || status=1; \
+	$(MAKE) ir-sum seam-nets || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -2,20 +2,22 @@
 Fanon-RAST design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked from the requirements and the plan alone. They worked concrete
-cases through it, recomputed its budgets and reported only faults they could
-show with a failing case. Every adopted fix is part of *Fanon-RAST plan* and
-*Fanon-RAST interface*.
+The plan was checked before design work by working concrete cases through it
+against the requirements, recomputing its budgets, and keeping only faults that
+could be shown with a failing case. Every adopted fix is part of *Fanon-RAST
+plan* and *Fanon-RAST interface*.
 
-Rows DR-1 to DR-11 are the findings of that review. Rows R2-1 to R2-5 are a
+Rows DR-1 to DR-11 are the findings of that check. Rows R2-1 to R2-5 are a
 second round of cases, found by reading the plan and the requirements, with no
 run. Row D-1 is a change to the plan made during design. It was checked by
-reasoning and by the testbench, with no separate review run.
+reasoning and by the testbench, with no separate review run. Rows C-1 to C-6
+come from reading the first full pass of both levels through the flow and the
+sign-off command, and were fixed during closure.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
-levels through the flow and the sign-off command.
+levels through the flow and the sign-off command, unless a row names a later
+run.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +164,74 @@ levels through the flow and the sign-off command.
        ``blend_unit`` holds the rule that results for one buffer and address
        enter the blender at least 6 cycles apart.
      - top ``+test=hazard``, the ``blend_unit`` assertion
+   * - C-1
+     - The top had no clock gate. Its register groups that hold under a load
+       enable were fed back through multiplexers, against the requirement of
+       clock gating throughout.
+     - serious
+     - 34 gates through ``clock_gate`` now clock the ingress slots and beats,
+       the dispatcher's fields, the dividers, the colour table, the clear
+       colours, the configuration receiver and the register file on ``hclk``.
+       The gates open for shift on ``scan_en``, as the lane's do. Test mode
+       keeps the functional enables, because the top keeps its function in
+       test mode (the reset bypass carries traffic), and a gate forced open
+       there would load every gated register on every cycle.
+     - top bench, coverage and mutants; lock-step simulation against the
+       previous RTL, with and without test mode
+   * - C-2
+     - The lane's timing views disagreed with flat timing by up to 52 ps on the
+       result bus and 32 ps on ``rst_n``. The views were written without the
+       derates, but the model writer leaves the derates out of its delay arcs
+       in any case and only its setup and hold arcs take them, so the top
+       lost the lane's own 5% on every path that ends inside a lane. In shift
+       mode the views had no scan arcs at all.
+     - serious
+     - The views are written with the derates and with ``scan_en`` free, so
+       that one view carries the arcs of both modes.
+     - model agreement check, both modes at SS, TT and FF
+   * - C-3
+     - OpenSTA passes no clock through an integrated clock gate whose test pin
+       is held at 1. In shift mode every register behind a gate went
+       untimed in the flow's shift hold repair and in the flat timing check,
+       while sign-off times them.
+     - serious
+     - The flow's shift hold stage, its ECO and the own timing checks hold the
+       gates' test pins at 0 after reading the shift constraints. The gate is
+       open either way, so the clock's path is the same.
+     - flat timing and model agreement in shift mode; top shift hold at
+       sign-off
+   * - C-4
+     - The kit ships two versions of the fast SIMPLE RVT library, and every
+       stage read both.
+     - minor
+     - Every stage and own check reads the version that sign-off reads. The
+       lane's rebuilt layout was byte-identical, since the first version read
+       had been the one linked.
+     - rebuilt lane layout (unchanged DEF)
+   * - C-5
+     - Both modes hold ``scan_en`` by case analysis, so repair left its wires
+       over the lanes alone until the post-route ECO, and five pins still
+       missed the slew limit after it.
+     - serious
+     - Placement frees ``scan_en`` and ``test_mode`` while ``repair_design``
+       runs, so their buffer tree along the channel and over the lanes is
+       built before the clock tree, and the post-route ECO repairs what
+       routing changes. A second repair on the global routes was tried and
+       dropped, because it buffered about 6,000 nets, nearly all of them
+       functional nets into or over the lanes. A pipelined enable was not
+       chosen, because it would change the test protocol at the ports.
+     - sign-off electrical check at the top
+   * - C-6
+     - The seam hold budget counted the 10 ps hold uncertainty twice: once in
+       the 50 ps margin and again through the clock's own uncertainty.
+     - minor
+     - None kept. A lane laid out with the seam inputs from -14 ps instead of
+       -24 ps had 892 hold buffers on ``vin_data`` against 817, within the
+       placement's own variation. Those buffers serve the job capture
+       registers, which sit behind the capture gate and are clocked 21 ps (FF)
+       after the mean arrival that the budgets count from, so the budget is
+       not what places them. The 10 ps stay as margin.
+     - lane layout with the seam inputs from -14 ps
 
 The first round also checked these and found them sound: result bus slotting,
 the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle

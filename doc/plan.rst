@@ -11,7 +11,7 @@ compose the colored coverage into double-buffered SRAM, and finished tiles
 leave on the east edge as a stream of premultiplied RGBA16 pixels.
 
 The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns). It has
-16 lanes and synthesizes to about 429,300 cells plus eight 64x64 SRAM macros.
+16 lanes and synthesizes to about 426,400 cells plus eight 64x64 SRAM macros.
 It finishes one 4x4 group every 8 cycles, which is two coverage results per
 cycle.
 
@@ -38,7 +38,7 @@ Levels and names
    * - top
      - ``fanon_rast``
      - 1
-     - about 32,300, plus 8 SRAMs
+     - about 29,400, plus 8 SRAMs
 
 The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
 are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes.
@@ -69,16 +69,62 @@ brought it to 28,697.
 Synthesis of the top maps its adders without the kit's full-adder cells
 (``FAx1_ASAP7_75t_*``). After the clock tree the blenders' 16x8 products missed
 setup by 110 ps through chains of these cells, which the synthesis estimate had
-passed. Without them the top grew to 32,942 cells, and the current RTL
-synthesizes to 32,304 cells against the lane views written without derates. The lane synthesizes to 24,812 cells at sign-off.
-The ``LANES`` rule counts the first synthesis, so these later counts do not
-reopen it.
+passed. Without them the top grew to 32,942 cells. With its holding register
+groups clock gated (*Fanon-RAST design review*, row C-1) the current RTL
+synthesizes to 29,374 cells, and the lane to 24,812. The ``LANES`` rule counts
+the first synthesis, so these later counts do not reopen it.
 
-Note that the placed slice is larger than the synthesized one. After
-placement the lane holds 26,964 cells and the top 40,569, about 472,000 placed
-cells in all. The lane gains repair buffers and port buffers, and the top gains
-the pipeline buffers of the channel crossings. The ``LANES`` rule counts
-synthesized cells.
+Note that the routed slice is larger than the synthesized one: 16 x 28,933 +
+43,114 = 506,042 cells against 16 x 24,812 + 29,374 = 426,366. The census of
+the cells that layout adds (``make buffer-count``) gives, at the routed lane
+and the top after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane
+     - top
+     - main cause
+   * - hold buffers
+     - 1,560
+     - 7,045
+     - lane: job bus into the capture registers (817), scan links (616); top:
+       ports into the clock-gated ingress beats at the clock tree (2,366),
+       scan links in the ECO (2,132)
+   * - repair buffers and inverters
+     - 1,511
+     - 5,170
+     - timing-driven placement; the scan enable tree (391 in each lane)
+   * - port buffers
+     - 807
+     - 388
+     - one on every port, kept by the seam budget's sender share
+   * - clock buffers
+     - 282
+     - 480
+     - clock tree, with the top's 34 clock gates
+   * - tie cells, remapped logic, lockup latches
+     - 100
+     - 806
+     - tie cells on the SRAMs' unused write masks (512)
+   * - synthesized cells removed
+     - -139
+     - -149
+     -
+   * - added in all
+     - 4,121
+     - 13,740
+     -
+
+The two largest classes have causes outside the constraints and the
+floorplan. The job capture registers and the ingress beats sit behind clock
+gates, whose branches the tree builder leaves about 20 ps (lane) and 42 ps
+(top) later than the port registers' mean arrival at FF, so the ports' hold
+budget is spent on them. The seam budget double-counts 10 ps of hold
+uncertainty, but a lane laid out with it removed placed as many hold buffers
+(row C-6). The planned size of the routed slice is therefore about 506,000
+cells.
 
 The accumulation SRAM is the kit's ``fakeregfile_64x64`` register file (64 words
 of 64 bits, one read and one write port, 8.36 x 28.0 um, every signal pin on its

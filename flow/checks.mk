@@ -124,3 +124,21 @@ buffer-count-fails:
 	head -c 20000000 $(BUFFER_RUN)/input/rast_lane.route.def > $(BUFFER_RUN)/damaged/rast_lane.route.def
 	! python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/damaged \
 	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/damaged/out
+
+# SEAM NETS
+# The sign-off's parasitics row stands only while its unannotated nets are exactly the abutted seams.
+.PHONY: seam-nets seam-nets-fails
+
+seam-nets: $(CHECK_INPUT)/stamp
+	python3 flow/checks/seam_nets.py --def $(CHECK_INPUT)/fanon_rast.def --report build/signoff/fanon_rast/report.json
+
+# A report that counts one net more than the seams hold, and a seam net that carries a wire, must both fail.
+seam-nets-fails: $(CHECK_INPUT)/stamp
+	mkdir -p $(CHECK_DAMAGED)
+	sed -e 's/"\([0-9]*\) of \([0-9]*\) loaded nets have no/"5587 of \2 loaded nets have no/' \
+	  build/signoff/fanon_rast/report.json > $(CHECK_DAMAGED)/seam_report.json
+	! python3 flow/checks/seam_nets.py --def $(CHECK_INPUT)/fanon_rast.def --report $(CHECK_DAMAGED)/seam_report.json
+	awk '!done && /u_lane rout_valid \) \+ USE SIGNAL ;$$/ { sub(/ ;$$/, " + ROUTED M4 ( 0 0 ) ( 10 * ) ;"); done = 1 } { print }' \
+	  $(CHECK_INPUT)/fanon_rast.def > $(CHECK_DAMAGED)/seam_wired.def
+	! cmp -s $(CHECK_INPUT)/fanon_rast.def $(CHECK_DAMAGED)/seam_wired.def
+	! python3 flow/checks/seam_nets.py --def $(CHECK_DAMAGED)/seam_wired.def --report build/signoff/fanon_rast/report.json
