@@ -1,0 +1,671 @@
+==============================
+Fanon-RAST integration notes
+==============================
+
+Fanon-RAST is one slice of the coverage rasterizer and blend unit, and the GPU
+holds four of them. Each slice is a hard block: the top ``fanon_rast`` with its
+sixteen ``rast_lane`` macros in two abutted rows of eight and eight
+``fakeregfile_64x64`` SRAMs, on ASAP7 for a 0.943 ns compute clock ``clk`` and a
+2.5 ns fabric clock ``hclk``. The slice is delivered as GDS, netlists, SPEF and
+constraints for both levels, plus the lane's LEF and Liberty views. These notes
+give what those views do not show: where the slice's clocks, resets and supplies
+enter, what the port budgets mean for the chip's clock tree, how the slice is
+tested, and what rests on the SRAM model.
+
+Every figure names the run it comes from, in a column of its own or in
+parentheses. The runs are listed in section Sources of the figures. The ports
+and their behavior are specified in *Fanon-RAST interface*, and the budgets are
+derived in *Fanon-RAST plan*, section Clocking.
+
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - item
+     - value
+     - source
+   * - slice die
+     - 975.456 x 156.6 um (152,756 um\ :sup:`2`)
+     - top sign-off
+   * - slice core
+     - 971.136 x 152.28 um, 2.16 um margin all round
+     - top sign-off
+   * - lane die
+     - 108.864 x 72.36 um (7,877 um\ :sup:`2`)
+     - lane sign-off
+   * - lane core
+     - 105.408 x 70.2 um
+     - lane sign-off
+   * - west region (ingress, dispatcher)
+     - 20.736 um wide
+     - top floorplan, flow at f718672
+   * - lane rows
+     - 2 x 8 lanes, 870.912 um long, row 0 mirrored about x, 7.56 um channel
+     - top floorplan, flow at f718672
+   * - east region (blenders, SRAMs, resolve, registers)
+     - 79.488 um wide, SRAMs in two columns of four
+     - top floorplan, flow at f718672
+   * - placed cells
+     - top 44,496, each lane 28,933
+     - top sign-off, lane sign-off
+   * - power, workload activity, TT
+     - 321.0 mW (estimate, see section SRAM model)
+     - top sign-off
+
+Note that the die is 1.728 um narrower than the 977.184 um derived in
+*Fanon-RAST plan*, section Top outline, because the east region is sized from the
+current netlist's cell area.
+
+Pins
+----
+
+All signal pins stand on the die edge, the west and east ones on M4 and the north
+and south ones on M5. The supply pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 8 48
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - position (top sign-off layout)
+   * - ``tri_*``
+     - west
+     - M4
+     - 259
+     - y = 58.3 to 98.3 um, around the middle of the edge
+   * - ``res_*``
+     - east
+     - M4
+     - 131
+     - y = 67.9 to 90.2 um
+   * - ``ahb_*``, ``hresetn``
+     - north
+     - M5
+     - 107
+     - x = 855.5 to 965.4 um, over the register block
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - x = 487.740 um, the middle of the edge
+   * - ``rst_n``
+     - north
+     - M5
+     - 1
+     - x = 488.700 um, beside ``clk``
+   * - ``hclk``
+     - north
+     - M5
+     - 1
+     - x = 945.468 um
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 18
+     - x = 3.1 to 970.0 um, each scan port below the cell it feeds or is fed by
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 45 shapes each
+     - straps 1.6 um wide, one pair every 21.6 um
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signals
+     - supply
+   * - lane
+     - M2 to M6, clock M4 to M6, nothing above M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - top
+     - M2 to M7, clock M4 to M7, nothing above M7
+     - M7 straps that land on the lanes' M6 pins, M8 and M9 mesh, pins on M9
+   * - SRAM
+     - pins on M4, obstruction on M1 to M4
+     - M4 rails, fed by the top's own M5 straps (0.216 um on a 1.44 um pitch)
+       joined to M6
+
+M8 and M9 carry only the supply mesh, and the routed top has no signal wire on
+either (top sign-off, routing check). M7 carries both the top's signals and its
+supply straps (0.544 um on a 10.8 um pitch).
+
+Supply and IR drop
+------------------
+
+The slice has one supply pair, ``VDD`` and ``VSS``. The static IR drop limit of 3%
+per rail is split between the levels, because the lane's drop adds to the drop of
+the top grid above it (*Fanon-RAST plan*, section Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - source
+   * - lane
+     - 0.5%
+     - 0.44% (3.11 mV)
+     - 0.43% (3.01 mV)
+     - lane sign-off
+   * - top
+     - 2.5%
+     - 1.95% (13.6 mV)
+     - 2.16% (15.1 mV)
+     - top sign-off
+   * - sum
+     - 3%
+     - 2.39%
+     - 2.59%
+     - IR sum script
+
+The top's figures are static, with the supply held ideal on all 45 M9 pin shapes
+of each rail. They cover the slice from its M9 pins down and assume that the chip
+feeds every M9 strap. The plan feeds the straps under each bump of the bump
+array, and that case has not been analyzed (section Open items). The worst drop
+of the top sits at the SRAMs of the east column (VDD at ``u_accum.g_bank[6]``,
+VSS at ``u_accum.g_bank[7]``), so it rests on the SRAM power assumed in section
+SRAM model.
+
+
+Clocks
+======
+
+``clk`` and ``hclk`` are asynchronous to each other. Every crossing between them
+goes through a synchronizer or a held handshake (*Fanon-RAST plan*, section
+Crossings), so the chip can drive them from unrelated sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - clock
+     - period
+     - entry
+     - serves
+   * - ``clk``
+     - 0.943 ns
+     - north edge, middle, on M5
+     - everything except the register interface. It drops into the channel,
+       where a balanced tree feeds the 16 lane ``clk`` pins.
+   * - ``hclk``
+     - 2.5 ns
+     - north edge at the east end, on M5
+     - ``ahb_regs`` and the ``hclk`` side of the crossings
+
+Insertion
+---------
+
+Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 14 20
+
+   * - ``clk``
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival at the top's port registers
+     - 439.2
+     - 328.8
+     - 267.0
+     - top sign-off
+   * - largest distance of a port register from that mean
+     - 12.4
+     - 9.2
+     - 10.1
+     - top sign-off (limit 47.15)
+   * - the top's own flops
+     - 436.9 to 462.0
+     - not measured
+     - 262.0 to 280.7
+     - flat timing
+   * - lane ``clk`` pins
+     - 285.8 to 296.6
+     - not measured
+     - 166.2 to 180.6
+     - flat timing
+   * - inside a lane, pin to its latest flop
+     - 172.5 to 174.6
+     - not measured
+     - 103.4 to 104.6
+     - flat timing
+   * - through the hierarchy, latest flop
+     - 471.2
+     - not measured
+     - 284.0
+     - flat timing (limit 595)
+   * - skew through the hierarchy
+     - 34.3
+     - not measured
+     - 26.2
+     - flat timing (limit 100)
+   * - neighboring lanes, difference at the ``clk`` pins
+     - up to 9.3
+     - not measured
+     - up to 6.9
+     - flat timing (target 10)
+   * - lane alone, insertion and skew
+     - 186.7, 13.1
+     - 137.7, 12.4
+     - 110.3, 12.4
+     - flat timing (limits 350, 80)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 14 20
+
+   * - ``hclk``
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival at the port registers
+     - 81.0
+     - 59.2
+     - 47.3
+     - top sign-off
+   * - largest distance of a port register from that mean
+     - 1.7
+     - 2.5
+     - 3.0
+     - top sign-off (limit 125)
+
+The segment from the ``clk`` port to the lane pins is over its planned 245 ps
+share, and the lane's short insertion keeps the whole hierarchy inside its 595 ps
+limit (section Open items).
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the slice's own port
+registers, which is the sign-off convention. The constraints reference each
+interface's delays to the port register nearest that mean, at every corner. The
+slice's internal insertion is therefore already inside the budgets. Inside the
+slice, a triangle stream input has 943 - 380 - 30 = 533 ps from its pin to its
+register, and a resolve output has 943 - 470 - 30 = 443 ps from its register's
+clock to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - ports
+     - clock
+     - functional mode, max and min (ps)
+     - shift mode, max and min (ps)
+   * - ``tri_tvalid``, ``tri_tdata``, ``tri_tlast`` in, ``tri_tready`` out
+     - ``clk``
+     - 380, 0
+     - 1,500, 0
+   * - ``res_tready`` in, ``res_tvalid``, ``res_tdata``, ``res_tlast`` out
+     - ``clk``
+     - 470, 0
+     - 1,500, 0
+   * - ``ahb_*`` in and out, ``hresetn`` in
+     - ``hclk``
+     - 1,250, 0
+     - 1,500, 0
+   * - ``scan_in[6:0]``, ``scan_en``, ``test_mode`` in, ``scan_out[6:0]`` out
+     - ``clk``
+     - 100, 0 (held at 0, see below)
+     - 1,500, 0
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``hclk``
+     - 100, 0 (held at 0)
+     - 1,500, 0
+   * - ``rst_n`` in
+     - none
+     - 1,886 to the gates that force ``tri_tready`` and ``res_tvalid`` low,
+       943 to the first stage of the reset synchronizer
+     - 1,500, 0 on ``clk``
+
+For the chip this means:
+
+* The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
+  the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
+  above (439.2 ps at SS, 328.8 ps at TT, 267.0 ps at FF). Then the slice's port
+  registers and their partners see one edge, and the outside path gets its full
+  budget. The same holds for ``hclk`` with 81.0, 59.2 and 47.3 ps.
+* The insertion does not scale alike over corners in the chip tree and in the
+  slice. Whatever differs at a corner counts against the budget of that corner.
+* Balancing at the ``clk`` pin instead would leave the resolve outputs
+  470 - 439 = 31 ps at SS, and inputs would have to hold for 439 ps after the
+  partner's edge (*Fanon-RAST design review*, row R2-4).
+* The minimum budget of 0 ps means that data from outside must not change before
+  the edge at the port registers.
+
+The closest port path is an input of the triangle stream, +26.4 ps at SS
+(``tri_tdata[136]`` to the ingress). The resolve outputs have +157.7 ps of setup
+at SS, and the register outputs +68.9 ps of hold at FF (top sign-off).
+
+The test ports are held at 0 in functional mode and carry no data there. The
+specification budgets them in shift mode only (*Fanon-RAST plan*, section Port
+timing), and the functional constraints give them a nominal 100 ps each way so
+that every path through them is still timed.
+
+The constraints take their reference registers from a helper of the sign-off
+command. A chip-level timer that reads them without it must set the same
+references itself.
+
+
+Resets
+======
+
+Each domain has its own reset, and either can be asserted alone, in the middle
+of traffic. Only control state is reset. Datapath registers are qualified by
+reset valid bits, and the SRAMs are never cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - reset
+     - kind
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - asynchronous, active low. The release passes a two-flop synchronizer on
+       ``clk``, and the lanes get a copy three ``clk`` registers later.
+     - 24 ns (*Fanon-RAST plan*, section Minimum lengths)
+     - the compute domain: ingress, dispatcher, lanes, blenders, buffers,
+       resolve, the stream error and ``TILES``
+   * - ``hresetn``
+     - synchronous on ``hclk``, active low, deasserted on an ``hclk`` edge,
+       with no synchronizer
+     - 4 ``hclk`` cycles (10 ns)
+     - the registers, so the committed clear color returns to 0
+
+``rst_n`` forces ``tri_tready`` and ``res_tvalid`` to 0 within two ``clk``
+periods of its falling edge and holds them there while it is low. A beat taken in
+those two cycles is dropped with the rest of the domain's state.
+
+At the ports, a reset of one domain alone does this (*Fanon-RAST interface*,
+section Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what the ports show
+   * - ``rst_n`` alone
+     - Triangles, jobs and tiles in flight are dropped. A resolve in progress
+       stops with ``res_tvalid`` at 0 and its partial tile never gets
+       ``res_tlast``. The next tile uses buffer 0. The registers keep their
+       values and the AHB port serves accesses throughout. After release,
+       ``tri_tready`` stays 0 until the committed clear color has crossed to
+       the compute side again.
+   * - ``hresetn`` alone
+     - The registers read their reset values. The compute side asks for the new
+       clear color and holds ``tri_tready`` at 0 until it arrives. Tiles in
+       flight finish with the clear colors they latched, so the resolve stream
+       carries on.
+   * - both
+     - Each domain as above. The compute side takes the reset values once both
+       resets are released.
+
+An access in the first ``hclk`` cycle after ``hresetn`` is served, and a beat
+offered in the first cycle in which ``tri_tready`` is 1 is accepted.
+
+
+Test
+====
+
+Scan is full, with the kit's SDFH flops, which have only a QN output. Two mode
+pins set the slice up for test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks and use
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``hclk`` 2.5 ns
+   * - shift
+     - 1
+     - 1
+     - both 5 ns (200 MHz), treated as unrelated, so the tester can drive them
+       from one source or two
+
+``scan_en`` selects the scan input of every flop and opens every clock gate.
+``test_mode`` bypasses the reset synchronizer, so the ``rst_n`` port reaches the
+compute domain directly and the tester controls the reset in capture. The lanes
+still see it through the three pipeline registers, which are on the chains.
+``hresetn`` needs no bypass, since it has no synchronizer. The 46 synchronizer
+flops of the top stay off the chains (top sign-off netlist).
+
+Chains
+------
+
+Lengths are counted from the routed netlists by the scan check, and every chain
+shifted a random pattern intact at 5 ns in the simulator (scan check). Each lane
+chain ends in a negative-level lockup latch (``scan_lockup_0`` and
+``scan_lockup_1`` in every lane), which gives the hop to the next lane's own
+clock tree half a cycle of hold margin. Each of the top's own chains ends in a
+lockup latch as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 20 20
+
+   * - ports
+     - contents
+     - clock
+     - flops
+     - last stage
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - row 0, lane chain 0, lanes west to east
+     - ``clk``
+     - 24,936 (8 x 3,117)
+     - east lane's ``scan_lockup_0``
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - row 0, lane chain 1
+     - ``clk``
+     - 24,928 (8 x 3,116)
+     - east lane's ``scan_lockup_1``
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - row 1, lane chain 0
+     - ``clk``
+     - 24,936
+     - east lane's ``scan_lockup_0``
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - row 1, lane chain 1
+     - ``clk``
+     - 24,928
+     - east lane's ``scan_lockup_1``
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - top ``clk`` domain
+     - ``clk``
+     - 1,982
+     - ``scan_lockup_4``
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - top ``clk`` domain
+     - ``clk``
+     - 1,982
+     - ``scan_lockup_5``
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - top ``clk`` domain
+     - ``clk``
+     - 1,982
+     - ``scan_lockup_6``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - top ``hclk`` domain
+     - ``hclk``
+     - 186
+     - ``scan_lockup_7``
+
+Every chain of the slice has an even number of inversions from ``scan_in`` to
+``scan_out``, so each shifts out what was shifted in (scan check). A lane's
+chain 0 taken alone inverts. ``scan_out`` changes after the falling edge, when
+its lockup latch opens.
+
+The longest chain sets the shift time. One pattern takes 24,936 shift cycles,
+which is 124.68 us at 5 ns, plus its capture cycle. The unload of one pattern
+overlaps the load of the next. The top's own chains are a twelfth as long as the
+lane chains and do not add to the time. The number of patterns is not measured,
+since no pattern set has been generated.
+
+Shift-mode timing closes with +737.2 ps of setup at SS (``scan_out[7]``) and
++15.4 ps of hold at FF (top sign-off). Flat timing gives +742.7 ps and +5.1 ps.
+
+
+SRAM model
+==========
+
+The eight accumulation SRAMs are the kit's ``fakeregfile_64x64`` (64 words of 64
+bits, one read and one write port, 8.36 x 28.0 um). The kit gives it a typical
+Liberty view only, with one value for each arc whatever the slew and load. The
+constraints therefore derate its cells by 0.90 early and 1.10 late, twice the 5%
+of the standard cells, at every corner. Every figure that rests on it is an
+estimate: the slack of the paths that touch it, the power and the IR drop. The
+power analysis takes 1.5 mW per SRAM (*Fanon-RAST plan*, section Power).
+
+A real memory can replace it if its views meet the figures below. The limits
+keep the slack of the current layout at or above 0. They hold only for this
+layout and this placement of the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 22 22
+
+   * - arc
+     - model (kit Liberty)
+     - as timed
+     - slack with the model
+     - a real memory must meet
+   * - setup of every input to its clock
+     - 50 ps
+     - 50 ps
+     - +207.2 ps at SS (``raddr_in``, top sign-off)
+     - at most 257 ps at SS
+   * - hold of every input
+     - 50 ps
+     - 50 ps
+     - +23.1 ps at FF (``wdata_in``, top sign-off)
+     - at most 73 ps at FF
+   * - ``rclk`` to ``rdata_out``, late
+     - 218 ps
+     - 239.8 ps
+     - +294.7 ps at SS (SRAM path timing)
+     - at most 534 ps at SS, as timed
+   * - ``rclk`` to ``rdata_out``, early
+     - 218 ps
+     - 196.2 ps
+     - +196.5 ps of hold at FF (SRAM path timing)
+     - no lower limit above 0 ps
+
+The placement assumes the model's abstract as well:
+
+* every signal pin (208) on one long edge, on M4, 0.096 um apart, from 0.096 to
+  25.75 um along the 28.0 um edge. The macros stand on a 2.16 um grid, where
+  these pins fall on the M4 tracks.
+* the two columns face each other with their pin edges, so the west column is
+  mirrored about y.
+* obstruction on M1 to M4 only, so that the top's M5 supply straps and its M5 to
+  M7 routes pass over the memory.
+* supply pins on M4, reached from those M5 straps.
+* a 2 um halo round each memory. A wider memory widens the east region and the
+  die.
+
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - item
+     - figure
+     - pending list row
+   * - The parasitics check counts the abutted seam nets as unrouted. The
+       routing check traces no open on them, and the floorplan check holds every
+       lane pin to its twin.
+     - 5,586 nets (14 seams x 399 pins)
+     - ``fanon_rast:parasitics``
+   * - Slew misses left by the ECO's scan-enable repair
+     - 5 pins over 0.32 ns at SS, worst 0.419 ns at ``load_slew23209/A``;
+       3 pins at TT, 1 at FF
+     - ``fanon_rast:electrical``
+   * - The lane's timing views disagree with flat timing by more than 10 ps
+     - on the rebuilt top: job bus up to 22.3 ps and result bus up to 39.4 ps at
+       SS, ``rst_n`` up to 27.3 ps at SS and 24.4 ps at FF (own checks). The
+       row quotes the earlier layout: job bus within 7.2 ps, result bus up to
+       52.1 ps, shift mode up to 70.9 ps.
+     - ``model_agreement``
+   * - IR drop judged with ideal supplies on every M9 strap, not fed under a
+       bump array
+     - 2.16% at the top, 2.59% with the lane (VSS)
+     - no row
+   * - ``clk`` port to the lane pins over its planned 245 ps share
+     - 285.8 to 296.6 ps at SS, inside the 595 ps total (flat timing)
+     - no row
+   * - SRAM views typical only
+     - every figure of section SRAM model is an estimate
+     - no row
+   * - Capture (``scan_en`` 0, ``test_mode`` 1) has no constraint mode of its
+       own
+     - not timed
+     - no row
+
+Until the model agreement is settled, chip-level timing of the slice should use
+the routed netlists and SPEF of both levels, not the lane's Liberty views.
+
+
+Sources of the figures
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - source
+     - run
+   * - top sign-off
+     - the sign-off of the routed top after its ECO stage, flow at commit
+       f718672, recorded in commit 819df3e (*Top routing and first sign-off*,
+       section Clean rebuild and third sign-off). Pin positions are read from
+       the same layout.
+   * - top floorplan, flow at f718672
+     - the floorplan stage of the same build
+   * - lane sign-off
+     - the sign-off of the routed lane, flow at commit f718672 (*Lane sign-off*)
+   * - flat timing
+     - the flat timing and hierarchy clock check on the same two layouts, flow at
+       commit f718672
+   * - own checks
+     - the model-agreement check on the same layouts, flow at commit f718672
+   * - IR sum script
+     - the sum of the two sign-off drops, flow at commit f718672
+   * - scan check
+     - the scan shift simulation of the same routed netlists, flow at commit
+       f718672
+   * - SRAM path timing
+     - static timing of the same routed top at SS and FF with the functional
+       constraints, paths from and to the SRAM pins, outside the sign-off
+       command. On the paths that the sign-off also reports it differs from the
+       sign-off by up to 6.6 ps.
+   * - kit Liberty
+     - the kit's typical view of ``fakeregfile_64x64``
