@@ -96,14 +96,14 @@ check-floorplan-fails: lane-place
 top: top-place
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each (side by side), then the project's own
-# checks, whose timing sessions run six at a time.
+# Both levels from their sources to GDS, the sign-off command on the lane and then on the top (whose levels check
+# reads the lane's verdict), then the project's own checks, whose timing sessions run six at a time.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: lane-final lane-views top-final
 	status=0; \
-	signoff run signoff/rast_lane.toml > build/signoff_rast_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/fanon_rast.toml || status=1; \
-	wait $$lane || status=1; \
-	cat build/signoff_rast_lane.log; \
+	signoff run signoff/rast_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fanon_rast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j6 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
 	$(MAKE) ir-sum seam-nets || status=1; \
 	exit $$status
