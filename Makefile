@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff handoff top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -72,6 +72,16 @@ lane-picture: lane-place
 	$(STAGE) $(LANE)/picture "$(LANE)/place/rast_lane.def flow/picture.py" \
 	  $(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out $(LANE)/picture/rast_lane.png
 
+# PICTURES
+# The committed pictures in runs/ are made by this target from the placed and routed layouts.
+pictures: lane-final top-final
+	$(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out runs/rast_lane_placed.png
+	$(PICTURE) flow/picture.py --def $(LANE)/route/rast_lane.def --out runs/rast_lane_routed.png
+	$(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
+	  --out runs/fanon_rast_placed.png --width 2400
+	$(PICTURE) flow/picture.py --def $(TOP)/eco/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
+	  --out runs/fanon_rast_routed.png --width 2400
+
 # FLOW CHECKS
 # Each check is also run once on a damaged input, where it must fail.
 lane-flow-check: lane-place
@@ -97,14 +107,15 @@ top: top-place
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on the lane and then on the top (whose levels check
-# reads the lane's verdict), then the project's own checks, whose timing sessions run six at a time.
+# reads the lane's verdict), then the project's own checks, whose timing sessions run four at a time (a flat
+# session takes about 8 GB).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: lane-final lane-views top-final
 	status=0; \
 	signoff run signoff/rast_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fanon_rast.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k -j6 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
+	$(MAKE) -k -j4 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
 	$(MAKE) ir-sum seam-nets || status=1; \
 	exit $$status
 

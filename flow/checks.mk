@@ -1,4 +1,7 @@
 # OWN PHYSICAL CHECKS
+# A session that dies (out of memory, for one) leaves its first files behind; they must not pass for a result.
+.DELETE_ON_ERROR:
+
 # Inputs are copied first, since the flow rebuilds the routed databases in place.
 CHECK_RUN := build/own_checks
 CHECK_INPUT := $(CHECK_RUN)/input
@@ -45,7 +48,7 @@ ir-sum-fails:
 	! python3 flow/checks/ir_sum.py --lane $(CHECK_DAMAGED)/lane_report.json --top $(CHECK_DAMAGED)/top_no_ir.json
 
 # FLAT TIMING
-# Each session reads one corner and one mode. Run with make -j3 to take three sessions at a time. A flat session
+# Each session reads one corner and one mode, and a flat one takes about 8 GB. A flat session
 # times again by path the lane pins where the view session of its mode and corner differs.
 $(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tcl flow/kit_libs.tcl flow/open_gates.tcl \
   $(CHECK_RUN)/view_%/lane_pins.tsv
