@@ -54,8 +54,12 @@ flat, worst pin of each group; SS setup):
      - -15.6 to +14.8 ps
      - -10.5 to +9.8 ps
 
-The scan ports keep a gap of about 10 ps at SS in functional mode, because one view serves both modes and
-carries the worse of the two scan enable states on their arcs. In shift mode they agree within 7.9 ps.
+On the release layouts the check compares the 12,050 lane pins with timed paths, in both modes at SS, TT and
+FF, setup and hold. Twelve stay beyond 10 ps. ``scan_out`` of the column-7 lanes, where the chains leave the
+rows, reads up to 14.5 ps better in the view, which times each chain's lockup latch as a register on the
+falling edge (its clock to ``scan_out`` arc is 239.6 ps on ``row[1].column[7]``), where flat timing times a
+latch. ``scan_in`` of the column-0 lanes reads up to 15.4 ps worse in the view, and ``vin_lane[1:0]`` of the
+same lanes 12.7 ps worse; these two were not traced. Every other pin agrees within 9.4 ps.
 
 Clock gating at the top
 -----------------------
@@ -170,3 +174,6 @@ Not done
 * The scan chains are stitched by location before the tree exists. Ordering them by clock arrival after the
   tree would remove most of the scan-link hold buffers (616 a lane, 2,132 at the top's ECO). It was not tried.
 * The gated branches were not balanced to the free ones by hand.
+* The top's tree, rebuilt with its clock gates, now reaches neighbouring lanes' clock pins up to 16.9 ps apart
+  at FF (9.3 ps before), against the 10 ps that the seam budget plans. Flat hold across every seam still
+  passes (+5.1 ps), but the margin is smaller than planned. The tree was not rebuilt in this release.

@@ -178,3 +178,73 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 43,369
      - 6,280 (cells)
+   * - :doc:`closure`
+     - rast_lane
+     - routed, seam inputs from -14 ps
+     - +5.9
+     - 0
+     - +2.5
+     - n/a
+     - 0
+     - 29,171
+     - n/a
+   * - :doc:`closure`
+     - fanon_rast
+     - ECO, clock gated, repair on global routes at 20%
+     - +4.7
+     - 0
+     - +15.2 (shift)
+     - n/a
+     - 0
+     - 47,436
+     - n/a
+   * - :doc:`closure`
+     - fanon_rast
+     - ECO, repair on global routes at 5%
+     - +13.4
+     - 0
+     - +14.1 (shift)
+     - n/a
+     - 0
+     - 48,245
+     - n/a
+   * - :doc:`closure`
+     - fanon_rast
+     - ECO, no repair on global routes, ECO repair at 20%
+     - -48.2
+     - n/a
+     - +15.3 (shift)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`closure`
+     - fanon_rast
+     - ECO at 10% with functional setup and hold repair
+     - +6.0
+     - 0
+     - +15.2 (shift)
+     - n/a
+     - 0
+     - 43,114
+     - n/a
+   * - :doc:`release-1.0`
+     - rast_lane
+     - release sign-off (SIGNOFF PASS)
+     - +16.8
+     - 0
+     - +5.1
+     - n/a
+     - 0
+     - 28,933
+     - 4,667 (cells)
+   * - :doc:`release-1.0`
+     - fanon_rast
+     - release sign-off (SIGNOFF OPEN, parasitics only)
+     - +12.5
+     - 0
+     - +9.3 (shift)
+     - n/a
+     - 0
+     - 43,090
+     - 6,133 (cells)
