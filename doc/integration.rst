@@ -12,10 +12,11 @@ give what those views do not show: where the slice's clocks, resets and supplies
 enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, and what rests on the SRAM model.
 
-Every figure names the run it comes from, in a column of its own or in
-parentheses. The runs are listed in section Sources of the figures. The ports
-and their behavior are specified in *Fanon-RAST interface*, and the budgets are
-derived in *Fanon-RAST plan*, section Clocking.
+Every measured figure comes from the release run, commit d5e352b, and names the
+check of that run that gave it, in a column of its own or in parentheses. The
+checks are listed in section Sources of the figures. The ports and their
+behavior are specified in *Fanon-RAST interface*, and the budgets are derived in
+*Fanon-RAST plan*, section Clocking.
 
 
 Outline and layers
@@ -29,10 +30,10 @@ Outline and layers
      - value
      - source
    * - slice die
-     - 975.456 x 156.6 um (152,756 um\ :sup:`2`)
+     - 972.0 x 156.6 um (152,215 um\ :sup:`2`)
      - top sign-off
    * - slice core
-     - 971.136 x 152.28 um, 2.16 um margin all round
+     - 967.68 x 152.28 um, 2.16 um margin all round
      - top sign-off
    * - lane die
      - 108.864 x 72.36 um (7,877 um\ :sup:`2`)
@@ -42,23 +43,25 @@ Outline and layers
      - lane sign-off
    * - west region (ingress, dispatcher)
      - 20.736 um wide
-     - top floorplan, flow at f718672
+     - top floorplan
    * - lane rows
      - 2 x 8 lanes, 870.912 um long, row 0 mirrored about x, 7.56 um channel
-     - top floorplan, flow at f718672
+     - top floorplan
    * - east region (blenders, SRAMs, resolve, registers)
-     - 79.488 um wide, SRAMs in two columns of four
-     - top floorplan, flow at f718672
+     - 76.032 um wide, SRAMs in two columns of four
+     - top floorplan
    * - placed cells
-     - top 44,496, each lane 28,933
+     - top 43,090, each lane 28,933
      - top sign-off, lane sign-off
    * - power, workload activity, TT
-     - 321.0 mW (estimate, see section SRAM model)
+     - 316.2 mW, with each lane at the 15.37 mW of its own sign-off (estimate,
+       see section SRAM model)
      - top sign-off
 
-Note that the die is 1.728 um narrower than the 977.184 um derived in
-*Fanon-RAST plan*, section Top outline, because the east region is sized from the
-current netlist's cell area.
+Note that the die is 5.184 um narrower than the 977.184 um derived in
+*Fanon-RAST plan*, section Top outline. The east region is sized from the cell
+area of the current netlist, 3,778 um\ :sup:`2` against the 4,202 um\ :sup:`2`
+of the plan (top floorplan).
 
 Pins
 ----
@@ -74,7 +77,7 @@ and south ones on M5. The supply pins are the M9 straps.
      - edge
      - layer
      - pins
-     - position (top sign-off layout)
+     - position (routed top)
    * - ``tri_*``
      - west
      - M4
@@ -84,32 +87,32 @@ and south ones on M5. The supply pins are the M9 straps.
      - east
      - M4
      - 131
-     - y = 67.9 to 90.2 um
+     - y = 70.0 to 90.2 um
    * - ``ahb_*``, ``hresetn``
      - north
      - M5
      - 107
-     - x = 855.5 to 965.4 um, over the register block
+     - x = 852.1 to 962.0 um, over the register block
    * - ``clk``
      - north
      - M5
      - 1
-     - x = 487.740 um, the middle of the edge
+     - x = 486.012 um, the middle of the edge
    * - ``rst_n``
      - north
      - M5
      - 1
-     - x = 488.700 um, beside ``clk``
+     - x = 486.972 um, beside ``clk``
    * - ``hclk``
      - north
      - M5
      - 1
-     - x = 945.468 um
+     - x = 942.012 um
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - south
      - M5
      - 18
-     - x = 3.1 to 970.0 um, each scan port below the cell it feeds or is fed by
+     - x = 5.4 to 967.9 um, each scan port below the cell it feeds or is fed by
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -164,21 +167,21 @@ the top grid above it (*Fanon-RAST plan*, section Power).
      - lane sign-off
    * - top
      - 2.5%
-     - 1.95% (13.6 mV)
-     - 2.16% (15.1 mV)
+     - 1.84% (12.9 mV)
+     - 1.97% (13.8 mV)
      - top sign-off
    * - sum
      - 3%
-     - 2.39%
-     - 2.59%
+     - 2.28%
+     - 2.40%
      - IR sum script
 
 The top's figures are static, with the supply held ideal on all 45 M9 pin shapes
 of each rail. They cover the slice from its M9 pins down and assume that the chip
 feeds every M9 strap. The plan feeds the straps under each bump of the bump
 array, and that case has not been analyzed (section Open items). The worst drop
-of the top sits at the SRAMs of the east column (VDD at ``u_accum.g_bank[6]``,
-VSS at ``u_accum.g_bank[7]``), so it rests on the SRAM power assumed in section
+of the top sits at the SRAMs of the west column (VDD at ``u_accum.g_bank[2]``,
+VSS at ``u_accum.g_bank[3]``), so it rests on the SRAM power assumed in section
 SRAM model.
 
 
@@ -207,6 +210,10 @@ Crossings), so the chip can drive them from unrelated sources.
      - north edge at the east end, on M5
      - ``ahb_regs`` and the ``hclk`` side of the crossings
 
+Both clocks pass integrated clock gates on their way to the register groups that
+hold under a load enable. The top has 34 of them and each lane 15 (routed
+netlists). Section Test describes how they behave in test.
+
 Insertion
 ---------
 
@@ -222,50 +229,55 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - FF
      - source
    * - mean arrival at the top's port registers
-     - 439.2
-     - 328.8
-     - 267.0
+     - 382.2
+     - 291.7
+     - 241.1
      - top sign-off
    * - largest distance of a port register from that mean
-     - 12.4
-     - 9.2
-     - 10.1
+     - 12.7
+     - 12.7
+     - 11.4
      - top sign-off (limit 47.15)
    * - the top's own flops
-     - 436.9 to 462.0
+     - 379.2 to 406.1
      - not measured
-     - 262.0 to 280.7
+     - 230.6 to 255.0
      - flat timing
    * - lane ``clk`` pins
-     - 285.8 to 296.6
+     - 217.6 to 242.6
      - not measured
-     - 166.2 to 180.6
+     - 130.8 to 158.0
      - flat timing
    * - inside a lane, pin to its latest flop
-     - 172.5 to 174.6
+     - 174.5 to 176.9
      - not measured
-     - 103.4 to 104.6
+     - 104.1 to 104.8
      - flat timing
    * - through the hierarchy, latest flop
-     - 471.2
+     - 417.3
      - not measured
-     - 284.0
+     - 262.1
      - flat timing (limit 595)
    * - skew through the hierarchy
-     - 34.3
+     - 38.1
      - not measured
-     - 26.2
+     - 39.1
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
-     - up to 9.3
+     - up to 14.8
      - not measured
-     - up to 6.9
+     - up to 16.9
      - flat timing (target 10)
    * - lane alone, insertion and skew
      - 186.7, 13.1
      - 137.7, 12.4
      - 110.3, 12.4
      - flat timing (limits 350, 80)
+   * - lane alone, mean arrival at its port registers
+     - 164.2
+     - 119.9
+     - 95.5
+     - lane sign-off
 
 .. list-table::
    :header-rows: 1
@@ -277,19 +289,20 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - FF
      - source
    * - mean arrival at the port registers
-     - 81.0
-     - 59.2
-     - 47.3
+     - 79.9
+     - 57.9
+     - 46.0
      - top sign-off
    * - largest distance of a port register from that mean
-     - 1.7
-     - 2.5
-     - 3.0
+     - 2.3
+     - 2.4
+     - 2.9
      - top sign-off (limit 125)
 
-The segment from the ``clk`` port to the lane pins is over its planned 245 ps
-share, and the lane's short insertion keeps the whole hierarchy inside its 595 ps
-limit (section Open items).
+The segment from the ``clk`` port to the lane pins is inside its planned
+245 ps share, and the whole hierarchy inside its 595 ps limit. Neighboring lanes
+differ at their ``clk`` pins by more than the 10 ps target in six pairs at SS and
+six at FF, at most between columns 0 and 1 (section Open items).
 
 Port budgets
 ------------
@@ -340,20 +353,21 @@ For the chip this means:
 
 * The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
   the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
-  above (439.2 ps at SS, 328.8 ps at TT, 267.0 ps at FF). Then the slice's port
+  above (382.2 ps at SS, 291.7 ps at TT, 241.1 ps at FF). Then the slice's port
   registers and their partners see one edge, and the outside path gets its full
-  budget. The same holds for ``hclk`` with 81.0, 59.2 and 47.3 ps.
+  budget. The same holds for ``hclk`` with 79.9, 57.9 and 46.0 ps.
 * The insertion does not scale alike over corners in the chip tree and in the
   slice. Whatever differs at a corner counts against the budget of that corner.
 * Balancing at the ``clk`` pin instead would leave the resolve outputs
-  470 - 439 = 31 ps at SS, and inputs would have to hold for 439 ps after the
+  470 - 382 = 88 ps at SS, and inputs would have to hold for 382 ps after the
   partner's edge (*Fanon-RAST design review*, row R2-4).
 * The minimum budget of 0 ps means that data from outside must not change before
   the edge at the port registers.
 
-The closest port path is an input of the triangle stream, +26.4 ps at SS
-(``tri_tdata[136]`` to the ingress). The resolve outputs have +157.7 ps of setup
-at SS, and the register outputs +68.9 ps of hold at FF (top sign-off).
+The closest port path is the resolve stream's ``res_tready`` input, +23.5 ps at
+SS into the result queue. The triangle stream inputs have +157.8 ps and the
+resolve outputs +204.3 ps of setup at SS. At FF the register inputs have
++18.1 ps of hold and the register outputs +69.1 ps (top sign-off).
 
 The test ports are held at 0 in functional mode and carry no data there. The
 specification budgets them in shift mode only (*Fanon-RAST plan*, section Port
@@ -448,13 +462,25 @@ pins set the slice up for test.
      - 1
      - both 5 ns (200 MHz), treated as unrelated, so the tester can drive them
        from one source or two
+   * - capture
+     - 0
+     - 1
+     - capture pulses from the tester. This mode has no constraints of its own
+       (section Open items).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate.
+It drives the test enable of all 34 gates of the top and the 15 of each lane,
+and ``test_mode`` does not reach them. With ``scan_en`` low, in functional mode
+and in capture alike, each gate follows its functional enable. A gated register
+group therefore captures only in a cycle in which its enable is asserted, and
+the pattern generator must model the gates and their enable logic instead of
+taking every flop as clocked.
+
 ``test_mode`` bypasses the reset synchronizer, so the ``rst_n`` port reaches the
 compute domain directly and the tester controls the reset in capture. The lanes
 still see it through the three pipeline registers, which are on the chains.
 ``hresetn`` needs no bypass, since it has no synchronizer. The 46 synchronizer
-flops of the top stay off the chains (top sign-off netlist).
+flops of the top stay off the chains (routed netlists).
 
 Chains
 ------
@@ -527,8 +553,9 @@ overlaps the load of the next. The top's own chains are a twelfth as long as the
 lane chains and do not add to the time. The number of patterns is not measured,
 since no pattern set has been generated.
 
-Shift-mode timing closes with +737.2 ps of setup at SS (``scan_out[7]``) and
-+15.4 ps of hold at FF (top sign-off). Flat timing gives +742.7 ps and +5.1 ps.
+Shift-mode timing closes with +702.7 ps of setup at SS (``scan_out[7]``) and
++9.3 ps of hold at FF (``rst_n`` into the reset synchronizer) in the top
+sign-off. Flat timing gives +699.0 ps and +5.1 ps.
 
 
 SRAM model
@@ -540,7 +567,9 @@ Liberty view only, with one value for each arc whatever the slew and load. The
 constraints therefore derate its cells by 0.90 early and 1.10 late, twice the 5%
 of the standard cells, at every corner. Every figure that rests on it is an
 estimate: the slack of the paths that touch it, the power and the IR drop. The
-power analysis takes 1.5 mW per SRAM (*Fanon-RAST plan*, section Power).
+top sign-off counts 58.8 mW for the eight SRAMs. Of this, 46.8 mW (5.85 mW
+each) comes from the model's Liberty view at the workload's activity, and
+12.0 mW from the 1.5 mW per SRAM that *Fanon-RAST plan*, section Power, sets.
 
 A real memory can replace it if its views meet the figures below. The limits
 keep the slack of the current layout at or above 0. They hold only for this
@@ -558,18 +587,18 @@ layout and this placement of the memories.
    * - setup of every input to its clock
      - 50 ps
      - 50 ps
-     - +207.2 ps at SS (``raddr_in``, top sign-off)
-     - at most 257 ps at SS
+     - +212.1 ps at SS (``raddr_in``, top sign-off)
+     - at most 262 ps at SS
    * - hold of every input
      - 50 ps
      - 50 ps
-     - +23.1 ps at FF (``wdata_in``, top sign-off)
-     - at most 73 ps at FF
+     - +27.8 ps at FF (``wdata_in``, top sign-off)
+     - at most 77 ps at FF
    * - ``rclk`` to ``rdata_out``, late
      - 218 ps
      - 239.8 ps
-     - +294.7 ps at SS (SRAM path timing)
-     - at most 534 ps at SS, as timed
+     - +293.7 ps at SS (SRAM path timing)
+     - at most 533 ps at SS, as timed
    * - ``rclk`` to ``rdata_out``, early
      - 218 ps
      - 196.2 ps
@@ -601,26 +630,26 @@ Open items
      - figure
      - pending list row
    * - The parasitics check counts the abutted seam nets as unrouted. The
-       routing check traces no open on them, and the floorplan check holds every
-       lane pin to its twin.
-     - 5,586 nets (14 seams x 399 pins)
+       seam-nets check finds every one of them on a seam, with no wire, and no
+       other unwired net. The routing check traces no open on them, and the
+       floorplan check holds every lane pin to its twin.
+     - 5,586 nets (14 seams x 399 pins), as the top sign-off counts them
+       (seam-nets check)
      - ``fanon_rast:parasitics``
-   * - Slew misses left by the ECO's scan-enable repair
-     - 5 pins over 0.32 ns at SS, worst 0.419 ns at ``load_slew23209/A``;
-       3 pins at TT, 1 at FF
-     - ``fanon_rast:electrical``
-   * - The lane's timing views disagree with flat timing by more than 10 ps
-     - on the rebuilt top: job bus up to 22.3 ps and result bus up to 39.4 ps at
-       SS, ``rst_n`` up to 27.3 ps at SS and 24.4 ps at FF (own checks). The
-       row quotes the earlier layout: job bus within 7.2 ps, result bus up to
-       52.1 ps, shift mode up to 70.9 ps.
+   * - The lane's timing views disagree with flat timing by more than 10 ps at
+       the pins where a row meets the top
+     - ``vin_lane[1:0]`` of the two west lanes, up to 12.7 ps at SS in both
+       modes. ``scan_in`` of the west lanes and ``scan_out`` of the east lanes,
+       up to 14.0 ps at TT in functional mode and 15.4 ps in shift mode. Every
+       other lane pin within 9.4 ps (model agreement).
      - ``model_agreement``
    * - IR drop judged with ideal supplies on every M9 strap, not fed under a
        bump array
-     - 2.16% at the top, 2.59% with the lane (VSS)
+     - 1.97% at the top, 2.40% with the lane (VSS)
      - no row
-   * - ``clk`` port to the lane pins over its planned 245 ps share
-     - 285.8 to 296.6 ps at SS, inside the 595 ps total (flat timing)
+   * - Neighboring lanes over the 10 ps target at their ``clk`` pins
+     - up to 14.8 ps at SS and 16.9 ps at FF, six pairs at each corner. Flat
+       hold still closes at +5.1 ps at FF (flat timing).
      - no row
    * - SRAM views typical only
      - every figure of section SRAM model is an estimate
@@ -637,6 +666,10 @@ the routed netlists and SPEF of both levels, not the lane's Liberty views.
 Sources of the figures
 ======================
 
+Every source below belongs to the release run, commit d5e352b, which built both
+levels from a clean clone of that commit and then ran the sign-off and the
+project's own checks.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -644,28 +677,35 @@ Sources of the figures
    * - source
      - run
    * - top sign-off
-     - the sign-off of the routed top after its ECO stage, flow at commit
-       f718672, recorded in commit 819df3e (*Top routing and first sign-off*,
-       section Clean rebuild and third sign-off). Pin positions are read from
-       the same layout.
-   * - top floorplan, flow at f718672
-     - the floorplan stage of the same build
+     - the sign-off of the routed top after its ECO stage, release run, commit
+       d5e352b. It is open on the parasitics row only.
+   * - top floorplan
+     - the floorplan stage of the same build, which reports the region widths
+       and cell areas
+   * - routed netlists
+     - the routed top after its ECO stage and the routed lane of the same build.
+       Pin positions and layers are read from the top's DEF.
    * - lane sign-off
-     - the sign-off of the routed lane, flow at commit f718672 (*Lane sign-off*)
+     - the sign-off of the routed lane, release run, commit d5e352b
    * - flat timing
-     - the flat timing and hierarchy clock check on the same two layouts, flow at
-       commit f718672
-   * - own checks
-     - the model-agreement check on the same layouts, flow at commit f718672
+     - the flat timing sessions and the hierarchy clock check of the release
+       run's own checks. The session of shift mode at SS was run a second time
+       after the first stopped, and the check then read all six sessions.
+   * - model agreement
+     - the model-agreement check of the release run's own checks
    * - IR sum script
-     - the sum of the two sign-off drops, flow at commit f718672
+     - the sum of the two sign-off drops, release run, commit d5e352b
+   * - seam-nets check
+     - the comparison of the top sign-off's unannotated nets with the abutted
+       seams of the routed top's DEF, release run, commit d5e352b
    * - scan check
-     - the scan shift simulation of the same routed netlists, flow at commit
-       f718672
+     - the scan shift simulation of the routed netlists, release run, commit
+       d5e352b
    * - SRAM path timing
-     - static timing of the same routed top at SS and FF with the functional
-       constraints, paths from and to the SRAM pins, outside the sign-off
-       command. On the paths that the sign-off also reports it differs from the
-       sign-off by up to 6.6 ps.
+     - static timing of the routed top of the release run, commit d5e352b, at
+       SS and FF with the functional constraints and the sign-off's own
+       extraction, paths from and to the SRAM pins, outside the sign-off
+       command. On the SRAM input paths, which the sign-off reports as well, it
+       agrees with the sign-off to 0.1 ps.
    * - kit Liberty
      - the kit's typical view of ``fakeregfile_64x64``

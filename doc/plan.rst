@@ -722,29 +722,28 @@ crossings.
    * - top clock port to lane ``clk`` pin
      -
      - 245 ps
-     - about 270 to 280 ps (estimate)
+     - 217.6 to 242.6 ps (flat timing, SS)
    * - insertion through the hierarchy
      -
      - 595 ps (245 + 350)
-     - about 450 ps (estimate)
+     - 417.3 ps (flat timing, SS)
    * - skew through the hierarchy
      - 70 ps
      - 100 ps
-     - not yet measured
+     - 38.1 ps (flat timing, SS)
+   * - neighbouring lanes' ``clk`` pins
+     - 10 ps
+     -
+     - up to 14.8 ps at SS and 16.9 ps at FF (flat timing)
 
 The lane's timing views are written from its routed database and carry its
-clock tree path, 161 to 192 ps at SS and 98 to 112 ps at FF. The top's tree
-balances this insertion. Its clock tree stage reports ``clk`` latencies of
-278.5 to 456.2 ps, with the lane ``clk`` pins at the short end and the top's
-own registers at about 440 to 460 ps. The whole hierarchy's insertion is
-therefore about 450 ps against the 595 ps limit. The port-to-pin segment is
-about 35 ps over its share, and the lane's short insertion more than makes up
-for it. ``hclk`` reaches its registers in 126.9 to 128.8 ps.
-
-The top's figures are estimates from the clock tree stage of the layout flow,
-not sign-off figures. The difference between neighboring lanes and the skew
-through the hierarchy are measured by the flat timing script. Until it runs,
-the figures used for them below are planned ones.
+clock tree path. The top's tree balances this insertion. The "as built" figures
+are those of flat timing in the release run (*Fanon-RAST release 1.0*). The
+top's own registers see the clock 379.2 to 406.1 ps after the port at SS, and
+``hclk`` reaches its registers with a mean of 79.9 ps. The neighbouring lanes'
+clock pins miss their 10 ps target since the tree was rebuilt with the top's
+clock gates, which eats into the seam hold margin derived below. Flat hold
+across every seam still passes.
 
 Lane seams
 ----------
