@@ -126,6 +126,17 @@ was not rebuilt to balance them again in this release.
 and FF, netlist, parasitics under each corner's name and the constraints of both modes; for the top its GDS,
 abstract, netlist with and without the lanes' netlists, parasitics and constraints.
 
+The tagged commit
+-----------------
+
+The commit tagged ``release-1.0`` was rebuilt the same way from a clean checkout, with ``make signoff`` (the
+record compared, not written) and ``make handoff``. Its routed DEFs were identical to the release run's (the
+top's SHA-256 begins 0e0e843c, the lane's 26b34f8b). The lane gave SIGNOFF PASS with 28 checks, the top
+SIGNOFF OPEN with 29 checks passing and the parasitics item open, the record check passing at both levels. The
+own checks gave the same verdicts and figures: scan shift, four-state reset, SLVT share, IR sum and seam nets
+pass; flat timing fails on the same six neighbouring pairs at each corner, and model agreement on the same 12
+pins. ``make handoff`` wrote every view.
+
 Not run or not checked
 ----------------------
 

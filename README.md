@@ -17,7 +17,11 @@ design review in doc/design_review.rst.
 the release run: `make signoff SIGNOFF_FLAGS=--record` and `make handoff` from a clean checkout of commit
 `d5e352b`, with an empty build folder. The commits after `d5e352b` change documents, run records, the reasons
 of the pending rows and three make details (a pictures target, four own timing sessions at a time instead of
-six, and `.DELETE_ON_ERROR` for the own checks), none of which changes a built file.
+six, and `.DELETE_ON_ERROR` for the own checks), none of which changes a built file. The tagged commit was
+then rebuilt from a clean checkout in the same way (`make signoff`, with the record compared, and
+`make handoff`): it gave the same routed layouts (identical DEFs), SIGNOFF PASS for the lane with 28 checks,
+SIGNOFF OPEN for the top with 29 checks passing and only the parasitics item open, and the same own-check
+verdicts.
 
 The lane (`rast_lane`) is **signed off**: SIGNOFF PASS, 27 checks. The top (`fanon_rast`) ends
 **SIGNOFF OPEN**: 28 checks pass, and the one open item is the parasitics check, a fault of the check
