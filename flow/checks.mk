@@ -54,7 +54,7 @@ $(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tc
   $(CHECK_RUN)/view_%/lane_pins.tsv
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
-	  VIEW_PINS=$(CHECK_RUN)/view_$*/lane_pins.tsv \
+	  VIEW_PINS=$(CHECK_RUN)/view_$*/lane_pins.tsv VIEW_REFERENCES=$(CHECK_RUN)/view_$*/references.tsv \
 	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
 
@@ -66,7 +66,8 @@ $(CHECK_RUN)/lane_%/clock_arrivals.tsv: $(CHECK_INPUT)/stamp flow/checks/lane_cl
 flat-timing: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS:%=$(CHECK_RUN)/%/clock_arrivals.tsv)
 	python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_RUN)
 
-# The damaged run keeps the sessions but loses the SS clock arrivals of one lane's flops.
+# The damaged run keeps the sessions but loses the SS clock arrivals of one lane's flops, then the TT lane
+# session; last, a flat session is given the view session's port budget references without hclk's.
 flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS:%=$(CHECK_RUN)/%/clock_arrivals.tsv)
 	rm -rf $(CHECK_DAMAGED)/timing && mkdir -p $(CHECK_DAMAGED)/timing
 	cp -r $(FLAT_SESSIONS:%=$(CHECK_RUN)/%) $(LANE_SESSIONS:%=$(CHECK_RUN)/%) $(CHECK_DAMAGED)/timing/
@@ -74,6 +75,12 @@ flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS
 	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
 	rm $(CHECK_DAMAGED)/timing/lane_TT/clock_arrivals.tsv
 	! python3 flow/checks/hierarchy_timing.py flat --run $(CHECK_DAMAGED)/timing
+	mkdir -p $(CHECK_DAMAGED)/timing/references
+	grep -v '^hclk_outside' $(CHECK_RUN)/view_func_SS/references.tsv > $(CHECK_DAMAGED)/timing/references/references.tsv
+	! env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/timing/references \
+	  VIEW_PINS=$(CHECK_RUN)/view_func_SS/lane_pins.tsv VIEW_REFERENCES=$(CHECK_DAMAGED)/timing/references/references.tsv \
+	  SDC=constraints/fanon_rast.func.sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(CHECK_DAMAGED)/timing/references/log 2>&1
+	grep -q '^Error.*no reference for hclk_outside' $(CHECK_DAMAGED)/timing/references/log
 
 # MODEL AGREEMENT
 $(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl flow/kit_libs.tcl flow/open_gates.tcl

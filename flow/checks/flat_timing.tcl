@@ -25,8 +25,49 @@ if {[llength $lanes] == 0} {
 # CONSTRAINTS
 # The SDC goes in ahead of the parasitics, so that its port loads are annotated and the design is timed with
 # parasitics once. Its reference registers for the port budgets are then chosen from arrivals without wires.
+# The port budgets count from the reference registers that the view session of the same mode and corner resolved
+# (see there): the mean clock arrival over the top's registers, as at sign-off, not over the lanes' as well. The
+# SDC is read with each 'set NAME [at_mean_arrival ...]' replaced by that reference.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set references [dict create]
+set source [open $::env(VIEW_REFERENCES)]
+foreach line [split [string trim [read $source]] "\n"] {
+  if {![regexp {^(\S+)\t(.+)$} $line -> name value]} {
+    error "unreadable line in $::env(VIEW_REFERENCES): $line"
+  }
+  dict set references $name $value
+}
+close $source
+set source [open $::env(SDC)]
+set sdc_lines [split [read $source] "\n"]
+close $source
+set flat_sdc [open $out/flat.sdc w]
+set replaced 0
+foreach line $sdc_lines {
+  if {[regexp {^\s*set\s+(\S+)\s+\[at_mean_arrival\s} $line -> name]} {
+    if {![dict exists $references $name]} {
+      error "no reference for $name in $::env(VIEW_REFERENCES)"
+    }
+    set value {}
+    foreach {option argument} [dict get $references $name] {
+      if {$option eq "-reference_pin"} {
+        set argument "\[get_pins [list $argument]\]"
+      } else {
+        set argument [list $argument]
+      }
+      lappend value $option $argument
+    }
+    puts $flat_sdc "set $name \[list [join $value]\]"
+    incr replaced
+  } else {
+    puts $flat_sdc $line
+  }
+}
+close $flat_sdc
+if {$replaced != [dict size $references]} {
+  error "$replaced port budget references in $::env(SDC), [dict size $references] in $::env(VIEW_REFERENCES)"
+}
+read_sdc $out/flat.sdc
 source flow/open_gates.tcl
 time_through_clock_gates
 set_propagated_clock [all_clocks]

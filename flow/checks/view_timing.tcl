@@ -16,6 +16,34 @@ read_verilog $::env(TOP_NETLIST)
 link_design fanon_rast
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# PORT BUDGET REFERENCES
+# The SDC counts its port budgets from the mean clock arrival at the registers, which it resolves to a reference
+# register as it is read. Timed with the lanes' views, as at sign-off, that mean is over the top's registers; a
+# flat session would take the lanes' registers into it and pick another register, about 15 ps later. Each
+# reference that the SDC sets is written here, by the reference pin's name, for the flat session of the same
+# mode and corner to use.
+set sdc_source [open $::env(SDC)]
+set sdc_text [read $sdc_source]
+close $sdc_source
+set references [open $out/references.part w]
+set reference_count 0
+foreach {line name} [regexp -all -inline -line {^\s*set\s+(\S+)\s+\[at_mean_arrival\s} $sdc_text] {
+  set value {}
+  foreach {option argument} [set ::$name] {
+    if {$option eq "-reference_pin"} {
+      set argument [get_full_name $argument]
+    }
+    lappend value $option $argument
+  }
+  puts $references "$name\t$value"
+  incr reference_count
+}
+close $references
+if {$reference_count == 0} {
+  error "no port budget reference (at_mean_arrival) in $::env(SDC)"
+}
+file rename -force $out/references.part $out/references.tsv
 source flow/open_gates.tcl
 time_through_clock_gates
 set_propagated_clock [all_clocks]
