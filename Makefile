@@ -20,7 +20,7 @@ LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_sti
 LANE_SDC := constraints/rast_lane.func.sdc
 
 .PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
-  top-floorplan top-place top-picture top-flow-check check-floorplan check-floorplan-fails clean
+  top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
 
@@ -208,9 +208,15 @@ top-cts: top-place
 	  env IN=$(TOP)/place SDC=$(TOP_SDC) SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/cts $(TOP_ENV) $(TOP_LATE) \
 	  $(PNR) flow/cts.tcl
 
-top-shift-hold: top-cts
-	$(STAGE) $(TOP)/shift_hold "$(TOP)/cts/fanon_rast.odb constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/shift_hold.tcl" \
-	  env IN=$(TOP)/cts SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/shift_hold $(TOP_ENV) $(TOP_LATE) \
+# The lanes' clock pins come off the tree builder's tree onto a balanced trunk of their own.
+top-lane-clock: top-cts
+	$(STAGE) $(TOP)/lane_clock "$(TOP)/cts/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/lane_clock.tcl" \
+	  env IN=$(TOP)/cts SDC=$(TOP_SDC) OUT=$(TOP)/lane_clock $(TOP_ENV) $(TOP_LATE) \
+	  $(PNR) flow/fanon_rast/lane_clock.tcl
+
+top-shift-hold: top-lane-clock
+	$(STAGE) $(TOP)/shift_hold "$(TOP)/lane_clock/fanon_rast.odb constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/shift_hold.tcl" \
+	  env IN=$(TOP)/lane_clock SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/shift_hold $(TOP_ENV) $(TOP_LATE) \
 	  $(PNR) flow/shift_hold.tcl
 
 top-route: top-shift-hold

@@ -7,11 +7,12 @@ from collections import Counter, defaultdict
 
 # Layout stages in flow order, with the repairs that add cells in each. The top's shift-mode hold session
 # writes no DEF, so what it adds shows up at route.
-STAGES = ("floorplan", "place", "cts", "route", "eco")
+STAGES = ("floorplan", "place", "cts", "lane_clock", "route", "eco")
 STAGE_TITLES = {
     "floorplan": "floorplan (taps, scan swap)",
     "place": "placement repair",
     "cts": "clock tree, hold and shift hold",
+    "lane_clock": "the lanes' clock trunk (top), its hold and setup repair",
     "route": "shift hold, global-route repair, fill",
     "eco": "ECO repair and fill",
 }
@@ -37,6 +38,7 @@ CLASSES = (
     ("remap", r"remap\d+", None),
     ("hold", r"hold\d+", None),
     ("clock_buffer", r"clkbuf_\w+", None),
+    ("lane_clock_trunk", r"lane_clk_trunk_\w+", None),
     ("clock_load", r"clkload\d+", None),
     ("clock_delay", r"delaybuf\d+", None),
     ("scan_lockup", r"scan_lockup_\d+", r"DLL"),
