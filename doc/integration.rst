@@ -13,7 +13,12 @@ enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, and what rests on the SRAM model.
 
 Every measured figure comes from the release run, commit d5e352b, and names the
-check of that run that gave it, in a column of its own or in parentheses. The
+check of that run that gave it, in a column of its own or in parentheses, except
+those that the lanes' clock trunk changed: the clock arrivals and skews, the top's
+placed cells and power, shift-mode slack and the open items come from the
+closure run, commit 259f530 (*Fanon-RAST lane clock trunk and port budget
+references*), by the same checks. The closure run's lane is identical to the
+release run's. The
 checks are listed in section Sources of the figures. The ports and their
 behavior are specified in *Fanon-RAST interface*, and the budgets are derived in
 *Fanon-RAST plan*, section Clocking.
@@ -51,10 +56,10 @@ Outline and layers
      - 76.032 um wide, SRAMs in two columns of four
      - top floorplan
    * - placed cells
-     - top 43,090, each lane 28,933
+     - top 47,577, each lane 28,933
      - top sign-off, lane sign-off
    * - power, workload activity, TT
-     - 316.2 mW, with each lane at the 15.37 mW of its own sign-off (estimate,
+     - 316.6 mW, with each lane at the 15.37 mW of its own sign-off (estimate,
        see section SRAM model)
      - top sign-off
 
@@ -229,24 +234,24 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - FF
      - source
    * - mean arrival at the top's port registers
-     - 382.2
-     - 291.7
-     - 241.1
+     - 399.2
+     - 303.4
+     - 250.6
      - top sign-off
    * - largest distance of a port register from that mean
-     - 12.7
-     - 12.7
-     - 11.4
+     - 17.2
+     - 17.2
+     - 16.3
      - top sign-off (limit 47.15)
    * - the top's own flops
-     - 379.2 to 406.1
+     - 392.4 to 425.7
      - not measured
-     - 230.6 to 255.0
+     - 231.5 to 265.2
      - flat timing
    * - lane ``clk`` pins
-     - 217.6 to 242.6
+     - 251.2 to 257.5
      - not measured
-     - 130.8 to 158.0
+     - 163.8 to 169.6
      - flat timing
    * - inside a lane, pin to its latest flop
      - 174.5 to 176.9
@@ -254,19 +259,19 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - 104.1 to 104.8
      - flat timing
    * - through the hierarchy, latest flop
-     - 417.3
+     - 438.5
      - not measured
-     - 262.1
+     - 277.3
      - flat timing (limit 595)
    * - skew through the hierarchy
-     - 38.1
+     - 46.1
      - not measured
-     - 39.1
+     - 45.7
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
-     - up to 14.8
+     - up to 4.8
      - not measured
-     - up to 16.9
+     - up to 4.6
      - flat timing (target 10)
    * - lane alone, insertion and skew
      - 186.7, 13.1
@@ -553,9 +558,9 @@ overlaps the load of the next. The top's own chains are a twelfth as long as the
 lane chains and do not add to the time. The number of patterns is not measured,
 since no pattern set has been generated.
 
-Shift-mode timing closes with +702.7 ps of setup at SS (``scan_out[7]``) and
-+9.3 ps of hold at FF (``rst_n`` into the reset synchronizer) in the top
-sign-off. Flat timing gives +699.0 ps and +5.1 ps.
+Shift-mode timing closes with +644.0 ps of setup at SS (``scan_out[7]``) and
++12.6 ps of hold at FF (``rst_n`` into the reset synchronizer) in the top
+sign-off. Flat timing gives +642.6 ps and +5.1 ps.
 
 
 SRAM model
@@ -636,20 +641,13 @@ Open items
      - 5,586 nets (14 seams x 399 pins), as the top sign-off counts them
        (seam-nets check)
      - ``fanon_rast:parasitics``
-   * - The lane's timing views disagree with flat timing by more than 10 ps at
-       the pins where a row meets the top
-     - ``vin_lane[1:0]`` of the two west lanes, up to 12.7 ps at SS in both
-       modes. ``scan_in`` of the west lanes and ``scan_out`` of the east lanes,
-       up to 14.0 ps at TT in functional mode and 15.4 ps in shift mode. Every
-       other lane pin within 9.4 ps (model agreement).
-     - ``model_agreement``
+   * - The lanes' ``clk`` pins are over the 245 ps budget from the clock port
+     - 251.2 to 257.5 ps at SS; insertion (438.5 ps) and skew (46.1 ps) through
+       the hierarchy within their limits (flat timing)
+     - no row
    * - IR drop judged with ideal supplies on every M9 strap, not fed under a
        bump array
      - 1.97% at the top, 2.40% with the lane (VSS)
-     - no row
-   * - Neighboring lanes over the 10 ps target at their ``clk`` pins
-     - up to 14.8 ps at SS and 16.9 ps at FF, six pairs at each corner. Flat
-       hold still closes at +5.1 ps at FF (flat timing).
      - no row
    * - SRAM views typical only
      - every figure of section SRAM model is an estimate

@@ -75,7 +75,10 @@ synthesizes to 29,374 cells, and the lane to 24,812. The ``LANES`` rule counts
 the first synthesis, so these later counts do not reopen it.
 
 Note that the routed slice is larger than the synthesized one: 16 x 28,933 +
-43,114 = 506,042 cells against 16 x 24,812 + 29,374 = 426,366. The census of
+47,601 = 510,529 cells against 16 x 24,812 + 29,374 = 426,366 (closure run;
+the table below is the census of release 1.0, when the top held 43,114, before
+global-route repair added 5,330 buffers in its last pass over the top; see
+*Fanon-RAST lane clock trunk and port budget references*). The census of
 the cells that layout adds (``make buffer-count``) gives, at the routed lane
 and the top after its ECO:
 
@@ -124,7 +127,7 @@ gates, whose branches the tree builder leaves about 20 ps (lane) and 42 ps
 budget is spent on them. The seam budget double-counts 10 ps of hold
 uncertainty, but a lane laid out with it removed placed as many hold buffers
 (row C-6). The planned size of the routed slice is therefore about 506,000
-cells.
+cells; the closure run holds 510,529.
 
 The accumulation SRAM is the kit's ``fakeregfile_64x64`` register file (64 words
 of 64 bits, one read and one write port, 8.36 x 28.0 um, every signal pin on its
@@ -704,6 +707,15 @@ outputs, the blenders' result inputs) are balanced to the lanes' internal
 arrival. ``hclk`` serves only ``ahb_regs`` and the ``hclk`` side of the
 crossings.
 
+The tree builder does not build that tree by itself: given the lanes' pins
+with the top's registers, it hung them on levels of fan-out two to four whose
+branch points zig-zag along the channel. The layout therefore builds it in a
+stage of its own after the clock tree (``flow/fanon_rast/lane_clock.tcl``): the
+pins come off the tree builder's tree, and a BUFx12f at the midpoint of each
+pair of columns drives both columns' four pins, one at the midpoint of each
+quad drives two of those, and one at the middle, tapped from the clock port's
+net, drives the quads.
+
 .. list-table::
    :header-rows: 1
 
@@ -722,28 +734,28 @@ crossings.
    * - top clock port to lane ``clk`` pin
      -
      - 245 ps
-     - 217.6 to 242.6 ps (flat timing, SS)
+     - 251.2 to 257.5 ps (flat timing, SS): **over**
    * - insertion through the hierarchy
      -
      - 595 ps (245 + 350)
-     - 417.3 ps (flat timing, SS)
+     - 438.5 ps (flat timing, SS)
    * - skew through the hierarchy
      - 70 ps
      - 100 ps
-     - 38.1 ps (flat timing, SS)
+     - 46.1 ps (flat timing, SS)
    * - neighbouring lanes' ``clk`` pins
      - 10 ps
      -
-     - up to 14.8 ps at SS and 16.9 ps at FF (flat timing)
+     - up to 4.8 ps at SS and 4.6 ps at FF (flat timing)
 
 The lane's timing views are written from its routed database and carry its
-clock tree path. The top's tree balances this insertion. The "as built" figures
-are those of flat timing in the release run (*Fanon-RAST release 1.0*). The
-top's own registers see the clock 379.2 to 406.1 ps after the port at SS, and
-``hclk`` reaches its registers with a mean of 79.9 ps. The neighbouring lanes'
-clock pins miss their 10 ps target since the tree was rebuilt with the top's
-clock gates, which eats into the seam hold margin derived below. Flat hold
-across every seam still passes.
+clock tree path. The "as built" figures are those of flat timing in the closure
+run (*Fanon-RAST lane clock trunk and port budget references*). The top's own
+registers see the clock 392.4 to 425.7 ps after the port at SS, and ``hclk``
+reaches its registers with a mean of 79.9 ps. The trunk's first spans are
+218 um long and take 52 ps of wire at SS, which puts the lanes' pins 6 to 12 ps
+past their 245 ps budget; the insertion and skew through the hierarchy, which
+the budget serves, stay within their limits with 156 ps and 54 ps to spare.
 
 Lane seams
 ----------

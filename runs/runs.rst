@@ -248,3 +248,13 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 43,090
      - 6,133 (cells)
+   * - :doc:`lane-clock`
+     - fanon_rast
+     - closure sign-off with the lanes' clock trunk (SIGNOFF OPEN, parasitics only)
+     - +5.0
+     - 0
+     - +12.6
+     - n/a
+     - 0
+     - 47,577
+     - 6,440 (cells)

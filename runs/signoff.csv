@@ -1,18 +1,18 @@
 name,figure,value
 fanon_rast,bench_results_per_cycle,1.959
-fanon_rast,cell_area_um2,6133.49
+fanon_rast,cell_area_um2,6439.99
 fanon_rast,core_area_um2,147358
 fanon_rast,die_area_um2,152215
 fanon_rast,excepted_endpoints,572
 fanon_rast,exceptions,16
-fanon_rast,hold_slack_ns,0.009348
+fanon_rast,hold_slack_ns,0.012607
 fanon_rast,max_delays_ns,10.022
 fanon_rast,period_ns,0.943
-fanon_rast,power_mw,316.181
-fanon_rast,setup_slack_ns,0.012537
+fanon_rast,power_mw,316.611
+fanon_rast,setup_slack_ns,0.005016
 fanon_rast,synth_cells,29350
 fanon_rast,timed_endpoints,39033
-fanon_rast,wire_length_um,351772
+fanon_rast,wire_length_um,355186
 rast_lane,bench_latency_cycles,47
 rast_lane,cell_area_um2,4667.38
 rast_lane,core_area_um2,7399.64
