@@ -42,7 +42,7 @@ RTL freeze stands at commit `1d0303a`, the last commit that changes rtl/ (clock 
 | port to lane pin | at most 245 ps (specification's clock budget) | 251.2 to 257.5 ps at SS: **open** | flat timing script |
 | model agreement | lane views within 10 ps of flat timing, both modes, SS, TT and FF | every timed lane pin within 6.9 ps | model-agreement script |
 | slew, capacitance, fanout | Liberty limits | no miss at any corner | sign-off electrical |
-| IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.44% (VDD) and 0.43% (VSS), top 1.84% and 1.97%, sums 2.28% and 2.40% | sign-off, IR sum script |
+| IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.44% (VDD) and 0.43% (VSS), top 1.84% and 1.97%, sums 2.29% and 2.40% | sign-off, IR sum script |
 | SLVT share | at most 25% of cells | lane 17.1%, top 14.9%, whole design 16.9% | SLVT script |
 | clock gating | throughout | lane 3,297 of 6,019 flops behind 15 gates (55%), top 2,748 of 6,178 behind 34 gates (44%) | synthesis counts, runs/closure.rst |
 | size | about 402,000 placed cells | synthesis 16 x 24,812 + 29,374 = 426,366; routed 16 x 28,933 + 47,601 = 510,529 | make buffer-count |
