@@ -12,16 +12,15 @@ give what those views do not show: where the slice's clocks, resets and supplies
 enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, and what rests on the SRAM model.
 
-Every measured figure comes from the release run, commit d5e352b, and names the
-check of that run that gave it, in a column of its own or in parentheses, except
-those that the lanes' clock trunk changed: the clock arrivals and skews, the top's
-placed cells and power, shift-mode slack and the open items come from the
-closure run, commit 259f530 (*Fanon-RAST lane clock trunk and port budget
-references*), by the same checks. The closure run's lane is identical to the
-release run's. The
-checks are listed in section Sources of the figures. The ports and their
-behavior are specified in *Fanon-RAST interface*, and the budgets are derived in
-*Fanon-RAST plan*, section Clocking.
+Every measured figure comes from one run, the closure run: a clean checkout of
+commit 259f530 built with ``make signoff SIGNOFF_FLAGS=--record`` and
+``make handoff`` from an empty build folder (*Fanon-RAST lane clock trunk and
+port budget references*). The delivered views are the ones that ``make handoff``
+wrote in that build. Each figure names the check of that run that gave it, in a
+column of its own or in parentheses, and the checks are listed in section
+Sources of the figures. The ports and their behavior are specified in
+*Fanon-RAST interface*, and the budgets are derived in *Fanon-RAST plan*,
+section Clocking.
 
 
 Outline and layers
@@ -177,7 +176,7 @@ the top grid above it (*Fanon-RAST plan*, section Power).
      - top sign-off
    * - sum
      - 3%
-     - 2.28%
+     - 2.29%
      - 2.40%
      - IR sum script
 
@@ -222,7 +221,8 @@ netlists). Section Test describes how they behave in test.
 Insertion
 ---------
 
-Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
+Figures are in ps. SS is 0.63 V and 100 C. The flat timing check reports the
+clock at SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -245,32 +245,32 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - top sign-off (limit 47.15)
    * - the top's own flops
      - 392.4 to 425.7
-     - not measured
+     - not reported
      - 231.5 to 265.2
      - flat timing
    * - lane ``clk`` pins
      - 251.2 to 257.5
-     - not measured
+     - not reported
      - 163.8 to 169.6
      - flat timing
    * - inside a lane, pin to its latest flop
-     - 174.5 to 176.9
-     - not measured
-     - 104.1 to 104.8
+     - 180.1 to 181.1
+     - not reported
+     - 107.2 to 107.7
      - flat timing
    * - through the hierarchy, latest flop
      - 438.5
-     - not measured
+     - not reported
      - 277.3
      - flat timing (limit 595)
    * - skew through the hierarchy
      - 46.1
-     - not measured
+     - not reported
      - 45.7
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
      - up to 4.8
-     - not measured
+     - not reported
      - up to 4.6
      - flat timing (target 10)
    * - lane alone, insertion and skew
@@ -299,15 +299,16 @@ Figures are in ps. SS is 0.63 V and 100 C. Flat timing runs at SS and FF only.
      - 46.0
      - top sign-off
    * - largest distance of a port register from that mean
-     - 2.3
      - 2.4
-     - 2.9
+     - 2.4
+     - 2.8
      - top sign-off (limit 125)
 
-The segment from the ``clk`` port to the lane pins is inside its planned
-245 ps share, and the whole hierarchy inside its 595 ps limit. Neighboring lanes
-differ at their ``clk`` pins by more than the 10 ps target in six pairs at SS and
-six at FF, at most between columns 0 and 1 (section Open items).
+The lanes' ``clk`` pins are reached 251.2 to 257.5 ps after the ``clk`` port at
+SS, 6 to 12 ps past the planned 245 ps share (section Open items). The whole
+hierarchy stays inside its 595 ps insertion limit and its 100 ps skew limit.
+Neighboring lanes differ at their ``clk`` pins by at most 4.8 ps at SS and
+4.6 ps at FF, inside the 10 ps target.
 
 Port budgets
 ------------
@@ -358,21 +359,25 @@ For the chip this means:
 
 * The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
   the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
-  above (382.2 ps at SS, 291.7 ps at TT, 241.1 ps at FF). Then the slice's port
+  above (399.2 ps at SS, 303.4 ps at TT, 250.6 ps at FF). Then the slice's port
   registers and their partners see one edge, and the outside path gets its full
   budget. The same holds for ``hclk`` with 79.9, 57.9 and 46.0 ps.
 * The insertion does not scale alike over corners in the chip tree and in the
   slice. Whatever differs at a corner counts against the budget of that corner.
 * Balancing at the ``clk`` pin instead would leave the resolve outputs
-  470 - 382 = 88 ps at SS, and inputs would have to hold for 382 ps after the
+  470 - 399 = 71 ps at SS, and inputs would have to hold for 399 ps after the
   partner's edge (*Fanon-RAST design review*, row R2-4).
 * The minimum budget of 0 ps means that data from outside must not change before
   the edge at the port registers.
 
-The closest port path is the resolve stream's ``res_tready`` input, +23.5 ps at
-SS into the result queue. The triangle stream inputs have +157.8 ps and the
-resolve outputs +204.3 ps of setup at SS. At FF the register inputs have
-+18.1 ps of hold and the register outputs +69.1 ps (top sign-off).
+The closest port path is the resolve stream's ``res_tready`` input into the
+result queue (``u_resolve.entry1[68]``), +5.0 ps at SS, which is also the top's
+worst setup path. The resolve outputs have +186.8 ps of setup at SS
+(``res_tdata[48]``). At FF the register inputs have +18.4 ps of hold
+(``ahb_hwdata[7]``) and the register outputs +68.3 ps (``ahb_hrdata[3]``), all
+from the top sign-off. The sign-off gives the worst path of each register only.
+Some registers that the triangle stream feeds have a worse path from inside the
+ingress, so no setup figure is given here for the triangle stream inputs.
 
 The test ports are held at 0 in functional mode and carry no data there. The
 specification budgets them in shift mode only (*Fanon-RAST plan*, section Port
@@ -578,7 +583,9 @@ each) comes from the model's Liberty view at the workload's activity, and
 
 A real memory can replace it if its views meet the figures below. The limits
 keep the slack of the current layout at or above 0. They hold only for this
-layout and this placement of the memories.
+layout and this placement of the memories. The paths from ``rdata_out`` were not
+timed apart on this layout, so the two read arcs have no limit yet (section Open
+items).
 
 .. list-table::
    :header-rows: 1
@@ -592,23 +599,23 @@ layout and this placement of the memories.
    * - setup of every input to its clock
      - 50 ps
      - 50 ps
-     - +212.1 ps at SS (``raddr_in``, top sign-off)
-     - at most 262 ps at SS
+     - +192.6 ps at SS (``raddr_in``, top sign-off)
+     - at most 242 ps at SS
    * - hold of every input
      - 50 ps
      - 50 ps
-     - +27.8 ps at FF (``wdata_in``, top sign-off)
-     - at most 77 ps at FF
+     - +26.7 ps at FF (``wdata_in``, top sign-off)
+     - at most 76 ps at FF
    * - ``rclk`` to ``rdata_out``, late
      - 218 ps
      - 239.8 ps
-     - +293.7 ps at SS (SRAM path timing)
-     - at most 533 ps at SS, as timed
+     - not timed on this layout
+     - not derived
    * - ``rclk`` to ``rdata_out``, early
      - 218 ps
      - 196.2 ps
-     - +196.5 ps of hold at FF (SRAM path timing)
-     - no lower limit above 0 ps
+     - not timed on this layout
+     - not derived
 
 The placement assumes the model's abstract as well:
 
@@ -645,6 +652,9 @@ Open items
      - 251.2 to 257.5 ps at SS; insertion (438.5 ps) and skew (46.1 ps) through
        the hierarchy within their limits (flat timing)
      - no row
+   * - Small setup margin on the resolve stream's ``res_tready`` input
+     - +5.0 ps at SS into ``u_resolve.entry1[68]`` (top sign-off)
+     - no row
    * - IR drop judged with ideal supplies on every M9 strap, not fed under a
        bump array
      - 1.97% at the top, 2.40% with the lane (VSS)
@@ -652,21 +662,32 @@ Open items
    * - SRAM views typical only
      - every figure of section SRAM model is an estimate
      - no row
+   * - SRAM read paths (``rclk`` to ``rdata_out``) not timed apart on this
+       layout
+     - no slack and no limit for a real memory's read arcs
+     - no row
    * - Capture (``scan_en`` 0, ``test_mode`` 1) has no constraint mode of its
        own
      - not timed
      - no row
 
-Until the model agreement is settled, chip-level timing of the slice should use
-the routed netlists and SPEF of both levels, not the lane's Liberty views.
+The lane's Liberty views agree with flat timing within 6.9 ps at every timed
+lane pin, in both modes at SS, TT and FF (model agreement, limit 10 ps). The
+worst pin is ``vin_lane[1]`` of the lane in row 0, column 2, in functional setup
+at SS. One view serves all sixteen positions. At column 0 the top ties
+``strap_col`` to zero, so flat timing sees one arc of the lane's ``vin_lane``
+compare while the view keeps both. A chip layout that drives those pins more
+unevenly in rise and fall can take them past 10 ps, and the routed netlists and
+SPEF of both levels then give the exact figure.
 
 
 Sources of the figures
 ======================
 
-Every source below belongs to the release run, commit d5e352b, which built both
-levels from a clean clone of that commit and then ran the sign-off and the
-project's own checks.
+Every source below belongs to the closure run, which built both levels from a
+clean checkout of commit 259f530 into an empty build folder, ran the sign-off
+command on the lane and then on the top, then the project's own checks, and
+then wrote the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +696,8 @@ project's own checks.
    * - source
      - run
    * - top sign-off
-     - the sign-off of the routed top after its ECO stage, release run, commit
-       d5e352b. It is open on the parasitics row only.
+     - the sign-off of the routed top after its ECO stage, closure run. It is
+       open on the parasitics row only.
    * - top floorplan
      - the floorplan stage of the same build, which reports the region widths
        and cell areas
@@ -684,26 +705,18 @@ project's own checks.
      - the routed top after its ECO stage and the routed lane of the same build.
        Pin positions and layers are read from the top's DEF.
    * - lane sign-off
-     - the sign-off of the routed lane, release run, commit d5e352b
+     - the sign-off of the routed lane, closure run
    * - flat timing
-     - the flat timing sessions and the hierarchy clock check of the release
-       run's own checks. The session of shift mode at SS was run a second time
-       after the first stopped, and the check then read all six sessions.
+     - the six flat timing sessions (two modes at SS, TT and FF) and the
+       hierarchy clock check of the closure run's own checks
    * - model agreement
-     - the model-agreement check of the release run's own checks
+     - the model-agreement check of the closure run's own checks
    * - IR sum script
-     - the sum of the two sign-off drops, release run, commit d5e352b
+     - the sum of the two sign-off drops, closure run
    * - seam-nets check
      - the comparison of the top sign-off's unannotated nets with the abutted
-       seams of the routed top's DEF, release run, commit d5e352b
+       seams of the routed top's DEF, closure run
    * - scan check
-     - the scan shift simulation of the routed netlists, release run, commit
-       d5e352b
-   * - SRAM path timing
-     - static timing of the routed top of the release run, commit d5e352b, at
-       SS and FF with the functional constraints and the sign-off's own
-       extraction, paths from and to the SRAM pins, outside the sign-off
-       command. On the SRAM input paths, which the sign-off reports as well, it
-       agrees with the sign-off to 0.1 ps.
+     - the scan shift simulation of the routed netlists, closure run
    * - kit Liberty
      - the kit's typical view of ``fakeregfile_64x64``

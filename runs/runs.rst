@@ -258,3 +258,23 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 47,577
      - 6,440 (cells)
+   * - :doc:`release-1.1`
+     - rast_lane
+     - release 1.1 sign-off, the closure run (SIGNOFF PASS)
+     - +16.8
+     - 0
+     - +5.1
+     - n/a
+     - 0
+     - 28,933
+     - n/a
+   * - :doc:`release-1.1`
+     - fanon_rast
+     - release 1.1 sign-off, the closure run (SIGNOFF OPEN, parasitics only)
+     - +5.0
+     - 0
+     - +12.6 (shift)
+     - n/a
+     - 0
+     - 47,577
+     - 6,440 (cells)

@@ -13,11 +13,11 @@ design review in doc/design_review.rst.
 
 ## Status
 
-**Closure after release 1.0.** The figures below come from the closure run: `make signoff
+**Release 1.1.** The figures below come from the closure run: `make signoff
 SIGNOFF_FLAGS=--record` and `make handoff` from a clean checkout of commit `259f530`, with an empty build folder
 (runs/lane-clock.rst). The commits after `259f530` change only documents, run records, runs/signoff.csv and the
-pending list. Release 1.0 is still the commit tagged `release-1.0` (runs/release-1.0.rst); the closure run has
-not been tagged.
+pending list. This state is release 1.1, tagged `release-1.1` (runs/release-1.1.rst); release 1.0
+(`release-1.0`, runs/release-1.0.rst) fails two acceptance checks that the closure run passes.
 
 The lane (`rast_lane`) is **signed off**: SIGNOFF PASS, 27 checks. The top (`fanon_rast`) ends
 **SIGNOFF OPEN**: 28 checks pass, and the one open item is the parasitics check, a fault of the check
