@@ -13,6 +13,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L
   -max_skew $::env(MAX_SKEW)
 set_propagated_clock [all_clocks]
 
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set restitch_chains $::env(SCAN_CHAINS)
+  source $::env(FLOW_DIR)/scan_restitch.tcl
+}
+
 # PORT BUDGETS FOLLOW THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -21,14 +26,14 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # SHIFT MODE HOLD
 # Shift mode moves every chain through SI at 5 ns; only its hold needs repair, at both corners.
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_hold 5
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
