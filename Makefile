@@ -19,7 +19,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -49,10 +49,12 @@ lane-place: lane-floorplan
 	$(STAGE) $(LANE)/place "$(LANE)/floorplan/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/place.tcl" \
 	  env IN=$(LANE)/floorplan SDC=$(LANE_SDC) OUT=$(LANE)/place $(PNR) flow/rast_lane/place.tcl
 
-LANE_LATE := DESIGN=rast_lane LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 MAX_SKEW=40
+# The lane's hold margin at routing sits 1 ps over the clock tree's, since routing takes about that much back and
+# the lane's sign-off hold is held at its release figure.
+LANE_LATE := DESIGN=rast_lane LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 MAX_SKEW=40 SCAN_CHAINS="0 1" ROUTE_HOLD_MARGIN=6
 
 lane-cts: lane-place
-	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/cts.tcl" \
+	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/cts.tcl flow/scan_restitch.tcl" \
 	  env IN=$(LANE)/place SDC=$(LANE_SDC) SHIFT_SDC=constraints/rast_lane.shift.sdc OUT=$(LANE)/cts $(LANE_LATE) \
 	  $(PNR) flow/cts.tcl
 
@@ -201,10 +203,12 @@ top-picture: top-place
 	$(STAGE) $(TOP)/picture "$(TOP)/place/fanon_rast.def flow/picture.py" \
 	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png --width 2400
 
-TOP_LATE := DESIGN=fanon_rast LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_SKEW=40
+# The top's tree is held to 20 ps of skew. With 40 ps, the slot registers behind the ingress clock gates came
+# about 20 ps after the mean at FF, and every beat bit into them took hold buffers.
+TOP_LATE := DESIGN=fanon_rast LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_SKEW=20 SCAN_CHAINS="4 5 6 7"
 
 top-cts: top-place
-	$(STAGE) $(TOP)/cts "$(TOP)/place/fanon_rast.odb $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/cts.tcl" \
+	$(STAGE) $(TOP)/cts "$(TOP)/place/fanon_rast.odb $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/cts.tcl flow/scan_restitch.tcl" \
 	  env IN=$(TOP)/place SDC=$(TOP_SDC) SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/cts $(TOP_ENV) $(TOP_LATE) \
 	  $(PNR) flow/cts.tcl
 
@@ -221,13 +225,22 @@ top-shift-hold: top-lane-clock
 
 top-route: top-shift-hold
 	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
-	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
+	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route ROUTE_SKIP_FINISH=1 $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 
-# The last shift-mode hold misses after extraction are repaired on the routed database.
-top-eco: top-route
-	$(STAGE) $(TOP)/eco "$(TOP)/route/fanon_rast.odb $(TOP)/route/fanon_rast.spef $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl" \
-	  env IN=$(TOP)/route SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 OUT=$(TOP)/eco \
+# The last shift-mode hold misses after extraction are repaired on the routed database, in two rounds: the
+# first also repairs the scan enable's tree, the second takes what the first one's routing changed.
+ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15
+ECO_INPUTS := $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl
+
+top-eco1: top-route
+	$(STAGE) $(TOP)/eco1 "$(TOP)/route/fanon_rast.odb $(TOP)/route/fanon_rast.spef $(ECO_INPUTS)" \
+	  env IN=$(TOP)/route OUT=$(TOP)/eco1 ECO_SCAN_ENABLE=1 $(ECO_ENV) \
+	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
+
+top-eco: top-eco1
+	$(STAGE) $(TOP)/eco "$(TOP)/eco1/fanon_rast.odb $(TOP)/eco1/fanon_rast.spef $(ECO_INPUTS)" \
+	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
 top-final: top-eco lane-final

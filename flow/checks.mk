@@ -106,7 +106,7 @@ model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SE
 # The census of added buffers, inverters and other cells, by class and by the stage that added them.
 BUFFER_RUN := $(CHECK_RUN)/buffers
 LANE_STAGES := floorplan place cts route
-TOP_STAGES := floorplan place cts lane_clock route eco
+TOP_STAGES := floorplan place cts lane_clock route eco1 eco
 
 .PHONY: buffer-count buffer-count-fails
 
@@ -125,7 +125,7 @@ buffer-count:
 	python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/input \
 	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/out
 	python3 flow/checks/buffer_count.py --level fanon_rast --input $(BUFFER_RUN)/input \
-	  --stages floorplan,place,cts,lane_clock,route,eco --out $(BUFFER_RUN)/out
+	  --stages floorplan,place,cts,lane_clock,route,eco1,eco --out $(BUFFER_RUN)/out
 
 # The lane's routed DEF loses its last lines, so the census must fail.
 buffer-count-fails:

@@ -15,7 +15,7 @@ foreach corner $corners {
 
 # ECO ROUND
 # Hold is repaired on the extracted wires with a wider margin than before routing, then only the touched
-# nets are routed again.
+# nets are routed again. A second round on the first one's extracted wires takes what routing changed.
 remove_fillers
 global_route -start_incremental
 
@@ -23,24 +23,45 @@ global_route -start_incremental
 # Both modes hold scan_en by case analysis, which repair leaves alone. Placement builds the enable's tree with the
 # case analysis lifted; here it is lifted again, so that the tree is repaired on the extracted wires. A margin of
 # 20% instead of 10% buffered 438 nets instead of 269, most of them functional, and broke setup by 48 ps.
-unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators
-set_case_analysis 1 [get_ports scan_en]
+if {[info exists ::env(ECO_SCAN_ENABLE)]} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 10 -cap_margin 10
+  report_check_types -max_slew -max_capacitance -violators
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # FUNCTIONAL SETUP AND HOLD
 # The repair's buffers lengthen some functional paths, which are recovered here on the extracted wires.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
+repair_hold 3
 
 # SHIFT HOLD
 read_sdc $::env(ECO_SDC)
 time_through_clock_gates
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
+
+# FUNCTIONAL SETUP AFTER SHIFT HOLD
+# The shift session times setup at 5 ns, so its hold buffers may land on functional paths that are short of
+# time at 943 ps, as on res_tready into the resolve entries, where both modes check hold on D. Setup is
+# repaired again without taking buffers out and shift hold after it, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set setup_before [sta::worst_slack -max]
+  puts "ECO ROUND $round functional setup [format %.1f $setup_before]"
+  if {$setup_before >= $::env(ECO_SETUP_MARGIN) - 1} {
+    break
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
+  read_sdc $::env(ECO_SDC)
+  time_through_clock_gates
+  set_propagated_clock [all_clocks]
+  repair_hold $::env(ECO_HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 set_thread_count $::env(THREADS)

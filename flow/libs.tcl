@@ -31,3 +31,13 @@ foreach lib_corner $corners {
 # CELLS NOT USED
 # Plain flops without a scan twin, and the weakest drive strengths, which the kit's own flow bars.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN* ICGx*DC*}
+
+# HOLD REPAIR
+# Hold is padded with the kit's delay buffers, one of which gives a seam bit's 30 ps at FF where BUFx2 takes
+# three. Other repairs keep them barred with the other weak cells.
+set hold_cells {HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $::hold_cells]
+}

@@ -11,8 +11,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 3
+# At the top, the repair's finishing pass sized and buffered the whole design because one end stayed under the
+# margin: 5,330 buffers and 17,451 resized cells for a scan output 0.4 ps short of 3 ps, still 2.6 ps positive.
+# There it is left out, and a path that stays short is mended by the ECO after extraction.
+set finish [expr {[info exists ::env(ROUTE_SKIP_FINISH)] ? "-skip_last_gasp" : ""}]
+repair_timing -setup -setup_margin 3 {*}$finish
+repair_hold [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

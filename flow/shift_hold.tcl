@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -7,14 +7,15 @@ from collections import Counter, defaultdict
 
 # Layout stages in flow order, with the repairs that add cells in each. The top's shift-mode hold session
 # writes no DEF, so what it adds shows up at route.
-STAGES = ("floorplan", "place", "cts", "lane_clock", "route", "eco")
+STAGES = ("floorplan", "place", "cts", "lane_clock", "route", "eco1", "eco")
 STAGE_TITLES = {
     "floorplan": "floorplan (taps, scan swap)",
     "place": "placement repair",
     "cts": "clock tree, hold and shift hold",
     "lane_clock": "the lanes' clock trunk (top), its hold and setup repair",
     "route": "shift hold, global-route repair, fill",
-    "eco": "ECO repair and fill",
+    "eco1": "first ECO round: scan enable tree, setup and hold repair, fill",
+    "eco": "second ECO round: setup and hold repair, fill",
 }
 
 # INSTANCE NAME CLASSES

@@ -158,7 +158,7 @@ report_lane_clock trunk $lane_pins
 
 # REPAIR
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -42,6 +42,14 @@ foreach port [lsort [get_ports {scan_in* scan_out*}]] {
 # tree here, and not only after routing.
 estimate_parasitics -placement
 buffer_ports
+# Later repairs may rebuild logic straight onto a port's net and take its buffer out, as global-route repair did
+# on res_tready; the data ports' nets are kept as they are now, a buffer on each.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$net getName] ni {clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -4,8 +4,10 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # GLOBAL PLACEMENT
+# Timing-driven placement times and buffers as it goes; with its repairs kept it left about a thousand
+# inverter pairs a lane that the repair after placement did not need, so it keeps none.
 global_placement -density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.64}] \
-  -timing_driven -routability_driven -pad_left 1 -pad_right 1
+  -timing_driven -routability_driven -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # SCAN STITCH
 set scan_groups [list [list clk {0 1}]]
