@@ -45,6 +45,8 @@ CLASSES = (
     ("scan_lockup", r"scan_lockup_\d+", r"DLL"),
     ("spare", r"spare\w*", None),
     ("tie", r".+_\d+", r"TIE(HI|LO)"),
+    # Logic that a repair writes anew can take the netlist's own style of name.
+    ("rebuilt", r"_\d+_", None),
 )
 PHYSICAL = ("fill", "decap", "tap", "endcap")
 COMPILED = [(name, re.compile(pattern + r"$"), re.compile(master) if master else None)
@@ -158,7 +160,8 @@ def classify(name, master, known):
             continue
         if master_pattern and not master_pattern.match(master):
             continue
-        if label == "tie" and name.rsplit("_", 1)[0] not in known:
+        owner = name.rsplit("_", 1)[0]
+        if label == "tie" and owner not in known and not re.fullmatch(r"_\d+_", owner):
             continue
         return label
     return None
