@@ -74,13 +74,11 @@ groups clock gated (*Fanon-RAST design review*, row C-1) the current RTL
 synthesizes to 29,374 cells, and the lane to 24,812. The ``LANES`` rule counts
 the first synthesis, so these later counts do not reopen it.
 
-Note that the routed slice is larger than the synthesized one: 16 x 28,933 +
-47,601 = 510,529 cells against 16 x 24,812 + 29,374 = 426,366 (closure run;
-the table below is the census of release 1.0, when the top held 43,114, before
-global-route repair added 5,330 buffers in its last pass over the top; see
-*Fanon-RAST lane clock trunk and port budget references*). The census of
-the cells that layout adds (``make buffer-count``) gives, at the routed lane
-and the top after its ECO:
+Note that the routed slice is larger than the synthesized one: 16 x 27,784 +
+40,893 = 485,437 cells against 16 x 24,812 + 29,374 = 426,366 (release 1.2;
+*Fanon-RAST area and power recovery*). The census of the cells that layout
+adds (``make buffer-count``) gives, at the routed lane and the top after its
+ECO:
 
 .. list-table::
    :header-rows: 1
@@ -89,45 +87,45 @@ and the top after its ECO:
      - lane
      - top
      - main cause
-   * - hold buffers
-     - 1,560
-     - 7,045
-     - lane: job bus into the capture registers (817), scan links (616); top:
-       ports into the clock-gated ingress beats at the clock tree (2,366),
-       scan links in the ECO (2,132)
+   * - hold buffers and delay cells
+     - 972
+     - 4,721
+     - lane: the job bus into the capture registers (734), whose seam budget
+       takes data from 24 ps before the mean arrival; top: flop-to-flop hops
+       between the leaves of an 11-level tree at the ECO's 15 ps shift-mode
+       margin, and the ports into the ingress beats
    * - repair buffers and inverters
-     - 1,511
-     - 5,170
-     - timing-driven placement; the scan enable tree (391 in each lane)
+     - 765
+     - 5,001
+     - the top's timing-driven placement, which starts 430 ps short; the scan
+       enable tree
    * - port buffers
      - 807
      - 388
-     - one on every port, kept by the seam budget's sender share
+     - one on every port that switches
    * - clock buffers
-     - 282
-     - 480
-     - clock tree, with the top's 34 clock gates
-   * - tie cells, remapped logic, lockup latches
-     - 100
-     - 806
-     - tie cells on the SRAMs' unused write masks (512)
+     - 266
+     - 516
+     - clock tree, with the top's 34 clock gates and the lanes' trunk
+   * - rebuilt logic, tie cells, lockup latches
+     - 476
+     - 1,447
+     - logic that repair wrote anew; tie cells on the SRAMs' unused write
+       masks (512)
    * - synthesized cells removed
-     - -139
-     - -149
+     - -314
+     - -503
      -
    * - added in all
-     - 4,121
-     - 13,740
+     - 2,972
+     - 11,570
      -
 
-The two largest classes have causes outside the constraints and the
-floorplan. The job capture registers and the ingress beats sit behind clock
-gates, whose branches the tree builder leaves about 20 ps (lane) and 42 ps
-(top) later than the port registers' mean arrival at FF, so the ports' hold
-budget is spent on them. The seam budget double-counts 10 ps of hold
-uncertainty, but a lane laid out with it removed placed as many hold buffers
-(row C-6). The planned size of the routed slice is therefore about 506,000
-cells; the closure run holds 510,529.
+The scan chains are ordered again leaf by leaf after the clock tree, hold
+repair pads with the kit's delay cells, and the top's tree is held to 20 ps
+of skew, so that neither the chains nor the gated ingress registers take hold
+buffers for skew. The planned size of the routed slice is therefore about
+485,000 cells.
 
 The accumulation SRAM is the kit's ``fakeregfile_64x64`` register file (64 words
 of 64 bits, one read and one write port, 8.36 x 28.0 um, every signal pin on its
@@ -991,7 +989,10 @@ Modes, scan and test
 
 Scan is full, with SDFH flops. These have only a QN output, so a chain may
 invert between its ends. Chains are stitched after placement, in placement
-order. In RTL the lane's ``scan_out`` is tied to 0, and the top wires lane
+order, and ordered again once the clock tree stands: each chain keeps its
+flops and its last flop, opens at the flop nearest its scan input, and takes
+the flops of one clock leaf one after the other, so that few links cross
+branches of the tree. In RTL the lane's ``scan_out`` is tied to 0, and the top wires lane
 ``c`` ``scan_out[k]`` to lane ``c+1`` ``scan_in[k]``.
 
 * Each lane has K = 2 chains, and each chain ends in a negative-level lockup

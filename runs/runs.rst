@@ -278,3 +278,33 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 47,577
      - 6,440 (cells)
+   * - :doc:`recovery`
+     - rast_lane
+     - working build: scan chains ordered again after the clock tree
+     - n/a
+     - n/a
+     - +4.9
+     - n/a
+     - n/a
+     - 28,568
+     - n/a
+   * - :doc:`recovery`
+     - rast_lane
+     - release 1.2 sign-off, the recovery run (SIGNOFF PASS)
+     - +16.8
+     - 0
+     - +5.6
+     - n/a
+     - 0
+     - 27,784
+     - 4,587 (cells)
+   * - :doc:`recovery`
+     - fanon_rast
+     - release 1.2 sign-off, the recovery run (SIGNOFF OPEN, parasitics only)
+     - +18.2
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 40,869
+     - 6,042 (cells)
