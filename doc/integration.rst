@@ -12,15 +12,15 @@ give what those views do not show: where the slice's clocks, resets and supplies
 enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, and what rests on the SRAM model.
 
-Every measured figure comes from one run, the closure run: a clean checkout of
-commit 259f530 built with ``make signoff SIGNOFF_FLAGS=--record`` and
-``make handoff`` from an empty build folder (*Fanon-RAST lane clock trunk and
-port budget references*). The delivered views are the ones that ``make handoff``
-wrote in that build. Each figure names the check of that run that gave it, in a
-column of its own or in parentheses, and the checks are listed in section
-Sources of the figures. The ports and their behavior are specified in
-*Fanon-RAST interface*, and the budgets are derived in *Fanon-RAST plan*,
-section Clocking.
+Every measured figure comes from one run, the recovery run of release 1.2: a
+clean checkout of commit 3200f5e built with
+``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` from an empty build
+folder (*Fanon-RAST area and power recovery (release 1.2)*). The delivered views
+are the ones that ``make handoff`` wrote in that build. Each figure names the
+check of that run that gave it, in a column of its own or in parentheses, and
+the checks are listed in section Sources of the figures. The ports and their
+behavior are specified in *Fanon-RAST interface*, and the budgets are derived in
+*Fanon-RAST plan*, section Clocking.
 
 
 Outline and layers
@@ -34,10 +34,10 @@ Outline and layers
      - value
      - source
    * - slice die
-     - 972.0 x 156.6 um (152,215 um\ :sup:`2`)
+     - 970.272 x 156.6 um (151,945 um\ :sup:`2`)
      - top sign-off
    * - slice core
-     - 967.68 x 152.28 um, 2.16 um margin all round
+     - 965.952 x 152.28 um, 2.16 um margin all round
      - top sign-off
    * - lane die
      - 108.864 x 72.36 um (7,877 um\ :sup:`2`)
@@ -52,19 +52,19 @@ Outline and layers
      - 2 x 8 lanes, 870.912 um long, row 0 mirrored about x, 7.56 um channel
      - top floorplan
    * - east region (blenders, SRAMs, resolve, registers)
-     - 76.032 um wide, SRAMs in two columns of four
+     - 74.304 um wide, SRAMs in two columns of four
      - top floorplan
    * - placed cells
-     - top 47,577, each lane 28,933
+     - top 40,869, each lane 27,784
      - top sign-off, lane sign-off
    * - power, workload activity, TT
-     - 316.6 mW, with each lane at the 15.37 mW of its own sign-off (estimate,
+     - 300.2 mW, with each lane at the 14.34 mW of its own sign-off (estimate,
        see section SRAM model)
      - top sign-off
 
-Note that the die is 5.184 um narrower than the 977.184 um derived in
+Note that the die is 6.912 um narrower than the 977.184 um derived in
 *Fanon-RAST plan*, section Top outline. The east region is sized from the cell
-area of the current netlist, 3,778 um\ :sup:`2` against the 4,202 um\ :sup:`2`
+area of the current netlist, 3,771.5 um\ :sup:`2` against the 4,202 um\ :sup:`2`
 of the plan (top floorplan).
 
 Pins
@@ -91,32 +91,32 @@ and south ones on M5. The supply pins are the M9 straps.
      - east
      - M4
      - 131
-     - y = 70.0 to 90.2 um
+     - y = 66.3 to 90.2 um
    * - ``ahb_*``, ``hresetn``
      - north
      - M5
      - 107
-     - x = 852.1 to 962.0 um, over the register block
+     - x = 850.3 to 960.3 um, over the register block
    * - ``clk``
      - north
      - M5
      - 1
-     - x = 486.012 um, the middle of the edge
+     - x = 485.148 um, the middle of the edge
    * - ``rst_n``
      - north
      - M5
      - 1
-     - x = 486.972 um, beside ``clk``
+     - x = 486.108 um, beside ``clk``
    * - ``hclk``
      - north
      - M5
      - 1
-     - x = 942.012 um
+     - x = 940.284 um
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - south
      - M5
      - 18
-     - x = 5.4 to 967.9 um, each scan port below the cell it feeds or is fed by
+     - x = 5.2 to 967.1 um, each scan port below the cell it feeds or is fed by
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -166,18 +166,18 @@ the top grid above it (*Fanon-RAST plan*, section Power).
      - source
    * - lane
      - 0.5%
-     - 0.44% (3.11 mV)
-     - 0.43% (3.01 mV)
+     - 0.38% (2.68 mV)
+     - 0.30% (2.13 mV)
      - lane sign-off
    * - top
      - 2.5%
-     - 1.84% (12.9 mV)
-     - 1.97% (13.8 mV)
+     - 1.83% (12.8 mV)
+     - 1.98% (13.8 mV)
      - top sign-off
    * - sum
      - 3%
-     - 2.29%
-     - 2.40%
+     - 2.21%
+     - 2.28%
      - IR sum script
 
 The top's figures are static, with the supply held ideal on all 45 M9 pin shapes
@@ -234,54 +234,54 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the top's port registers
-     - 399.2
-     - 303.4
-     - 250.6
+     - 411.7
+     - 313.1
+     - 258.8
      - top sign-off
    * - largest distance of a port register from that mean
-     - 17.2
-     - 17.2
-     - 16.3
+     - 8.1
+     - 13.0
+     - 14.7
      - top sign-off (limit 47.15)
    * - the top's own flops
-     - 392.4 to 425.7
+     - 412.8 to 439.6
      - not reported
-     - 231.5 to 265.2
+     - 248.5 to 279.0
      - flat timing
    * - lane ``clk`` pins
-     - 251.2 to 257.5
+     - 247.3 to 254.6
      - not reported
-     - 163.8 to 169.6
+     - 160.3 to 166.6
      - flat timing
    * - inside a lane, pin to its latest flop
-     - 180.1 to 181.1
+     - 170.3 to 171.0
      - not reported
-     - 107.2 to 107.7
+     - 100.5 to 100.9
      - flat timing
    * - through the hierarchy, latest flop
-     - 438.5
+     - 439.6
      - not reported
-     - 277.3
+     - 279.0
      - flat timing (limit 595)
    * - skew through the hierarchy
-     - 46.1
+     - 33.6
      - not reported
-     - 45.7
+     - 30.5
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
-     - up to 4.8
+     - up to 5.9
      - not reported
-     - up to 4.6
+     - up to 4.7
      - flat timing (target 10)
    * - lane alone, insertion and skew
-     - 186.7, 13.1
-     - 137.7, 12.4
-     - 110.3, 12.4
+     - 178.1, 11.5
+     - 130.2, 10.7
+     - 104.2, 10.8
      - flat timing (limits 350, 80)
    * - lane alone, mean arrival at its port registers
-     - 164.2
-     - 119.9
-     - 95.5
+     - 156.1
+     - 113.9
+     - 90.7
      - lane sign-off
 
 .. list-table::
@@ -294,21 +294,21 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the port registers
-     - 79.9
-     - 57.9
-     - 46.0
+     - 85.2
+     - 62.3
+     - 49.8
      - top sign-off
    * - largest distance of a port register from that mean
-     - 2.4
-     - 2.4
-     - 2.8
+     - 5.1
+     - 4.9
+     - 5.0
      - top sign-off (limit 125)
 
-The lanes' ``clk`` pins are reached 251.2 to 257.5 ps after the ``clk`` port at
-SS, 6 to 12 ps past the planned 245 ps share (section Open items). The whole
+The lanes' ``clk`` pins are reached 247.3 to 254.6 ps after the ``clk`` port at
+SS, up to 9.6 ps past the planned 245 ps share (section Open items). The whole
 hierarchy stays inside its 595 ps insertion limit and its 100 ps skew limit.
-Neighboring lanes differ at their ``clk`` pins by at most 4.8 ps at SS and
-4.6 ps at FF, inside the 10 ps target.
+Neighboring lanes differ at their ``clk`` pins by at most 5.9 ps at SS and
+4.7 ps at FF, inside the 10 ps target.
 
 Port budgets
 ------------
@@ -359,22 +359,23 @@ For the chip this means:
 
 * The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
   the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
-  above (399.2 ps at SS, 303.4 ps at TT, 250.6 ps at FF). Then the slice's port
+  above (411.7 ps at SS, 313.1 ps at TT, 258.8 ps at FF). Then the slice's port
   registers and their partners see one edge, and the outside path gets its full
-  budget. The same holds for ``hclk`` with 79.9, 57.9 and 46.0 ps.
+  budget. The same holds for ``hclk`` with 85.2, 62.3 and 49.8 ps.
 * The insertion does not scale alike over corners in the chip tree and in the
   slice. Whatever differs at a corner counts against the budget of that corner.
 * Balancing at the ``clk`` pin instead would leave the resolve outputs
-  470 - 399 = 71 ps at SS, and inputs would have to hold for 399 ps after the
+  470 - 412 = 58 ps at SS, and inputs would have to hold for 412 ps after the
   partner's edge (*Fanon-RAST design review*, row R2-4).
 * The minimum budget of 0 ps means that data from outside must not change before
   the edge at the port registers.
 
 The closest port path is the resolve stream's ``res_tready`` input into the
-result queue (``u_resolve.entry1[68]``), +5.0 ps at SS, which is also the top's
-worst setup path. The resolve outputs have +186.8 ps of setup at SS
-(``res_tdata[48]``). At FF the register inputs have +18.4 ps of hold
-(``ahb_hwdata[7]``) and the register outputs +68.3 ps (``ahb_hrdata[3]``), all
+result queue (``u_resolve.entry2[129]``), +19.2 ps at SS. The top's worst setup
+path, +18.2 ps, runs from the lane reset pipeline to the ``rst_n`` pin of the
+lane in row 0, column 0. The resolve outputs have +177.6 ps of setup at SS
+(``res_tdata[93]``). At FF the register inputs have +18.5 ps of hold
+(``ahb_hwdata[8]``) and the register outputs +68.7 ps (``ahb_hrdata[14]``), all
 from the top sign-off. The sign-off gives the worst path of each register only.
 Some registers that the triangle stream feeds have a worse path from inside the
 ingress, so no setup figure is given here for the triangle stream inputs.
@@ -563,9 +564,15 @@ overlaps the load of the next. The top's own chains are a twelfth as long as the
 lane chains and do not add to the time. The number of patterns is not measured,
 since no pattern set has been generated.
 
-Shift-mode timing closes with +644.0 ps of setup at SS (``scan_out[7]``) and
-+12.6 ps of hold at FF (``rst_n`` into the reset synchronizer) in the top
-sign-off. Flat timing gives +642.6 ps and +5.1 ps.
+The order inside each chain must be taken from the routed netlists. Once the
+clock tree stood, every chain was ordered again leaf by leaf of the tree. It
+keeps its flops and its last stage, and it opens at the flop nearest the buffer
+that feeds it from its scan input.
+
+Shift-mode timing closes with +744.6 ps of setup at SS (``scan_out[7]``) and
++14.5 ps of hold at FF (a scan link in the ingress, into
+``u_ingress.main_beat[20]``) in the top sign-off. Flat timing gives +751.5 ps
+and +5.8 ps.
 
 
 SRAM model
@@ -577,9 +584,10 @@ Liberty view only, with one value for each arc whatever the slew and load. The
 constraints therefore derate its cells by 0.90 early and 1.10 late, twice the 5%
 of the standard cells, at every corner. Every figure that rests on it is an
 estimate: the slack of the paths that touch it, the power and the IR drop. The
-top sign-off counts 58.8 mW for the eight SRAMs. Of this, 46.8 mW (5.85 mW
-each) comes from the model's Liberty view at the workload's activity, and
-12.0 mW from the 1.5 mW per SRAM that *Fanon-RAST plan*, section Power, sets.
+top sign-off counts 58.9 mW for the eight SRAMs. Of this, 46.9 mW (5.85 to
+5.86 mW each) comes from the model's Liberty view at the workload's activity,
+and 12.0 mW from the 1.5 mW per SRAM that *Fanon-RAST plan*, section Power,
+sets.
 
 A real memory can replace it if its views meet the figures below. The limits
 keep the slack of the current layout at or above 0. They hold only for this
@@ -599,13 +607,13 @@ items).
    * - setup of every input to its clock
      - 50 ps
      - 50 ps
-     - +192.6 ps at SS (``raddr_in``, top sign-off)
-     - at most 242 ps at SS
+     - +250.5 ps at SS (``raddr_in``, top sign-off)
+     - at most 300 ps at SS
    * - hold of every input
      - 50 ps
      - 50 ps
-     - +26.7 ps at FF (``wdata_in``, top sign-off)
-     - at most 76 ps at FF
+     - +25.4 ps at FF (``wdata_in``, top sign-off)
+     - at most 75 ps at FF
    * - ``rclk`` to ``rdata_out``, late
      - 218 ps
      - 239.8 ps
@@ -649,15 +657,19 @@ Open items
        (seam-nets check)
      - ``fanon_rast:parasitics``
    * - The lanes' ``clk`` pins are over the 245 ps budget from the clock port
-     - 251.2 to 257.5 ps at SS; insertion (438.5 ps) and skew (46.1 ps) through
+     - 247.3 to 254.6 ps at SS; insertion (439.6 ps) and skew (33.6 ps) through
        the hierarchy within their limits (flat timing)
      - no row
-   * - Small setup margin on the resolve stream's ``res_tready`` input
-     - +5.0 ps at SS into ``u_resolve.entry1[68]`` (top sign-off)
+   * - The lane's Liberty views differ from flat timing by more than 10 ps on
+       10 lane pins, in both modes at SS. On every one the view gives the lower
+       slack.
+     - ``vin_lane[0]`` to ``vin_lane[2]`` of both column-0 lanes in setup, up to
+       15.3 ps. ``rst_n`` of the four lanes in columns 0 and 1 in hold, up to
+       11.3 ps, at about 400 ps of hold slack (model agreement)
      - no row
    * - IR drop judged with ideal supplies on every M9 strap, not fed under a
        bump array
-     - 1.97% at the top, 2.40% with the lane (VSS)
+     - 1.98% at the top, 2.28% with the lane (VSS)
      - no row
    * - SRAM views typical only
      - every figure of section SRAM model is an estimate
@@ -671,23 +683,27 @@ Open items
      - not timed
      - no row
 
-The lane's Liberty views agree with flat timing within 6.9 ps at every timed
-lane pin, in both modes at SS, TT and FF (model agreement, limit 10 ps). The
-worst pin is ``vin_lane[1]`` of the lane in row 0, column 2, in functional setup
-at SS. One view serves all sixteen positions. At column 0 the top ties
-``strap_col`` to zero, so flat timing sees one arc of the lane's ``vin_lane``
-compare while the view keeps both. A chip layout that drives those pins more
-unevenly in rise and fall can take them past 10 ps, and the routed netlists and
-SPEF of both levels then give the exact figure.
+The lane's Liberty views agree with flat timing within 7.9 ps at every other
+timed lane pin, in both modes at SS, TT and FF (model agreement, limit 10 ps).
+The check fails on the ten pins of the open item above, and on each of them the
+view is pessimistic, with a lower slack than flat timing. One view serves all
+sixteen positions. At column 0 the top ties ``strap_col`` to zero, so flat
+timing sees one arc of the lane's ``vin_lane`` compare while the view keeps
+both. This puts the view 14.2 to 15.3 ps under flat timing on the three
+``vin_lane`` pins of both column-0 lanes, with the worst at ``vin_lane[1]``. The
+``rst_n`` pins of columns 0 and 1 read 10.4 to 11.3 ps under flat timing in
+hold at SS, where flat timing gives them 392 to 416 ps of slack. A chip layout
+that drives these pins differently can move the figures, and the routed
+netlists and SPEF of both levels then give the exact figure.
 
 
 Sources of the figures
 ======================
 
-Every source below belongs to the closure run, which built both levels from a
-clean checkout of commit 259f530 into an empty build folder, ran the sign-off
-command on the lane and then on the top, then the project's own checks, and
-then wrote the hand-off views.
+Every source below belongs to the recovery run of release 1.2, which built both
+levels from a clean checkout of commit 3200f5e into an empty build folder, ran
+the sign-off command on the lane and then on the top, then the project's own
+checks, and then wrote the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -696,27 +712,28 @@ then wrote the hand-off views.
    * - source
      - run
    * - top sign-off
-     - the sign-off of the routed top after its ECO stage, closure run. It is
-       open on the parasitics row only.
+     - the sign-off of the routed top after its second ECO round, recovery run.
+       It is open on the parasitics row only.
    * - top floorplan
      - the floorplan stage of the same build, which reports the region widths
        and cell areas
    * - routed netlists
-     - the routed top after its ECO stage and the routed lane of the same build.
+     - the routed top after its second ECO round and the routed lane of the
+       same build.
        Pin positions and layers are read from the top's DEF.
    * - lane sign-off
-     - the sign-off of the routed lane, closure run
+     - the sign-off of the routed lane, recovery run
    * - flat timing
      - the six flat timing sessions (two modes at SS, TT and FF) and the
-       hierarchy clock check of the closure run's own checks
+       hierarchy clock check of the recovery run's own checks
    * - model agreement
-     - the model-agreement check of the closure run's own checks
+     - the model-agreement check of the recovery run's own checks
    * - IR sum script
-     - the sum of the two sign-off drops, closure run
+     - the sum of the two sign-off drops, recovery run
    * - seam-nets check
      - the comparison of the top sign-off's unannotated nets with the abutted
-       seams of the routed top's DEF, closure run
+       seams of the routed top's DEF, recovery run
    * - scan check
-     - the scan shift simulation of the routed netlists, closure run
+     - the scan shift simulation of the routed netlists, recovery run
    * - kit Liberty
      - the kit's typical view of ``fakeregfile_64x64``

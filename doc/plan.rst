@@ -990,8 +990,9 @@ Modes, scan and test
 Scan is full, with SDFH flops. These have only a QN output, so a chain may
 invert between its ends. Chains are stitched after placement, in placement
 order, and ordered again once the clock tree stands: each chain keeps its
-flops and its last flop, opens at the flop nearest its scan input, and takes
-the flops of one clock leaf one after the other, so that few links cross
+flops and its last flop, opens at the flop nearest the cell that drives its
+first link from the scan input, and takes the flops of one clock leaf one
+after the other, so that few links cross
 branches of the tree. In RTL the lane's ``scan_out`` is tied to 0, and the top wires lane
 ``c`` ``scan_out[k]`` to lane ``c+1`` ``scan_in[k]``.
 

@@ -99,7 +99,8 @@ Scan links stitched before the clock tree
   different leaf nets, often behind different clock gates. Each such link pays the skew and the on-chip
   variation of the branches that it spans. Fix: ``flow/scan_restitch.tcl``, sourced from the clock-tree stage,
   orders every chain again once the tree stands: each chain keeps its flops and its last flop, opens at the
-  flop nearest to its scan input, and visits the leaves in columns, the flops of a leaf one after the other.
+  flop nearest to the cell that drives its first link (the scan input's port buffer, or a buffer that repair put
+  on that net), and visits the leaves in columns, the flops of a leaf one after the other.
   First run in the working build: lane hold buffers 1,560 to 1,113, of which scan links 688 to 69 endpoint
   counts; top 6,906 to 4,994. Chain lengths are unchanged and the scan shift check passes.
 
@@ -245,12 +246,12 @@ taken late against the reference register taken early, 10 ps of on-chip variatio
 the timer does not take back for an input delay. With the 10 ps uncertainty and the 6 ps margin, every one of the
 367 bits needs about 30 ps, which the attempts above did not remove: 734 of the 972 cells sit on the job bus.
 
-Top hold buffers, at most 3,500: 4,721 in the recovery run (3,664 in the working build before it, which shows the
-spread between placements). The top's tree is 11 levels deep with 400 ps of insertion at SS; 5% each way on the
-branches that two registers do not share leaves flop-to-flop hops between leaves (ingress beat to slot, beat
-copies, chain links) short of the 10 ps uncertainty plus the ECO's 15 ps shift-mode margin, which holds the
-top's sign-off hold at or above its release figure. Three attempts (restitch, a 20 ps tree, placement without
-its own buffering) brought 6,906 to 4,721 at best in a clean run.
+Top hold buffers, at most 3,500: 4,721 in the recovery run (3,839 in a working build of the same settings but the
+lane's placement, which shows the spread between placements). The top's tree is 11 levels deep with 400 ps of
+insertion at SS; 5% each way on the branches that two registers do not share leaves flop-to-flop hops between
+leaves (ingress beat to slot, beat copies, chain links) short of the 10 ps uncertainty plus the ECO's 15 ps
+shift-mode margin, which holds the top's sign-off hold at or above its release figure. Three attempts (restitch, a 20 ps
+tree, placement without its own buffering) brought 6,906 to 4,721 at best in a clean run.
 
 Drivers without parasitics in flat timing
 -----------------------------------------
