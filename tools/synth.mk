@@ -2,6 +2,18 @@ SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= high
 SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# Cells that synthesis does not take: weak drives, scan flops and clock gates (placed by the layout scripts),
+# and flops without a scan twin or of the wrong threshold voltage.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# Synthesis maps some functions onto wider cells with inputs joined on one net (an AO22 as an AO32 with A2 and A3
+# joined). The layout tool times joined pins as switching together, sign-off's timer each pin alone, so a joined
+# cell between a lane's port and its registers puts the layout tool's delay into the lane's timing view. The
+# netlist takes the library cell of the same function where one of the same drive and voltage exists.
+define tied_pins
+	python3 flow/tied_pins.py --lib $(SYNTH_LIBS) --dont-use $(foreach pattern,$(SYNTH_DONT_USE) $(2),'$(pattern)') \
+	  --in $(1:.v=.mapped.v) --out $(1) --report $(dir $(1))tied_pins.tsv
+endef
 
 LANE_RTL := $(wildcard rtl/lane/*.v) rtl/common/clock_gate.v
 TOP_RTL := $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v)
@@ -14,13 +26,15 @@ LANE_VIEW ?=
 # LANE
 lane-synth: build/rast_lane/synth/rast_lane.v
 
-build/rast_lane/synth/rast_lane.v: tools/synth.tcl constraints/rast_lane.func.sdc $(LANE_RTL)
+build/rast_lane/synth/rast_lane.v: tools/synth.tcl flow/tied_pins.py constraints/rast_lane.func.sdc $(LANE_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	env DESIGN=rast_lane SOURCES="$(LANE_RTL)" SDC=constraints/rast_lane.func.sdc OUT=$(@D) \
+	  BASE_DONT_USE="$(SYNTH_DONT_USE)" \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
+	$(call tied_pins,$@)
 
 # TOP
 # The blenders' products missed by 110 ps after the clock tree through chains of slow full-adder cells, which
@@ -36,13 +50,15 @@ TOP_SOURCES := $(TOP_RTL)
 TOP_SYNTH_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)" DONT_USE="$(TOP_DONT_USE)"
 endif
 
-build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
+build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	env DESIGN=fanon_rast SOURCES="$(TOP_SOURCES)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_SYNTH_ENV) \
+	  BASE_DONT_USE="$(SYNTH_DONT_USE)" \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
+	$(call tied_pins,$@,$(TOP_DONT_USE))
 
 # LANE EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder behind build/,

@@ -18,7 +18,7 @@ if {[info exists ::env(MACRO_LIBS)]} {
 
 # Flops are swapped for SDFH scan flops in layout, so only flops with such a twin may be chosen, and only in LVT,
 # on which the port budgets rest. Clock gates come from the RTL alone. The rest is the kit's usual list.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set_dont_use $::env(BASE_DONT_USE)
 if {[info exists ::env(DONT_USE)]} {
     set_dont_use $::env(DONT_USE)
 }
@@ -50,7 +50,7 @@ set_propagated_clock [all_clocks]
 synthesize -effort [expr {[info exists ::env(EFFORT)] ? $::env(EFFORT) : "high"}] -stages $out/stages
 
 # RESULTS
-write_netlist $out/$design.v
+write_netlist $out/$design.mapped.v
 write_register_record $out/registers.tsv
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
