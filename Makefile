@@ -51,9 +51,11 @@ lane-place: lane-floorplan
 
 # The lane repairs hold to 3 ps after the tree and to 7 ps on the global routes. With 5 and 6 ps, as before the
 # spare cells, a working build took 945 hold cells and signed off at +4.9 ps; with 3 and 7 ps, 905 cells and
-# +6.4 ps, since the tree stage's estimate had asked for hold cells that routing then did not need.
+# +6.4 ps, since the tree stage's estimate had asked for hold cells that routing then did not need. After detailed
+# routing, ends under 7 ps on the extracted wires take a delay cell in place of their hold buffer (flow/route.tcl):
+# the first build with the joined-input pass had three seam inputs at 1.0 to 3.3 ps there, and 923 hold cells.
 LANE_LATE := DESIGN=rast_lane LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 MAX_SKEW=40 SCAN_CHAINS="0 1" \
-  ROUTE_HOLD_MARGIN=7 CTS_HOLD_MARGIN=3
+  ROUTE_HOLD_MARGIN=7 CTS_HOLD_MARGIN=3 ROUTE_ECO_HOLD_MARGIN=7 ROUTE_ECO_SETUP_MARGIN=10
 
 lane-cts: lane-place
 	$(STAGE) $(LANE)/cts "$(LANE)/place/rast_lane.odb $(LANE_SDC) constraints/rast_lane.shift.sdc $(LANE_SCRIPTS) flow/cts.tcl flow/scan_restitch.tcl" \

@@ -43,6 +43,71 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/$design.spef
 read_spef $::env(OUT)/$design.spef
 
+# HOLD ON THE EXTRACTED WIRES
+# Hold is repaired on the global routes' estimate. Detailed routing can take some of it back: in the lane's first
+# build with the joined-input pass, three seam inputs into their forwarding registers fell from the 7 ps aimed at
+# to 1.0 to 3.3 ps at FF, with the lane's hold cells at 923 of the 924 that release 1.3 used. Where an end is
+# under ROUTE_ECO_HOLD_MARGIN on the extracted wires, the hold buffer on its worst path takes the kit's delay
+# cell of the same flavour, which adds no cell, if setup keeps ROUTE_ECO_SETUP_MARGIN. An end without a hold buffer
+# on its path is named and left. Cells are legalized, the touched nets routed again and the wires extracted anew.
+if {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+  set setup_margin $::env(ROUTE_ECO_SETUP_MARGIN)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(OUT)/$design.spef
+  }
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  set swaps {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set before [get_property $endpoint slack_min]
+    set buffer {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne {} && [string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+        set buffer $cell
+      }
+    }
+    if {$buffer eq {}} {
+      puts [format "HOLD ECO %s %.1f ps: no hold buffer on the path, left" [get_full_name $endpoint] $before]
+      continue
+    }
+    set master [get_property $buffer ref_name]
+    regexp {_ASAP7_75t_\w+$} $master flavour
+    set done 0
+    foreach delay_cell {HB3xp67 HB4xp67} {
+      replace_cell [get_full_name $buffer] $delay_cell$flavour
+      set hold [get_property $endpoint slack_min]
+      set setup [get_property $endpoint slack_max]
+      if {$hold >= $hold_margin && $setup >= $setup_margin} {
+        puts [format "HOLD ECO %s %s to %s: hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $endpoint] \
+          [get_full_name $buffer] $delay_cell$flavour $before $hold $setup]
+        lappend swaps [get_full_name $buffer]
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      replace_cell [get_full_name $buffer] $master
+      puts [format "HOLD ECO %s %.1f ps: no delay cell meets both margins, left" [get_full_name $endpoint] $before]
+    }
+  }
+  puts "HOLD ECO [llength $paths] ends under $hold_margin ps, [llength $swaps] buffers swapped"
+  if {[llength $swaps] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT)/route_eco_drc.rpt -verbose 1
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(OUT)/$design.spef
+    read_spef $::env(OUT)/$design.spef
+  }
+}
+
 # CHECKS
 puts "CHECK SETUP BEGIN"
 check_setup -verbose
