@@ -26,6 +26,43 @@ if {$moved == 0} {
   error "no synchronizer first stage found"
 }
 
+# HCLK REGISTERS BEHIND THE TRANSFER GATE
+# The 64 cfg_data registers hold the clear color for the clk domain behind the transfer gate on hclk, and global
+# placement draws them toward their clk readers (u_config.clear_color). In release 1.4 they sat 17 um south of
+# where release 1.2 had them, the hclk sinks spanned 48 um in height against 36, and the tree builder made 15
+# leaves and five levels where release 1.2 had 12 leaves and three (hclk at the port registers 103.4 ps against
+# 85.2). Each goes to the nearest point of the box of the flops and gates clocked by hclk itself; detailed
+# placement sets it beside that point.
+set hclk_box {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getName] ne "hclk"} continue
+  lassign [$inst getLocation] x y
+  if {$hclk_box eq {}} {
+    set hclk_box [list $x $y $x $y]
+  } else {
+    lassign $hclk_box x0 y0 x1 y1
+    set hclk_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+}
+if {$hclk_box eq {}} {
+  error "no cell clocked by hclk found"
+}
+lassign $hclk_box x0 y0 x1 y1
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_regs\.cfg_data\\?\[\d+\\?\]\$} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
+  incr moved
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "HCLK REGISTERS %d cfg_data registers moved into (%.1f %.1f) (%.1f %.1f) um" $moved \
+  [expr {$x0 / $unit}] [expr {$y0 / $unit}] [expr {$x1 / $unit}] [expr {$y1 / $unit}]]
+if {$moved != 64} {
+  error "expected 64 cfg_data registers, found $moved"
+}
+
 # SCAN STITCH
 # Eight chains of equal length. The RTL joins each lane chain along its row from scan_in[2r+k] to scan_out[2r+k];
 # here the row is cut after column 3, so that chain 2r+k takes lane chain k of columns 0 to 3 of row r, and
