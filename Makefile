@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 PICTURE := $(PYTHON_EXE)
 LANE := build/rast_lane
 TOP := build/fanon_rast
-LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl
+LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
 .PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
@@ -186,7 +186,8 @@ lane-views: lane-route
 	done
 
 # TOP LAYOUT
-TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl
+TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
+  flow/hold_swap.tcl
 TOP_SDC := constraints/fanon_rast.func.sdc
 TOP_NETLIST ?= $(TOP)/synth/fanon_rast.v
 TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

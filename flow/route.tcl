@@ -51,47 +51,13 @@ read_spef $::env(OUT)/$design.spef
 # cell of the same flavour, which adds no cell, if setup keeps ROUTE_ECO_SETUP_MARGIN. An end without a hold buffer
 # on its path is named and left. Cells are legalized, the touched nets routed again and the wires extracted anew.
 if {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
+  source $::env(FLOW_DIR)/hold_swap.tcl
   set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
-  set setup_margin $::env(ROUTE_ECO_SETUP_MARGIN)
   foreach corner $corners {
     read_spef -corner $corner $::env(OUT)/$design.spef
   }
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
-  set swaps {}
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    set before [get_property $endpoint slack_min]
-    set buffer {}
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne {} && [string match hold* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
-        set buffer $cell
-      }
-    }
-    if {$buffer eq {}} {
-      puts [format "HOLD ECO %s %.1f ps: no hold buffer on the path, left" [get_full_name $endpoint] $before]
-      continue
-    }
-    set master [get_property $buffer ref_name]
-    regexp {_ASAP7_75t_\w+$} $master flavour
-    set done 0
-    foreach delay_cell {HB3xp67 HB4xp67} {
-      replace_cell [get_full_name $buffer] $delay_cell$flavour
-      set hold [get_property $endpoint slack_min]
-      set setup [get_property $endpoint slack_max]
-      if {$hold >= $hold_margin && $setup >= $setup_margin} {
-        puts [format "HOLD ECO %s %s to %s: hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $endpoint] \
-          [get_full_name $buffer] $delay_cell$flavour $before $hold $setup]
-        lappend swaps [get_full_name $buffer]
-        set done 1
-        break
-      }
-    }
-    if {!$done} {
-      replace_cell [get_full_name $buffer] $master
-      puts [format "HOLD ECO %s %.1f ps: no delay cell meets both margins, left" [get_full_name $endpoint] $before]
-    }
-  }
+  set swaps [swap_hold_buffers $paths $hold_margin $::env(ROUTE_ECO_SETUP_MARGIN)]
   puts "HOLD ECO [llength $paths] ends under $hold_margin ps, [llength $swaps] buffers swapped"
   if {[llength $swaps] > 0} {
     remove_fillers
