@@ -1,7 +1,7 @@
 set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 # CLOCK TREE
@@ -22,7 +22,7 @@ if {[info exists ::env(SCAN_CHAINS)]} {
 
 # PORT BUDGETS FOLLOW THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -34,11 +34,11 @@ repair_hold $cts_hold_margin
 
 # SHIFT MODE HOLD
 # Shift mode moves every chain through SI at 5 ns; only its hold needs repair, at both corners.
-read_sdc $::env(SHIFT_SDC)
+read_mode_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_hold $cts_hold_margin
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5

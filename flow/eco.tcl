@@ -2,7 +2,7 @@ set design $::env(DESIGN)
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(IN)/$design.odb
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+read_mode_sdc $::env(ECO_SDC)
 source $::env(FLOW_DIR)/open_gates.tcl
 time_through_clock_gates
 # Constraints define the clocks anew, so they are propagated after reading.
@@ -69,13 +69,13 @@ if {[info exists ::env(ECO_SCAN_ENABLE)]} {
 
 # FUNCTIONAL SETUP AND HOLD
 # The repair's buffers lengthen some functional paths, which are recovered here on the extracted wires.
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
 repair_hold 3
 
 # SHIFT HOLD
-read_sdc $::env(ECO_SDC)
+read_mode_sdc $::env(ECO_SDC)
 time_through_clock_gates
 set_propagated_clock [all_clocks]
 repair_hold $::env(ECO_HOLD_MARGIN)
@@ -85,7 +85,7 @@ repair_hold $::env(ECO_HOLD_MARGIN)
 # time at 943 ps, as on res_tready into the resolve entries, where both modes check hold on D. Setup is
 # repaired again without taking buffers out and shift hold after it, for up to three rounds.
 for {set round 1} {$round <= 3} {incr round} {
-  read_sdc $::env(SDC)
+  read_mode_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   set setup_before [sta::worst_slack -max]
   puts "ECO ROUND $round functional setup [format %.1f $setup_before]"
@@ -93,7 +93,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp
-  read_sdc $::env(ECO_SDC)
+  read_mode_sdc $::env(ECO_SDC)
   time_through_clock_gates
   set_propagated_clock [all_clocks]
   repair_hold $::env(ECO_HOLD_MARGIN)
@@ -126,7 +126,7 @@ foreach corner $corners {
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

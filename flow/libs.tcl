@@ -41,3 +41,17 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use [get_lib_cells $::hold_cells]
 }
+
+# MODES IN ONE SESSION
+# Reading a mode's constraints redefines the clocks and the port delays but adds its path exceptions to those
+# already read: after the functional constraints, a shift session kept their hold false path from rst_n and
+# between the clocks, and the flow never saw rst_n's shift hold into the reset synchronizer, which sign-off read
+# at +10.4 ps. The exceptions from the clocks and the input ports, which are all that the constraints set, are
+# taken back before another mode is read.
+proc read_mode_sdc {file} {
+  if {[llength [all_clocks]] > 0} {
+    unset_path_exceptions -from [all_clocks]
+    unset_path_exceptions -from [all_inputs]
+  }
+  read_sdc $file
+}
