@@ -237,8 +237,10 @@ top-route: top-shift-hold
 # The last shift-mode hold misses after extraction are repaired on the routed database, in two rounds: the
 # first also repairs the scan enable's tree, the second takes what the first one's routing changed. Setup is
 # recovered to 19 ps on the flow's extraction, which read res_tready's paths into the resolve entries about 2 ps
-# better than sign-off did.
-ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=19
+# better than sign-off did. Paths from input ports are held to 20 ps in shift by delay cells (flow/eco.tcl), since
+# sign-off read one 5.5 ps below the flow.
+ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=19 \
+  ECO_PORT_HOLD_MARGIN=20
 ECO_INPUTS := $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl
 
 top-eco1: top-route

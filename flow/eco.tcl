@@ -80,6 +80,58 @@ time_through_clock_gates
 set_propagated_clock [all_clocks]
 repair_hold $::env(ECO_HOLD_MARGIN)
 
+# INPUT PORTS' HOLD
+# A port's hold counts from the clock of the register nearest the mean arrival, which the flow and sign-off each
+# find on their own extraction, and the capturing register's branch of the tree can differ between them too. On
+# the first build with the joined-input pass, sign-off read rst_n into the reset synchronizer's first stage,
+# clocked 36 ps after the mean, at +10.4 ps in shift at FF. The flow had not repaired it, since the functional
+# constraints' hold false path from rst_n stayed in its shift sessions (read_mode_sdc now takes it back); read
+# cleanly, the flow put it at 6.8 ps, sign-off's branch to that flop 3.6 ps later than the flow's. Paths from
+# input ports under ECO_PORT_HOLD_MARGIN in shift take a delay cell in place of their hold buffer, which adds no
+# cell; a swap that leaves the end's functional setup under both ECO_SETUP_MARGIN and its slack before is taken
+# back.
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  source $::env(FLOW_DIR)/hold_swap.tcl
+  set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+  set paths [find_timing_paths -path_delay min -from [all_inputs] -slack_max $port_margin -group_path_count 1000 \
+    -endpoint_path_count 1]
+  read_mode_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set setup_before {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    dict set setup_before [get_full_name $endpoint] [get_property $endpoint slack_max]
+  }
+  read_mode_sdc $::env(ECO_SDC)
+  time_through_clock_gates
+  set_propagated_clock [all_clocks]
+  set paths [find_timing_paths -path_delay min -from [all_inputs] -slack_max $port_margin -group_path_count 1000 \
+    -endpoint_path_count 1]
+  set swaps [swap_hold_buffers $paths $port_margin 0]
+  read_mode_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set kept 0
+  foreach swap $swaps {
+    lassign $swap name master endpoint
+    set object [get_pins -quiet $endpoint]
+    if {$object eq {}} {
+      set object [get_ports $endpoint]
+    }
+    set setup [get_property $object slack_max]
+    set before [expr {[dict exists $setup_before $endpoint] ? [dict get $setup_before $endpoint] : $setup}]
+    if {$setup < $::env(ECO_SETUP_MARGIN) && $setup < $before} {
+      replace_cell $name $master
+      puts [format "PORT HOLD %s taken back: functional setup %.1f ps (%.1f before)" $name $setup $before]
+    } else {
+      incr kept
+    }
+  }
+  puts "PORT HOLD [llength $paths] ends from inputs under $port_margin ps in shift, $kept buffers swapped"
+  read_mode_sdc $::env(ECO_SDC)
+  time_through_clock_gates
+  set_propagated_clock [all_clocks]
+}
+
 # FUNCTIONAL SETUP AFTER SHIFT HOLD
 # The shift session times setup at 5 ns, so its hold buffers may land on functional paths that are short of
 # time at 943 ps, as on res_tready into the resolve entries, where both modes check hold on D. Setup is
