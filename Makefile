@@ -209,8 +209,11 @@ top-picture: top-place
 	  $(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef --out $(TOP)/picture/fanon_rast.png --width 2400
 
 # The top's tree is held to 20 ps of skew. With 40 ps, the slot registers behind the ingress clock gates came
-# about 20 ps after the mean at FF, and every beat bit into them took hold buffers.
-TOP_LATE := DESIGN=fanon_rast LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 MAX_SKEW=20 CLOCK_VT=SL \
+# about 20 ps after the mean at FF, and every beat bit into them took hold buffers. Clock nets are routed on M5 to
+# M7 (wire to reach pins excepted): with M4 allowed, the router put 50 and 87 um of the lane trunk's east spans on
+# M4 in the channel, where M6 is the one horizontal layer above it, and the east lanes' clock pins came 38 to 43 ps
+# after the west ones and up to 269.6 ps after the port. On that placement, M5 to M7 kept every span on M6.
+TOP_LATE := DESIGN=fanon_rast LIB_CORNERS="SS FF" SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 MAX_SKEW=20 CLOCK_VT=SL \
   SCAN_CHAINS="scan_head_0 scan_head_1 scan_head_2 scan_head_3 scan_head_4 scan_head_5 scan_head_6 scan_head_7 scan_head_hclk"
 
 top-cts: top-place
