@@ -16,8 +16,9 @@ foreach corner $corners {
 # LANE CLOCK TRUNK BALANCE
 # The trunk's two halves are balanced before routing, but the router gives their spans different layers and
 # neighbours, and the east half of one build came about 13 ps after the west one at SS, the step falling between
-# columns 3 and 4. With the routed parasitics, the quad buffer of the earlier half takes the LVT flavour of its
-# cell, which has the same footprint and pins, when that brings the halves' mean arrivals closer.
+# columns 3 and 4. With the routed parasitics, the quad buffer of the earlier half takes the LVT or the RVT
+# flavour of its cell, which have the same footprint and pins, whichever brings the halves' mean arrivals closest,
+# or keeps its own. One flavour step moved a half by about 12 ps.
 proc trunk_halves {} {
   set west {}
   set east {}
@@ -36,17 +37,22 @@ if {[info exists ::env(TRUNK_BALANCE)]} {
   set early [expr {$west < $east ? "lane_clk_trunk_1_0" : "lane_clk_trunk_1_1"}]
   set inst [[ord::get_db_block] findInst $early]
   set master [[$inst getMaster] getName]
-  set slower [regsub {_SL$} $master {_L}]
-  if {$slower ne $master} {
+  set best $master
+  set best_gap [expr {abs($west - $east)}]
+  # The LVT flavour, then the RVT one, each slower than the last; the one that leaves the halves closest stays.
+  foreach flavour {_L _R} {
+    set slower [regsub {_SL$} $master $flavour]
+    if {$slower eq $master} continue
     replace_cell $early $slower
     lassign [trunk_halves] new_west new_east
-    if {abs($new_west - $new_east) < abs($west - $east)} {
-      puts [format "TRUNK BALANCE %s to %s: west %.1f east %.1f ps" $early $slower $new_west $new_east]
-    } else {
-      replace_cell $early $master
-      puts "TRUNK BALANCE $early kept as $master"
+    puts [format "TRUNK BALANCE %s as %s: west %.1f east %.1f ps" $early $slower $new_west $new_east]
+    if {abs($new_west - $new_east) < $best_gap} {
+      set best $slower
+      set best_gap [expr {abs($new_west - $new_east)}]
     }
   }
+  replace_cell $early $best
+  puts [format "TRUNK BALANCE %s kept as %s, halves %.1f ps apart" $early $best $best_gap]
 }
 
 # ECO ROUND
