@@ -13,11 +13,8 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/cong
 estimate_parasitics -global_routing
 # At the top, the repair's finishing pass sized and buffered the whole design because one end stayed under the
 # margin: 5,330 buffers and 17,451 resized cells for a scan output 0.4 ps short of 3 ps, still 2.6 ps positive.
-# There it is left out, and a path that stays short is mended by the ECO after extraction. The sizing of all
-# cells together before detailed routing is left out there too (-few_cells): on a build with the clock nets on
-# M5 to M7 it added 5,954 buffers and resized 12,029 cells for 32 failing ends, and the routed slice went 741
-# cells over release 1.3's count.
-set finish [expr {[info exists ::env(ROUTE_SKIP_FINISH)] ? "-skip_last_gasp -few_cells" : ""}]
+# There it is left out, and a path that stays short is mended by the ECO after extraction.
+set finish [expr {[info exists ::env(ROUTE_SKIP_FINISH)] ? "-skip_last_gasp" : ""}]
 repair_timing -setup -setup_margin 3 {*}$finish
 repair_hold [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
 detailed_placement
