@@ -14,45 +14,65 @@ foreach corner $corners {
 }
 
 # LANE CLOCK TRUNK BALANCE
-# The trunk's two halves are balanced before routing, but the router gives their spans different layers and
-# neighbours, and the east half of one build came about 13 ps after the west one at SS, the step falling between
-# columns 3 and 4. With the routed parasitics, the quad buffer of the earlier half takes the LVT or the RVT
-# flavour of its cell, which have the same footprint and pins, whichever brings the halves' mean arrivals closest,
-# or keeps its own. One flavour step moved a half by about 12 ps.
-proc trunk_halves {} {
+# The trunk's two halves are balanced before routing, but the router gives their spans different layers, jogs and
+# neighbours: one half has come 13 to 45 ps after the other at SS. With the routed parasitics, the earlier half's
+# quad buffer and its two column buffers may take the LVT or the RVT flavour of their cells, which have the same
+# footprint and pins. Each flavour step slows a half by about 12 ps at SS and less at FF, while the wire's share
+# of the gap is alike at both corners, so the pair of flavours is kept that leaves the larger of the two
+# corners' gaps smallest.
+proc trunk_halves {corner} {
   set west {}
   set east {}
   set root_x [lindex [[[ord::get_db_block] findInst lane_clk_trunk_2_0] getLocation] 0]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *] -filter "lib_pin_name == clk"] {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set arrival [get_property $pin arrival_max_rise]
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+      error "trunk balance: no rising arrival at [get_full_name $pin] at $corner"
+    }
     if {$x < $root_x} { lappend west $arrival } else { lappend east $arrival }
   }
   list [expr {[tcl::mathop::+ {*}$west] / [llength $west]}] [expr {[tcl::mathop::+ {*}$east] / [llength $east]}]
 }
+proc trunk_gap {} {
+  set gaps {}
+  foreach corner $::corners {
+    lassign [trunk_halves $corner] west east
+    lappend gaps [format "%s %.1f/%.1f" $corner $west $east]
+    lappend worst [expr {abs($west - $east)}]
+  }
+  list [tcl::mathfunc::max {*}$worst] [join $gaps ", "]
+}
 if {[info exists ::env(TRUNK_BALANCE)]} {
-  lassign [trunk_halves] west east
-  puts [format "TRUNK BALANCE west %.1f east %.1f ps" $west $east]
-  set early [expr {$west < $east ? "lane_clk_trunk_1_0" : "lane_clk_trunk_1_1"}]
-  set inst [[ord::get_db_block] findInst $early]
-  set master [[$inst getMaster] getName]
-  set best $master
-  set best_gap [expr {abs($west - $east)}]
-  # The LVT flavour, then the RVT one, each slower than the last; the one that leaves the halves closest stays.
-  foreach flavour {_L _R} {
-    set slower [regsub {_SL$} $master $flavour]
-    if {$slower eq $master} continue
-    replace_cell $early $slower
-    lassign [trunk_halves] new_west new_east
-    puts [format "TRUNK BALANCE %s as %s: west %.1f east %.1f ps" $early $slower $new_west $new_east]
-    if {abs($new_west - $new_east) < $best_gap} {
-      set best $slower
-      set best_gap [expr {abs($new_west - $new_east)}]
+  lassign [trunk_halves [lindex $corners 0]] west east
+  set early [expr {$west < $east ? {lane_clk_trunk_1_0 {lane_clk_trunk_0_0 lane_clk_trunk_0_1}} \
+    : {lane_clk_trunk_1_1 {lane_clk_trunk_0_2 lane_clk_trunk_0_3}}}]
+  lassign $early quad columns
+  set block [ord::get_db_block]
+  set quad_cell [[[$block findInst $quad] getMaster] getName]
+  set column_cell [[[$block findInst [lindex $columns 0]] getMaster] getName]
+  lassign [trunk_gap] best_gap text
+  set best [list $quad_cell $column_cell]
+  puts [format "TRUNK BALANCE as built: %s, gap %.1f ps" $text $best_gap]
+  foreach quad_flavour {_SL _L _R} {
+    foreach column_flavour {_SL _L _R} {
+      set quad_try [regsub {_SL$} $quad_cell $quad_flavour]
+      set column_try [regsub {_SL$} $column_cell $column_flavour]
+      if {$quad_try eq $quad_cell && $column_try eq $column_cell} continue
+      replace_cell $quad $quad_try
+      foreach column $columns { replace_cell $column $column_try }
+      lassign [trunk_gap] gap text
+      puts [format "TRUNK BALANCE %s %s, columns %s: %s, gap %.1f ps" $quad $quad_try $column_try $text $gap]
+      if {$gap < $best_gap - 0.5} {
+        set best_gap $gap
+        set best [list $quad_try $column_try]
+      }
     }
   }
-  replace_cell $early $best
-  puts [format "TRUNK BALANCE %s kept as %s, halves %.1f ps apart" $early $best $best_gap]
+  replace_cell $quad [lindex $best 0]
+  foreach column $columns { replace_cell $column [lindex $best 1] }
+  puts [format "TRUNK BALANCE kept %s %s, columns %s, gap %.1f ps" $quad [lindex $best 0] [lindex $best 1] $best_gap]
 }
 
 # ECO ROUND
