@@ -16,7 +16,9 @@ sign-off command, and were fixed during closure. Rows C-7 and C-8 come from the
 model-agreement check of release 1.2 and were fixed in release 1.3, with no
 separate review run. Rows C-9 to C-12 come from reading release 1.3 as a chip
 integrator would, and were settled in release 1.4, each checked by the release
-1.4 run as its row says.
+1.4 run as its row says. Rows C-13 to C-16 come from tracing release 1.4's
+open items and the builds that closed them, and were settled in release 1.4.1,
+each checked by the release 1.4.1 run.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
@@ -296,6 +298,52 @@ run.
      - Placement puts every first stage onto its second stage, and detailed
        placement sets it beside it.
      - ``hclk`` insertion in the release 1.4 run's sign-off and flat timing
+   * - C-13
+     - Synthesis mapped some functions onto wider cells with two inputs on
+       one net (1,503 AO32 cells with A2 and A3 joined in the lane, for an
+       AO22 function). The layout tool times joined pins as switching
+       together, sign-off's timer each pin alone; the lane's view, written by
+       the layout tool, read ``rin_data[0]`` (into such a cell) up to 18.8 ps
+       more pessimistic than flat timing.
+     - minor
+     - After mapping, every instance with joined inputs takes the library
+       cell of the same function over its distinct nets, of the same drive
+       and flavour, where one exists (1,510 in the lane, 1,359 in the top;
+       the rest are kept and listed). The lane's equivalence check proves the
+       result.
+     - model agreement check of the release 1.4.1 run; lane equivalence
+   * - C-14
+     - The 64 ``cfg_data`` registers behind the register block's transfer
+       gate followed their ``clk`` readers south in placement, so the
+       ``hclk`` sinks spanned 48 um instead of 36, and the tree builder made
+       one level more (``hclk`` at 103.4 ps against 85.2 in release 1.2).
+     - minor
+     - Placement keeps them within the box of the cells clocked by ``hclk``
+       itself; the ``clk`` side of the crossing has a 943 ps bound.
+     - ``hclk`` arrival in the release 1.4.1 run's sign-off
+   * - C-15
+     - The flow read a second mode's constraints into a session that held the
+       first's, and the functional hold false paths (from ``rst_n``, between
+       the clocks) stayed in the shift sessions of the tree stage and the
+       ECO, so ``rst_n``'s shift hold into the reset synchronizer was never
+       repaired (sign-off +10.4 ps in a build of this release).
+     - minor
+     - The exceptions of the clocks and the input ports are taken back before
+       another mode is read. Paths from input ports are held to 20 ps in
+       shift by delay cells after the ECO's repair.
+     - top hold in the release 1.4.1 run's sign-off
+   * - C-16
+     - The lane trunk's halves, balanced before routing, came 18 to 45 ps
+       apart after it: the router put parts of the east spans on M4, and on
+       M6 the east spans carried up to 40% more capacitance. One LVT step of
+       the earlier half's quad buffer balanced SS only, since the gap is wire
+       and alike at both corners while the step is 12 ps at SS and 5 ps at FF.
+     - serious
+     - The top's clock nets route on M5 to M7. The ECO tries the SLVT, LVT and
+       RVT flavours of the earlier half's quad buffer and column buffers and
+       keeps the pair whose larger corner gap is smallest.
+     - flat timing of the release 1.4.1 run (neighbouring lanes at SS and FF,
+       clock pins against the 245 ps budget)
 
 The first round also checked these and found them sound: result bus slotting,
 the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle
