@@ -75,6 +75,16 @@ registered and the last lane reset stage one register a lane, the current RTL
 synthesizes to 29,569 cells, and the lane to 24,671. The ``LANES`` rule counts
 the first synthesis, so these later counts do not reopen it.
 
+Synthesis maps some functions onto wider cells with two inputs on one net (an
+AO22 function as an AO32 with A2 and A3 joined). The layout tool times joined
+pins as switching together and sign-off's timer each pin alone, so such a cell
+on a lane's port path puts the layout tool's delay into the lane's timing view
+(*Fanon-RAST design review*, row C-13). After mapping, every instance with
+joined inputs takes the library cell of the same function over its distinct
+nets, of the same drive and flavour, where the library has one: 1,510 in the
+lane and 1,359 in the top, with 1,476 and 2,311 kept. Cell counts do not
+change.
+
 Note that the routed slice is larger than the synthesized one: 16 x 27,660 +
 39,990 = 482,550 cells against 16 x 24,671 + 29,569 = 424,305 (the release 1.3
 run, *Fanon-RAST release 1.3*). The census of the cells that layout
@@ -714,13 +724,17 @@ pins come off the tree builder's tree, and a BUFx12f at the midpoint of each
 pair of columns drives both columns' four pins, one at the midpoint of each
 quad drives two of those, and one at the middle, tapped from the clock port's
 net, drives the quads. The trunk's seven buffers are SLVT, since its 218 um
-spans are resistive and larger LVT buffers only load them more. The router
-gives the two halves' spans different layers, so the first ECO round compares
-the halves' arrival with the routed parasitics and gives the earlier half's
-quad buffer the LVT flavor of its cell when that brings them closer. The top's
-own tree is built of SLVT buffers too, so that the top's registers sit near the
-lanes' internal arrival. Each synchronizer's first stage is placed onto its
-second stage, which keeps the ``hclk`` tree local to the register block.
+spans are resistive and larger LVT buffers only load them more. The top's
+clock nets route on M5 to M7, so that the spans keep to M6 in the channel. The
+router still gives the two halves' spans different jogs and neighbours, so the
+first ECO round compares the halves' arrival at SS and FF with the routed
+parasitics and gives the earlier half's quad buffer and its two column buffers
+the LVT or RVT flavor of their cells, the pair that leaves the larger corner's
+gap smallest. The top's own tree is built of SLVT buffers too, so that the
+top's registers sit near the lanes' internal arrival. Each synchronizer's first
+stage is placed onto its second stage, and the register block's ``cfg_data``
+registers within the box of the cells that ``hclk`` clocks directly, which
+keeps the ``hclk`` tree local to the register block.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +771,9 @@ second stage, which keeps the ``hclk`` tree local to the register block.
 The lane's timing views are written from its routed database and carry its
 clock tree path. The top's own registers see the clock 386.2 to 415.4 ps after
 the port at SS, and ``hclk`` reaches its register block's port registers with a
-mean of 103.4 ps (sign-off).
+mean of 103.4 ps (sign-off). In the release 1.4.1 run the lanes' pins are 238.3
+to 245.2 ps after the port, neighbouring lanes within 2.8 ps at SS and 10.0 ps
+at FF, and ``hclk`` reaches the port registers at 70.6 ps in three levels.
 
 Lane seams
 ----------
