@@ -458,3 +458,23 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 40,851
      - 6,097 (cells)
+   * - :doc:`release-1.4.1`
+     - rast_lane
+     - release 1.4.1 sign-off, the release 1.4.1 run (SIGNOFF PASS)
+     - +25.1
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 27,873
+     - n/a
+   * - :doc:`release-1.4.1`
+     - fanon_rast
+     - release 1.4.1 sign-off, the release 1.4.1 run (SIGNOFF OPEN, parasitics only)
+     - +20.0
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 46,128
+     - n/a
