@@ -12,7 +12,7 @@ give what those views do not show: where the slice's clocks, resets and supplies
 enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, where its spare cells stand, and what rests on the SRAM model.
 
-Every measured figure comes from one run, the release 1.4 run: a clean checkout
+Release 1.4.1 changes the layout of both levels; its figures are in *Fanon-RAST release 1.4.1*, and these notes are not yet renewed for it. Every measured figure comes from one run, the release 1.4 run: a clean checkout
 of commit cdbb8f1 built with ``make signoff SIGNOFF_FLAGS=--record``,
 ``make handoff`` and ``make pictures`` from an empty build folder. The
 exception is the bump pitch analysis in section Supply and IR drop, which was
