@@ -232,9 +232,11 @@ top-shift-hold: top-lane-clock
 	  env IN=$(TOP)/lane_clock SHIFT_SDC=constraints/fanon_rast.shift.sdc OUT=$(TOP)/shift_hold $(TOP_ENV) $(TOP_LATE) \
 	  $(PNR) flow/shift_hold.tcl
 
+# The top's global-route repair sizes cells but adds no buffers (flow/route.tcl): its slew buffering there had
+# taken the routed slice 741 cells over release 1.3's count.
 top-route: top-shift-hold
 	$(STAGE) $(TOP)/route "$(TOP)/shift_hold/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/route.tcl" \
-	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route ROUTE_SKIP_FINISH=1 $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
+	  env IN=$(TOP)/shift_hold SDC=$(TOP_SDC) OUT=$(TOP)/route ROUTE_SKIP_FINISH=1 ROUTE_SKIP_BUFFERING=1 $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) \
 	  $(PNR) flow/route.tcl
 
 # The last shift-mode hold misses after extraction are repaired on the routed database, in two rounds: the

@@ -15,6 +15,14 @@ estimate_parasitics -global_routing
 # margin: 5,330 buffers and 17,451 resized cells for a scan output 0.4 ps short of 3 ps, still 2.6 ps positive.
 # There it is left out, and a path that stays short is mended by the ECO after extraction.
 set finish [expr {[info exists ::env(ROUTE_SKIP_FINISH)] ? "-skip_last_gasp" : ""}]
+# Even without it, the repair sizes every cell together before detailed routing once any end misses, and there it
+# also buffers for slew on the global routes: in release 1.4.1 that inserted 5,713 load_slew and 241 max_length
+# buffers at the top, with 12,029 cells resized, for 32 ends that missed by up to 33 ps. On the same layout,
+# sizing alone (5,919 cells) met every end, and the first ECO round's slew repair on the extracted wires then took
+# 322 buffers. Where ROUTE_SKIP_BUFFERING is set, this repair adds no buffers.
+if {[info exists ::env(ROUTE_SKIP_BUFFERING)]} {
+  lappend finish -skip_buffering
+}
 repair_timing -setup -setup_margin 3 {*}$finish
 repair_hold [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
 detailed_placement
