@@ -243,19 +243,21 @@ top-route: top-shift-hold
 # first also repairs the scan enable's tree, the second takes what the first one's routing changed. Setup is
 # recovered to 19 ps on the flow's extraction, which read res_tready's paths into the resolve entries about 2 ps
 # better than sign-off did. Paths from input ports are held to 20 ps in shift by delay cells (flow/eco.tcl), since
-# sign-off read one 5.5 ps below the flow.
+# sign-off read one 5.5 ps below the flow. The first round also moves the lane clock trunk's root buffer toward the
+# later half, by the wire that routing gave that half more; the second picks the flavours of the earlier half's
+# trunk buffers for what is left.
 ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=19 \
   ECO_PORT_HOLD_MARGIN=20
 ECO_INPUTS := $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl
 
 top-eco1: top-route
 	$(STAGE) $(TOP)/eco1 "$(TOP)/route/fanon_rast.odb $(TOP)/route/fanon_rast.spef $(ECO_INPUTS)" \
-	  env IN=$(TOP)/route OUT=$(TOP)/eco1 ECO_SCAN_ENABLE=1 TRUNK_BALANCE=1 $(ECO_ENV) \
+	  env IN=$(TOP)/route OUT=$(TOP)/eco1 ECO_SCAN_ENABLE=1 TRUNK_MOVE=1 $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
 top-eco: top-eco1
 	$(STAGE) $(TOP)/eco "$(TOP)/eco1/fanon_rast.odb $(TOP)/eco1/fanon_rast.spef $(ECO_INPUTS)" \
-	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco $(ECO_ENV) \
+	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco TRUNK_BALANCE=1 $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
 top-final: top-eco lane-final

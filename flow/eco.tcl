@@ -35,6 +35,13 @@ proc trunk_halves {corner} {
   }
   list [expr {[tcl::mathop::+ {*}$west] / [llength $west]}] [expr {[tcl::mathop::+ {*}$east] / [llength $east]}]
 }
+proc trunk_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "trunk balance: no rising arrival at $pin at $corner"
+  }
+  return $arrival
+}
 proc trunk_gap {} {
   set gaps {}
   foreach corner $::corners {
@@ -80,6 +87,49 @@ if {[info exists ::env(TRUNK_BALANCE)]} {
 # nets are routed again. A second round on the first one's extracted wires takes what routing changed.
 remove_fillers
 global_route -start_incremental
+
+# LANE CLOCK TRUNK ROOT
+# The halves' gap that routing leaves is mostly wire: the east spans run beside more of the channel's long
+# east-west nets and carry more coupling capacitance, which slows them alike at SS and FF. A flavour step can't
+# mend that at both corners, but wire can: the root buffer moves toward the later half, so that its span to that
+# half's quad buffer shortens and the other lengthens by the same length. The move is sized from the gap averaged
+# over both corners and from the root spans' own delays: a span's delay grows as its length squared, so one micron
+# of move changes each span by twice its delay per micron, and the gap by the sum of both. The root's two nets are
+# routed again in this round, and the next round picks the flavours.
+if {[info exists ::env(TRUNK_MOVE)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst lane_clk_trunk_2_0]
+  set gaps {}
+  foreach corner $corners {
+    lassign [trunk_halves $corner] west east
+    lappend gaps [expr {$east - $west}]
+  }
+  set gap [expr {[tcl::mathop::+ {*}$gaps] / double([llength $gaps])}]
+  set spans 0.0
+  set length 0.0
+  set root_x [lindex [$root getLocation] 0]
+  foreach quad {lane_clk_trunk_1_0 lane_clk_trunk_1_1} {
+    set spans [expr {$spans + [trunk_arrival $quad/A [lindex $corners 0]] \
+      - [trunk_arrival lane_clk_trunk_2_0/Y [lindex $corners 0]]}]
+    set length [expr {$length + abs([lindex [[$block findInst $quad] getLocation] 0] - $root_x) / double($dbu)}]
+  }
+  set per_um [expr {2.0 * 2.0 * $spans / $length}]
+  set shift [expr {$gap / $per_um}]
+  set limit [expr {$length / 10.0}]
+  set shift [expr {max(-$limit, min($limit, $shift))}]
+  set site [expr {round(0.054 * $dbu)}]
+  set new_x [expr {$root_x + round($shift * $dbu / $site) * $site}]
+  puts [format "TRUNK ROOT gap %s ps (mean %.1f), root spans %.1f ps over %.1f um, %.3f ps/um: move %.2f um" \
+    [join [lmap g $gaps {format %.1f $g}] /] $gap $spans $length $per_um [expr {($new_x - $root_x) / double($dbu)}]]
+  $root setLocation $new_x [lindex [$root getLocation] 1]
+  foreach iterm [$root getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, which repair leaves alone. Placement builds the enable's tree with the
