@@ -18,7 +18,9 @@ separate review run. Rows C-9 to C-12 come from reading release 1.3 as a chip
 integrator would, and were settled in release 1.4, each checked by the release
 1.4 run as its row says. Rows C-13 to C-16 come from tracing release 1.4's
 open items and the builds that closed them, and were settled in release 1.4.1,
-each checked by the release 1.4.1 run.
+each checked by the release 1.4.1 run. Rows C-17 and C-18 come from the two
+targets that release 1.4.1 missed, and were settled in release 1.4.2, each
+checked by the release 1.4.2 run.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
@@ -343,6 +345,27 @@ run.
        RVT flavours of the earlier half's quad buffer and column buffers and
        keeps the pair whose larger corner gap is smallest.
      - flat timing of the release 1.4.1 run (neighbouring lanes at SS and FF,
+       clock pins against the 245 ps budget)
+   * - C-17
+     - The top's setup repair on the global routes, once any end missed its
+       margin, sized every cell and also buffered for slew on the global
+       routes: 5,954 buffers for 32 ends, and the routed slice came to
+       483,291 cells other than spares, 741 over release 1.3.
+     - minor
+     - At the top that repair sizes cells and adds no buffers; slew is
+       repaired on the extracted wires in the first ECO round.
+     - cell census of the release 1.4.2 run's routed netlists
+   * - C-18
+     - Even with every span on M6, the trunk's east spans carried more
+       coupling capacitance than the west ones (43.2 against 31.6 fF on the
+       quad spans), so the east half came about 20 ps late at SS and FF
+       alike. Flavour steps left 7 to 11 ps at one corner, and the slowed
+       west lanes reached 245.2 ps against the 245 ps budget.
+     - serious
+     - The first ECO round moves the trunk's root buffer toward the later
+       half by the wire gap, and routes its nets again; the flavour step
+       follows in the second round where it still helps.
+     - flat timing of the release 1.4.2 run (neighbouring lanes at SS and FF,
        clock pins against the 245 ps budget)
 
 The first round also checked these and found them sound: result bus slotting,

@@ -726,11 +726,16 @@ quad drives two of those, and one at the middle, tapped from the clock port's
 net, drives the quads. The trunk's seven buffers are SLVT, since its 218 um
 spans are resistive and larger LVT buffers only load them more. The top's
 clock nets route on M5 to M7, so that the spans keep to M6 in the channel. The
-router still gives the two halves' spans different jogs and neighbours, so the
-first ECO round compares the halves' arrival at SS and FF with the routed
-parasitics and gives the earlier half's quad buffer and its two column buffers
-the LVT or RVT flavor of their cells, the pair that leaves the larger corner's
-gap smallest. The top's own tree is built of SLVT buffers too, so that the
+router still gives the two halves' spans different jogs and neighbours: the
+east half of the channel carries more of the long east-west nets, and its spans
+more coupling capacitance, so the east half comes late by about the same time at
+SS and FF. The first ECO round therefore compares the halves' arrival at both
+corners with the routed parasitics and moves the root buffer toward the later
+half, by the mean gap over the gradient of the root spans' delay (which grows as
+a span's length squared), and routes its two nets again. The second ECO round
+gives the earlier half's quad buffer and its two column buffers the LVT or RVT
+flavor of their cells where that leaves the larger corner's gap smaller, the
+pair that leaves it smallest. The top's own tree is built of SLVT buffers too, so that the
 top's registers sit near the lanes' internal arrival. Each synchronizer's first
 stage is placed onto its second stage, and the register block's ``cfg_data``
 registers within the box of the cells that ``hclk`` clocks directly, which
@@ -773,7 +778,10 @@ clock tree path. The top's own registers see the clock 386.2 to 415.4 ps after
 the port at SS, and ``hclk`` reaches its register block's port registers with a
 mean of 103.4 ps (sign-off). In the release 1.4.1 run the lanes' pins are 238.3
 to 245.2 ps after the port, neighbouring lanes within 2.8 ps at SS and 10.0 ps
-at FF, and ``hclk`` reaches the port registers at 70.6 ps in three levels.
+at FF, and ``hclk`` reaches the port registers at 70.6 ps in three levels. In
+the release 1.4.2 run, with the root buffer moved 19.0 um east, the lanes' pins
+are 230.3 to 235.3 ps after the port at SS, and neighbouring lanes within 2.5 ps
+at SS and 3.0 ps at FF (flat timing).
 
 Lane seams
 ----------
@@ -1192,7 +1200,8 @@ are Manhattan, from a logic cell to the mean position of a cluster's cells.
 Utilization, with spares and without: the lane's cells fill 62.1% and 61.3% of
 its 7,399.6 um\ :sup:`2` core, and the top's own cells 31.8% and 31.0% of the
 19,184 um\ :sup:`2` that the lanes and SRAMs leave in its core (spare check and
-sign-off placement, release 1.4 run). Both outlines are unchanged by the
+sign-off placement, release 1.4 run); in the release 1.4.2 run the top's are
+31.0% and 30.2% of 19,447 um\ :sup:`2`, the lane's unchanged. Both outlines are unchanged by the
 spares.
 
 Industry practice puts 1 to 3% of a block's cell area into spares. The lane
