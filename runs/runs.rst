@@ -478,3 +478,33 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 46,128
      - n/a
+   * - :doc:`release-1.4.2`
+     - fanon_rast
+     - build C, route stage without buffering (trunk halves 22.6 ps apart at SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,533
+     - n/a
+   * - :doc:`release-1.4.2`
+     - rast_lane
+     - release 1.4.2 sign-off, the release 1.4.2 run (SIGNOFF PASS)
+     - +25.1
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 27,873
+     - 4,607 (cells)
+   * - :doc:`release-1.4.2`
+     - fanon_rast
+     - release 1.4.2 sign-off, the release 1.4.2 run (SIGNOFF OPEN, parasitics only)
+     - +24.8
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 40,558
+     - 6,022 (cells)
