@@ -12,14 +12,15 @@ give what those views do not show: where the slice's clocks, resets and supplies
 enter, what the port budgets mean for the chip's clock tree, how the slice is
 tested, where its spare cells stand, and what rests on the SRAM model.
 
-Release 1.4.1 changes the layout of both levels; its figures are in *Fanon-RAST release 1.4.1*, and these notes are not yet renewed for it. Every measured figure comes from one run, the release 1.4 run: a clean checkout
-of commit cdbb8f1 built with ``make signoff SIGNOFF_FLAGS=--record``,
-``make handoff`` and ``make pictures`` from an empty build folder. The
-exception is the bump pitch analysis in section Supply and IR drop, which was
-run separately on that run's routed top. The delivered views are the ones that
-``make handoff`` wrote in that build. Each figure names the check of that run
-that gave it, in a column of its own or in parentheses, and the checks are
-listed in section Sources of the figures. The ports and their behavior are
+Every measured figure comes from one run, the release 1.4.2 run: a clean
+checkout of commit 5f083b8 built with ``make signoff SIGNOFF_FLAGS=--record``,
+``make handoff``, ``make pictures`` and ``make bump-pitch-analysis`` from an
+empty build folder. The bump pitch analysis in section Supply and IR drop ran
+after sign-off on that run's routed top, and it is an analysis, not a
+sign-off. The delivered views are the ones that ``make handoff`` wrote in that
+build. Each figure names the check of that run that gave it, in a column of its
+own or in parentheses, and the checks are listed in section Sources of the
+figures. The ports and their behavior are
 specified in *Fanon-RAST interface*, and the budgets are derived in
 *Fanon-RAST plan*, section Clocking.
 
@@ -35,10 +36,10 @@ Outline and layers
      - value
      - source
    * - slice die
-     - 970.272 x 156.6 um (151,945 um\ :sup:`2`)
+     - 972.0 x 156.6 um (152,215 um\ :sup:`2`)
      - top sign-off
    * - slice core
-     - 965.952 x 152.28 um, 2.16 um margin all round
+     - 967.68 x 152.28 um, 2.16 um margin all round
      - top sign-off
    * - lane die
      - 108.864 x 72.36 um (7,877 um\ :sup:`2`)
@@ -53,19 +54,19 @@ Outline and layers
      - 2 x 8 lanes, 870.912 um long, row 0 mirrored about x, 7.56 um channel
      - top floorplan
    * - east region (blenders, SRAMs, resolve, registers)
-     - 74.304 um wide, SRAMs in two columns of four
+     - 76.032 um wide, SRAMs in two columns of four
      - top floorplan
    * - placed cells
-     - top 40,851, each lane 27,806, spare cells included
+     - top 40,558, each lane 27,873, spare cells included
      - top sign-off, lane sign-off
    * - power, workload activity, TT
-     - 291.8 mW, with each lane at the 13.79 mW of its own sign-off (estimate,
+     - 288.4 mW, with each lane at the 13.58 mW of its own sign-off (estimate,
        see section SRAM model)
      - top sign-off
 
-Note that the die is 6.912 um narrower than the 977.184 um derived in
+Note that the die is 5.184 um narrower than the 977.184 um derived in
 *Fanon-RAST plan*, section Top outline. The east region is sized from the cell
-area of the current netlist, 3,760.2 um\ :sup:`2` against the 4,202 um\ :sup:`2`
+area of the current netlist, 3,792.2 um\ :sup:`2` against the 4,202 um\ :sup:`2`
 of the plan (top floorplan).
 
 Pins
@@ -92,32 +93,32 @@ and south ones on M5. The supply pins are the M9 straps.
      - east
      - M4
      - 131
-     - y = 73.5 to 90.2 um
+     - y = 68.6 to 90.2 um
    * - ``ahb_*``, ``hresetn``
      - north
      - M5
      - 107
-     - x = 850.3 to 960.3 um, over the register block
+     - x = 852.1 to 962.0 um, over the register block
    * - ``clk``
      - north
      - M5
      - 1
-     - x = 485.148 um, the middle of the edge
+     - x = 486.012 um, the middle of the edge
    * - ``rst_n``
      - north
      - M5
      - 1
-     - x = 486.108 um, beside ``clk``
+     - x = 486.972 um, beside ``clk``
    * - ``hclk``
      - north
      - M5
      - 1
-     - x = 940.284 um
+     - x = 942.012 um
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - south
      - M5
      - 18
-     - x = 4.2 to 947.7 um, each scan port below the cell it feeds or is fed by
+     - x = 5.4 to 947.1 um, each scan port below the cell it feeds or is fed by
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -143,7 +144,7 @@ Routing layers
      - M2 to M6, clock M4 to M6, nothing above M6
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - top
-     - M2 to M7, clock M4 to M7, nothing above M7
+     - M2 to M7, clock M5 to M7, nothing above M7
      - M7 straps that land on the lanes' M6 pins, M8 and M9 mesh, pins on M9
    * - SRAM
      - pins on M4, obstruction on M1 to M4
@@ -174,18 +175,18 @@ the top grid above it (*Fanon-RAST plan*, section Power).
      - source
    * - lane
      - 0.5%
-     - 0.27% (1.88 mV)
-     - 0.31% (2.19 mV)
+     - 0.36% (2.54 mV)
+     - 0.35% (2.44 mV)
      - lane sign-off
    * - top
      - 2.5%
-     - 1.39% (9.70 mV)
-     - 2.05% (14.3 mV)
+     - 1.49% (10.4 mV)
+     - 2.11% (14.8 mV)
      - top sign-off
    * - sum
      - 3%
-     - 1.66%
-     - 2.36%
+     - 1.85%
+     - 2.46%
      - IR sum script
 
 The top's figures are static, and each rail is fed only under its own bumps of
@@ -211,25 +212,25 @@ M9 segment of each rail, from the top's IR results.
      - worst M9 segment
    * - VDD
      - 29
-     - 416.9 mA
-     - 8.46 to 35.29 mA
-     - 2.82 mA
-     - 2.93 mA
+     - 412.1 mA
+     - 8.37 to 35.39 mA
+     - 2.81 mA
+     - 2.94 mA
    * - VSS
      - 28
-     - 416.9 mA
-     - 10.16 to 48.82 mA
-     - 3.84 mA
-     - 3.21 mA
+     - 412.1 mA
+     - 10.06 to 49.11 mA
+     - 3.87 mA
+     - 3.22 mA
 
-The check holds each rail's sum to the workload's 291.8 mW at 0.7 V and sets
+The check holds each rail's sum to the workload's 288.4 mW at 0.7 V and sets
 no limit on the current of a single bump or segment.
 
 The drop and the bump currents are largest at the east end, by the SRAMs. The
-worst VDD drop of the top is at ``output7862``, the port buffer of
-``res_tdata[116]`` by the east edge, and the worst VSS drop at
+worst VDD drop of the top is at ``clkbuf_leaf_144_clk``, a leaf buffer of the
+``clk`` tree by the east edge, and the worst VSS drop at
 ``u_accum.g_bank[4]``, the south SRAM of the east column. The bumps of the two
-eastmost columns of the array carry 26.6 to 48.8 mA, against 8.5 to 18.0 mA for
+eastmost columns of the array carry 26.5 to 49.1 mA, against 8.4 to 17.8 mA for
 the others. These figures therefore rest on the SRAM power assumed in section
 SRAM model.
 
@@ -241,7 +242,7 @@ top's power and IR checks again with arrays of the same rail pattern at coarser
 pitches (bump pitch analysis). Each array is centered on the outline that the
 stated array is centered on, with as many columns and rows as keep every pad on
 that outline, so the 50 um array is the stated one and repeats the top
-sign-off's figures. This is an analysis of the release 1.4 layout, not a
+sign-off's figures. This is an analysis of the release 1.4.2 layout, not a
 sign-off.
 
 .. list-table::
@@ -256,35 +257,35 @@ sign-off.
      - run
    * - 50 um
      - 19 x 3 (stated)
-     - 1.39%
-     - 2.05%
+     - 1.49%
+     - 2.11%
      - yes
      - ``build/analysis/pitch50``
    * - 65 um
      - 15 x 3
-     - 1.82%
-     - 2.18%
+     - 1.92%
+     - 2.25%
      - yes
      - ``build/analysis/pitch65``
    * - 70 um
      - 14 x 2
-     - 3.25%
-     - 3.07%
+     - 3.29%
+     - 3.12%
      - no
      - ``build/analysis/pitch70``
    * - 100 um
      - 10 x 2
-     - 4.18%
-     - 3.95%
+     - 4.21%
+     - 4.00%
      - no
      - ``build/analysis/pitch100``
 
-At a 100 um pitch the top drops 4.18% on VDD and 3.95% on VSS. The coarsest
+At a 100 um pitch the top drops 4.21% on VDD and 4.00% on VSS. The coarsest
 pitch run that keeps both rails within 2.5% is 65 um. At 70 um the array has
 lost its third row, which fits on the 156.6 um height only up to a 65.8 um
 pitch. Up to 65 um the worst drops stay where the sign-off finds them, at the
-resolve stream's port buffer and the south SRAM of the east column. With two
-rows both rails drop most at the east column's SRAMs, VDD at
+``clk`` leaf buffer by the east edge and the south SRAM of the east column.
+With two rows both rails drop most at the east column's SRAMs, VDD at
 ``u_accum.g_bank[4]`` in the south and VSS at ``u_accum.g_bank[7]`` in the
 north. Pitches between those in the table were not run, and a chip grid other
 than the stated one needs a run of its own at its real positions.
@@ -317,14 +318,24 @@ unrelated sources. Shift mode is the exception (section Test).
      - ``ahb_regs`` and the ``hclk`` side of the crossings
 
 The top's ``clk`` and ``hclk`` trees and the lanes' trunk are built of SLVT
-buffers (BUFx4f, BUFx6f and BUFx12f), 617 in the trees and 7 in the trunk
-(routed netlists, buffer census). The trunk's halves are balanced again once
-the top is routed, and the lanes at the middle of each row, where the halves
-meet, differ by at most 1.0 ps at SS and 0.2 ps at FF at their ``clk`` pins
-(flat timing). The first stage of every synchronizer is placed beside its second
-stage (23 of them, top placement), and ``hclk`` reaches every one of its flops
-through 4 buffers (routed netlists). The top's own cells are 16.61% SLVT and the
-whole slice 14.62% (Vt check, limit 25%).
+buffers (BUFx4f, BUFx6f and BUFx12f), 544 in the trees and 7 in the trunk
+(routed netlists, buffer census). The top's clock nets route on M5 to M7.
+The trunk's halves are balanced again once the top is routed. The first ECO
+round moves the trunk's root buffer toward the later half, by a distance sized
+from the gap that the routed wires leave between the halves (19.0 um east in
+this run). The second round may then give the earlier half's quad buffer and
+its two column buffers a slower flavor, and in this run it kept all seven SLVT
+(top ECO rounds). The lanes at the middle
+of each row, where the halves meet, differ by at most 1.0 ps at SS and 0.3 ps
+at FF at their ``clk`` pins (flat timing).
+
+The first stage of every synchronizer is placed beside its second stage (23 of
+them), and the 64 ``cfg_data`` registers are placed inside the box of the flops
+that ``hclk`` clocks directly (top placement). The ``hclk`` tree has three
+levels: every ``hclk`` flop is reached through three buffers, or in the case of
+the ``cfg_data`` registers through a buffer, their clock gate and a buffer
+(routed netlists). The top's own cells are 13.27% SLVT and the whole slice
+14.35% (Vt check, limit 25%).
 
 Both clocks pass integrated clock gates on their way to the register groups that
 hold under a load enable. The top has 34 of them and each lane 15 (routed
@@ -347,54 +358,54 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the top's port registers
-     - 386.0
-     - 297.4
-     - 250.9
+     - 384.9
+     - 297.9
+     - 252.2
      - top sign-off
    * - largest distance of a port register from that mean
-     - 11.8
-     - 14.7
-     - 15.4
+     - 13.9
+     - 13.0
+     - 12.2
      - top sign-off (limit 47.15)
    * - the top's own flops
-     - 386.2 to 415.4
+     - 384.9 to 416.3
      - not reported
-     - 244.9 to 264.6
+     - 241.0 to 270.1
      - flat timing
    * - lane ``clk`` pins
-     - 233.8 to 236.5
+     - 230.3 to 235.3
      - not reported
-     - 164.4 to 168.1
+     - 161.9 to 168.7
      - flat timing (budget 245 at SS)
    * - inside a lane, pin to its latest flop
-     - 174.8 to 176.1
+     - 171.7 to 172.7
      - not reported
-     - 105.0 to 105.7
+     - 102.2 to 102.8
      - flat timing
    * - through the hierarchy, latest flop
-     - 415.4
+     - 416.3
      - not reported
-     - 273.5
+     - 271.5
      - flat timing (limit 595)
    * - skew through the hierarchy
-     - 29.2
+     - 31.4
      - not reported
-     - 28.6
+     - 30.5
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
-     - up to 2.2
+     - up to 2.5
      - not reported
-     - up to 2.3
+     - up to 3.0
      - flat timing (target 10)
    * - lane alone, insertion and skew
-     - 181.5, 12.7
-     - 132.3, 10.9
-     - 107.9, 12.4
+     - 179.7, 12.2
+     - 131.6, 11.6
+     - 106.0, 12.5
      - flat timing (limits 350, 80)
    * - lane alone, mean arrival at its port registers
-     - 158.5
-     - 116.5
-     - 93.7
+     - 157.4
+     - 115.0
+     - 91.8
      - lane sign-off
 
 .. list-table::
@@ -407,20 +418,20 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the port registers
-     - 103.4
-     - 76.1
-     - 61.9
+     - 70.6
+     - 52.7
+     - 43.4
      - top sign-off
    * - largest distance of a port register from that mean
-     - 2.3
-     - 2.2
-     - 2.2
+     - 3.5
+     - 3.6
+     - 4.0
      - top sign-off (limit 125)
 
-The lanes' ``clk`` pins are reached 233.8 to 236.5 ps after the ``clk`` port at
-SS, inside the planned 245 ps share with 8.5 ps to spare. The whole hierarchy
+The lanes' ``clk`` pins are reached 230.3 to 235.3 ps after the ``clk`` port at
+SS, inside the planned 245 ps share with 9.7 ps to spare. The whole hierarchy
 stays inside its 595 ps insertion limit and its 100 ps skew limit. Neighboring
-lanes differ at their ``clk`` pins by at most 2.2 ps at SS and 2.3 ps at FF,
+lanes differ at their ``clk`` pins by at most 2.5 ps at SS and 3.0 ps at FF,
 inside the 10 ps target.
 
 Port budgets
@@ -472,22 +483,22 @@ For the chip this means:
 
 * The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
   the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
-  above (386.0 ps at SS, 297.4 ps at TT, 250.9 ps at FF). Then the slice's port
+  above (384.9 ps at SS, 297.9 ps at TT, 252.2 ps at FF). Then the slice's port
   registers and their partners see one edge, and the outside path gets its full
-  budget. The same holds for ``hclk`` with 103.4, 76.1 and 61.9 ps.
+  budget. The same holds for ``hclk`` with 70.6, 52.7 and 43.4 ps.
 * The insertion does not scale alike over corners in the chip tree and in the
   slice. Whatever differs at a corner counts against the budget of that corner.
 * Balancing at the ``clk`` pin instead would leave the resolve outputs
-  470 - 386 = 84 ps at SS, and inputs would have to hold for 386 ps after the
+  470 - 385 = 85 ps at SS, and inputs would have to hold for 385 ps after the
   partner's edge (*Fanon-RAST design review*, row R2-4).
 * The minimum budget of 0 ps means that data from outside must not change before
   the edge at the port registers.
 
 The closest port path is the resolve stream's ``res_tready`` input into the
-result queue (``u_resolve.entry0[108]``), +26.3 ps at SS, and it is also the
-top's worst setup path. The resolve outputs have +193.3 ps of setup at SS
-(``res_tlast``). At FF the register inputs have +19.4 ps of hold
-(``ahb_hwdata[5]``) and the register outputs +68.5 ps (``ahb_hrdata[4]``), all
+result queue (``u_resolve.entry1[105]``), +24.8 ps at SS, and it is also the
+top's worst setup path. The resolve outputs have +210.5 ps of setup at SS
+(``res_tvalid``). At FF the register inputs have +18.9 ps of hold
+(``ahb_haddr[0]``) and the register outputs +69.1 ps (``ahb_hrdata[4]``), all
 from the top sign-off. The sign-off gives the worst path of each register only.
 Some registers that the triangle stream feeds have a worse path from inside the
 ingress, so no setup figure is given here for the triangle stream inputs.
@@ -681,7 +692,7 @@ The top's flops are shared out in location order from west to east. Chains 0 to
 4 to 7 take the eastern ones. ``scan_lockup_7_clk`` is a negative-level latch on
 ``clk`` that feeds the first ``hclk`` flop of chain 7. It opens on the falling
 edge of ``clk``, half a cycle away from the edge at which the ``hclk`` flops
-capture. In shift mode the step holds with 2.72 ns to spare at FF (top
+capture. In shift mode the step holds with 2.76 ns to spare at FF (top
 sign-off).
 
 Chains 0, 1, 3, 4 and 6 have an even number of inversions from ``scan_in`` to
@@ -701,10 +712,10 @@ clock tree stood, every chain was ordered again leaf by leaf of the tree. It
 keeps its flops and its last stage, and it opens at the flop nearest the buffer
 that feeds it from its scan input.
 
-Shift-mode timing closes with +718.2 ps of setup at SS (``scan_out[7]``) and
-+15.2 ps of hold at FF (a scan link in the ingress, into
-``u_ingress.skid_beat[117]``) in the top sign-off. Flat timing gives
-+719.8 ps and +6.7 ps.
+Shift-mode timing closes with +709.3 ps of setup at SS (``scan_out[7]``) and
++15.0 ps of hold at FF (a scan link in the ingress, into
+``u_ingress.skid_beat[120]``) in the top sign-off. Flat timing gives
++706.8 ps and +7.1 ps.
 
 
 Spare cells
@@ -725,18 +736,18 @@ top uses the clusters near the logic that it mends.
    * - lane
      - 8 columns by 4 rows, 13.18 by 17.55 um apart, evenly over the core
      - 32 (480)
-     - 15.3 um (limit 20 um)
+     - 15.35 um (limit 20 um)
    * - top
      - rows 19.575 um apart, the fourth along the channel, with a column down
        the west region, one every 21.6 um along the channel and four in the
-       east region (x = 896.8, 923.4, 938.6 and 965.3 um), beside and between
+       east region (x = 896.8, 923.9, 939.7 and 966.8 um), beside and between
        the SRAM columns
      - 75 (1,125)
-     - 25.9 um (limit 30 um)
+     - 24.67 um (limit 30 um)
 
 Distances are Manhattan, from a logic cell to the mean position of a cluster's
 cells. The spare cells take 63.0 um\ :sup:`2` in the lane and
-147.6 um\ :sup:`2` in the top, 1.37% and 2.42% of each level's spare and logic
+147.6 um\ :sup:`2` in the top, 1.37% and 2.45% of each level's spare and logic
 area together (spare check). Each cluster is named ``spare_cNN``
 (``row[r].column[c].u_lane/spare_cNN`` in the lanes), and its cells carry the
 cluster's name with the suffix in the table below. All are of the RVT flavor.
@@ -795,8 +806,8 @@ Liberty view only, with one value for each arc whatever the slew and load. The
 constraints therefore derate its cells by 0.90 early and 1.10 late, twice the 5%
 of the standard cells, at every corner. Every figure that rests on it is an
 estimate: the slack of the paths that touch it, the power and the IR drop. The
-top sign-off counts 58.8 mW for the eight SRAMs. Of this, 46.8 mW (5.85 to
-5.86 mW each) comes from the model's Liberty view at the workload's activity,
+top sign-off counts 58.8 mW for the eight SRAMs. Of this, 46.8 mW (5.851 to
+5.865 mW each) comes from the model's Liberty view at the workload's activity,
 and 12.0 mW from the 1.5 mW per SRAM that *Fanon-RAST plan*, section Power,
 sets.
 
@@ -818,13 +829,13 @@ items).
    * - setup of every input to its clock
      - 50 ps
      - 50 ps
-     - +212.3 ps at SS (``raddr_in``, top sign-off)
-     - at most 262 ps at SS
+     - +278.6 ps at SS (``raddr_in``, top sign-off)
+     - at most 328 ps at SS
    * - hold of every input
      - 50 ps
      - 50 ps
-     - +25.2 ps at FF (``wdata_in``, top sign-off)
-     - at most 75 ps at FF
+     - +24.4 ps at FF (``wdata_in``, top sign-off)
+     - at most 74 ps at FF
    * - ``rclk`` to ``rdata_out``, late
      - 218 ps
      - 239.8 ps
@@ -867,17 +878,6 @@ Open items
      - 5,586 nets (14 seams x 399 pins), as the top sign-off counts them
        (seam-nets check)
      - ``fanon_rast:parasitics``
-   * - The lane's timing views read bit 0 of the result bus at the seams
-       (``rout_data[0]`` of each sender, ``rin_data[0]`` of its neighbor)
-       with less slack than flat timing, and the model-agreement check fails
-       on them. In this release's lane netlist ``rin_data[0]`` drives two
-       inputs (A2 and A3) of one AO32 gate through its port buffer, which sets
-       it apart from the other bits (in release 1.3 it drove one input); that
-       this is the whole cause was not checked.
-     - all 14 seams, in both modes, less slack by up to 13.6 ps in setup at
-       SS, 18.8 ps in hold at SS and 13.0 ps in hold at TT, against a 10 ps
-       limit (model agreement)
-     - no row
    * - SRAM views typical only
      - every figure of section SRAM model is an estimate
      - no row
@@ -894,24 +894,22 @@ Open items
      - the top's IR figures hold for the stated array only
      - no row
 
-The lane's Liberty views agree with flat timing within 4.9 ps at every other
-lane pin that the model-agreement check compares, in both modes at SS, TT and FF
-(limit 10 ps). At the seam pins above the views are the pessimistic side, so a
-chip-level timer that reads them finds less slack there than the layout has.
-The strap pins carry no timed path. One view serves all sixteen positions. A
-chip layout that drives the lanes' pins differently can move the figures, and
-the routed netlists and SPEF of both levels then give the exact figure.
+The lane's Liberty views agree with flat timing within 4.4 ps at every lane pin
+that the model-agreement check compares, in both modes at SS, TT and FF (limit
+10 ps). The strap pins carry no timed path. One view serves all sixteen
+positions. A chip layout that drives the lanes' pins differently can move the
+figures, and the routed netlists and SPEF of both levels then give the exact
+figure.
 
 
 Sources of the figures
 ======================
 
-Every source below belongs to the release 1.4 run, which built both levels from
-a clean checkout of commit cdbb8f1 into an empty build folder, ran the sign-off
-command on the lane and then on the top, then the project's own checks, and then
-wrote the hand-off views and the layout pictures. Every own check passed
-except model agreement, which failed on the seam pins of section Open items.
-The bump pitch analysis was run separately on the run's routed top.
+Every source below belongs to the release 1.4.2 run, which built both levels
+from a clean checkout of commit 5f083b8 into an empty build folder, ran the
+sign-off command on the lane and then on the top, then the project's own checks,
+then wrote the hand-off views and the layout pictures, and last ran the bump
+pitch analysis on the run's routed top. Every own check passed.
 
 .. list-table::
    :header-rows: 1
@@ -920,52 +918,58 @@ The bump pitch analysis was run separately on the run's routed top.
    * - source
      - run
    * - top sign-off
-     - the sign-off of the routed top after its second ECO round, release 1.4
-       run. It is open on the parasitics row only.
+     - the sign-off of the routed top after its second ECO round, release
+       1.4.2 run. It is open on the parasitics row only.
    * - top floorplan
      - the floorplan stage of the same build, which reports the region widths
        and cell areas
    * - top placement
      - the placement stage of the same build, which reports the synchronizer
-       stages it moved, the scan stitching and the spare clusters
+       stages and ``cfg_data`` registers it moved, the scan stitching and the
+       spare clusters
+   * - top ECO rounds
+     - the two ECO rounds of the same build after routing, which report the
+       trunk root's move and the flavors kept for the trunk's buffers
    * - routed netlists
      - the routed top after its second ECO round and the routed lane of the
        same build.
        Pin positions and layers are read from the top's DEF.
    * - lane sign-off
-     - the sign-off of the routed lane, release 1.4 run
+     - the sign-off of the routed lane, release 1.4.2 run
    * - flat timing
      - the six flat timing sessions (two modes at SS, TT and FF) and the
-       hierarchy clock check of the release 1.4 run's own checks
+       hierarchy clock check of the release 1.4.2 run's own checks
    * - model agreement
-     - the model-agreement check of the release 1.4 run's own checks, which
-       failed on the seam pins of section Open items
+     - the model-agreement check of the release 1.4.2 run's own checks
    * - IR sum script
-     - the sum of the two sign-off drops, release 1.4 run
+     - the sum of the two sign-off drops, release 1.4.2 run
    * - seam-nets check
      - the comparison of the top sign-off's unannotated nets with the abutted
-       seams of the routed top's DEF, release 1.4 run
+       seams of the routed top's DEF, release 1.4.2 run
    * - bump feed points
      - the feed points of each bump, written from the routed top's DEF and
-       compared with those that the top sign-off was given, release 1.4 run
+       compared with those that the top sign-off was given, release 1.4.2
+       run
    * - bump-currents check
      - the current of each bump and the worst M8 and M9 segment of each rail,
-       from the top sign-off's IR results, release 1.4 run
+       from the top sign-off's IR results, release 1.4.2 run
    * - bump pitch analysis
      - the power and IR checks of the sign-off command on the routed top of
-       the release 1.4 run, one run a pitch with its analysis array in place of
-       the stated one (``make bump-pitch-analysis``, each run in
+       the release 1.4.2 run, one run a pitch with its analysis array in place
+       of the stated one (``make bump-pitch-analysis``, each run in
        ``build/analysis/pitchP``, the figures in
-       ``build/analysis/bump_pitch.tsv``). An analysis, not a sign-off
+       ``build/analysis/bump_pitch.tsv``). The 70 and 100 um runs were started
+       by their own make targets in the same build, on the same routed top
+       (the four reports name one DEF). An analysis, not a sign-off
    * - scan check
-     - the scan shift simulation of the routed netlists, release 1.4 run
+     - the scan shift simulation of the routed netlists, release 1.4.2 run
    * - spare check
      - the count, ties, clocks and reach of the spare clusters in the routed
-       netlists and DEFs of both levels, release 1.4 run
+       netlists and DEFs of both levels, release 1.4.2 run
    * - Vt check
-     - the SLVT share of the routed DEFs of both levels, release 1.4 run
+     - the SLVT share of the routed DEFs of both levels, release 1.4.2 run
    * - buffer census
      - the cells that layout added to each level, by class and stage,
-       release 1.4 run
+       release 1.4.2 run
    * - kit Liberty
      - the kit's typical view of ``fakeregfile_64x64``
