@@ -502,8 +502,9 @@ read-only registers are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x46520100
-     - identification
+     - 0x46520101
+     - identification: ``[31:16]`` part code 0x4652 ("FR"), ``[15:8]``
+       base layer revision, ``[7:0]`` metal revision (see below)
    * - 0x04
      - ``CLEAR_RG``
      - RW
@@ -542,12 +543,80 @@ read-only registers are ignored.
        acknowledge has been seen on ``hclk``. It also reads 1 during a
        transfer that the ``clk`` side asked for, and while a commit waits
        for the compute side to leave reset.
+   * - 3
+     - idle. 1 while the slice holds no work (section Idle).
 
 The clear color is premultiplied RGBA16 and goes to the output unchanged for
 unwritten pixels. Its reset value 0 is transparent black. ``TILES`` counts
 tiles whose last beat was accepted on the resolve stream. It and bits 0 and 1
 of ``STATUS`` are read through synchronizers, so they lag the compute domain
 by up to three ``hclk`` cycles.
+
+``ID`` names the part, its base layers and its metal layers. A new layout of
+the base layers raises ``[15:8]`` and sets ``[7:0]`` to 0; a change made in the
+metal and via layers alone raises ``[7:0]``. Release 1.4.2 read 0x46520100;
+its first metal revision, release 1.5, reads 0x46520101.
+
+Idle
+----
+
+``STATUS`` bit 3 tells software that the slice has drained. The slice holds
+work while any of these holds:
+
+* ingress holds a beat: one taken into the skid or main register, a first
+  beat waiting for its second, or a triangle in the two-entry queue;
+* a tile is open: from its first accepted triangle until the triangle with
+  ``tri_tlast`` is accepted whole, even if every triangle before it was
+  dropped for having no groups;
+* a tile holds one of the two accumulation buffers: from the dispatch of its
+  first triangle, through its jobs in the dispatcher and the lanes, its blends
+  and scoreboard entries and its wait for and pass through resolve, until the
+  buffer's credit is back at the dispatcher, four ``clk`` cycles after its
+  ``res_tlast`` beat is accepted.
+
+Every triangle, job, blend and resolve belongs to a tile, so the slice holds no
+work exactly when none of the three holds. The ``clk`` side registers the
+condition on every edge and the register slave reads it through a two-flop
+synchronizer, the fifth crossing listed in *Fanon-RAST plan*, section
+Crossings. Cycles below count rising edges; a read's data phase is the
+``hclk`` cycle after its address phase.
+
+* Going to 1. Let the ``res_tlast`` beat of the last tile be accepted at
+  ``clk`` edge E, with no triangle beat accepted after it and none held. The
+  credit is back at edge E+4 and the register reads idle from edge E+5.
+  Every read whose data phase starts at the third ``hclk`` edge after E+5 or
+  later returns bit 3 at 1: at most 5 ``clk`` plus 3 ``hclk`` cycles
+  (12.2 ns) after the beat. A beat still in the synchronizer when the read
+  starts may read either value.
+* Never 1 with work held. Let a triangle beat be accepted at ``clk`` edge A.
+  From edge A+1 the ``clk`` register reads busy, and it stays busy while that
+  beat, its triangle or its tile is held. A read whose data phase starts at
+  the third ``hclk`` edge after A+1 or later, while that work is held,
+  returns bit 3 at 0. Only work accepted in the last 1 ``clk`` plus 3
+  ``hclk`` cycles (8.4 ns) before the data phase can be missed.
+* The synchronizer lags the ``clk`` side by two to three ``hclk`` edges, as
+  for bits 0 and 1.
+
+Resets, errors and commits:
+
+* ``rst_n``: the compute domain drops all work, so the register reads idle
+  from the second ``clk`` edge after the synchronized reset takes effect, at
+  most 4 ``clk`` edges after ``rst_n`` falls, and stays idle while ``rst_n``
+  is low. Bit 3 reads 1 from the third ``hclk`` edge after that, together
+  with bit 1. After release it reads 1 until a beat is accepted.
+* ``hresetn``: the synchronizer is not reset, so bit 3 goes on following the
+  ``clk`` side with the same lag. No read is served while ``hresetn`` is low;
+  the first reads after it see the ``clk`` side as above. Work in flight
+  keeps bit 3 at 0 through an ``hresetn`` of the fabric alone, and
+  ``tri_tready`` held at 0 until the new clear color arrives is no work.
+* After both resets from an unknown state bit 3 is known by the third
+  ``hclk`` edge after the ``clk`` register reads idle, within the minimum
+  reset lengths (section Resets).
+* A stream error: a malformed beat is work while it is in the skid or main
+  register and is dropped from there; the error sets bit 0 and changes
+  nothing else in bit 3.
+* A clear-color commit is no work: bit 2 shows it, and bit 3 is unchanged by
+  it.
 
 
 Clear-color handshake

@@ -919,6 +919,9 @@ Crossings
    * - resolved tile count, 16 bits
      - ``clk`` to ``hclk``
      - Gray code, ``sync_2ff`` on each bit
+   * - slice busy (``STATUS`` bit 3, idle, inverted)
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``
 
 Every crossing path has a maximum delay of one ``clk`` period with clock
 latency ignored, and no hold check. The count advances at most once per tile,

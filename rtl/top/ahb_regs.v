@@ -22,7 +22,8 @@ module ahb_regs (
 
     input  wire        stream_error,
     input  wire        compute_in_reset,
-    input  wire [15:0] tile_count_gray
+    input  wire [15:0] tile_count_gray,
+    input  wire        slice_busy
 );
 
     localparam [2:0] ADDR_ID = 3'd0;
@@ -31,7 +32,8 @@ module ahb_regs (
     localparam [2:0] ADDR_STATUS = 3'd3;
     localparam [2:0] ADDR_TILES = 3'd4;
 
-    localparam [31:0] ID_VALUE = 32'h4652_0100;
+    // {part code "FR", base layer revision, metal revision}
+    localparam [31:0] ID_VALUE = 32'h4652_0101;
 
     assign ahb_hreadyout = 1'b1;
     assign ahb_hresp = 1'b0;
@@ -149,6 +151,16 @@ module ahb_regs (
         .data_out({in_reset_seen, error_seen, tiles_gray_seen})
     );
 
+    wire busy_seen;
+
+    sync_2ff #(
+        .WIDTH(1)
+    ) idle_sync (
+        .clk(hclk),
+        .data_in(slice_busy),
+        .data_out(busy_seen)
+    );
+
     reg [15:0] tiles_binary;
     reg [15:0] tiles_decoded;
     integer    i;
@@ -173,7 +185,7 @@ module ahb_regs (
             ADDR_CLEAR_BA:
                 ahb_hrdata = clear_ba;
             ADDR_STATUS:
-                ahb_hrdata = {29'd0, commit_waiting | cfg_req, in_reset_seen, error_seen};
+                ahb_hrdata = {28'd0, ~busy_seen, commit_waiting | cfg_req, in_reset_seen, error_seen};
             ADDR_TILES:
                 ahb_hrdata = {16'd0, tiles_binary};
             default:

@@ -1,12 +1,14 @@
-// Compute-domain status seen by the register slave: stream error, reset level, tile count.
+// Compute-domain status seen by the register slave: stream error, reset level, tile count, work held.
 module clk_status (
     input  wire        clk,
     input  wire        rst_n,          // synchronized
     input  wire        error_set,
     input  wire        tile_resolved,
+    input  wire        work_held,
     output reg         stream_error,
     output reg         compute_in_reset,
-    output reg  [15:0] tile_count_gray
+    output reg  [15:0] tile_count_gray,
+    output reg         slice_busy
 );
 
     reg  [15:0] tile_count;
@@ -15,6 +17,11 @@ module clk_status (
     // Not reset itself, so it reads 1 for as long as the reset is applied.
     always @(posedge clk) begin
         compute_in_reset <= ~rst_n;
+    end
+
+    // Not reset: its inputs are, so it reads 0 from the second edge of the reset.
+    always @(posedge clk) begin
+        slice_busy <= work_held;
     end
 
     always @(posedge clk) begin

@@ -70,6 +70,9 @@ module fanon_rast #(
     wire        stream_error;
     wire        compute_in_reset;
     wire [15:0] tile_count_gray;
+    wire        ingress_holding;
+    wire        tiles_held;
+    wire        slice_busy;
 
     ahb_regs u_regs (
         .hclk             (hclk),
@@ -91,7 +94,8 @@ module fanon_rast #(
         .cfg_request      (cfg_request),
         .stream_error     (stream_error),
         .compute_in_reset (compute_in_reset),
-        .tile_count_gray  (tile_count_gray)
+        .tile_count_gray  (tile_count_gray),
+        .slice_busy       (slice_busy)
     );
 
     config_receiver u_config (
@@ -112,9 +116,11 @@ module fanon_rast #(
         .rst_n            (core_rst_n),
         .error_set        (error_set),
         .tile_resolved    (tile_resolved),
+        .work_held        (ingress_holding | tiles_held),
         .stream_error     (stream_error),
         .compute_in_reset (compute_in_reset),
-        .tile_count_gray  (tile_count_gray)
+        .tile_count_gray  (tile_count_gray),
+        .slice_busy       (slice_busy)
     );
 
     // INGRESS AND DISPATCH
@@ -139,7 +145,8 @@ module fanon_rast #(
         .tri_beat0   (tri_beat0),
         .tri_beat1   (tri_beat1),
         .tri_last    (tri_last),
-        .error_set   (error_set)
+        .error_set   (error_set),
+        .holding     (ingress_holding)
     );
 
     wire         row_vin_valid [0:1];
@@ -176,7 +183,8 @@ module fanon_rast #(
         .credit_take_valid    (credit_take_valid),
         .credit_take_buffer   (credit_take_buffer),
         .credit_return_valid  (credit_return_valid),
-        .credit_return_buffer (credit_return_buffer)
+        .credit_return_buffer (credit_return_buffer),
+        .tiles_held           (tiles_held)
     );
 
     // LANE ROWS

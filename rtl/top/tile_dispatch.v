@@ -26,7 +26,9 @@ module tile_dispatch #(
     output reg          credit_take_valid,
     output wire         credit_take_buffer,
     input  wire         credit_return_valid,
-    input  wire         credit_return_buffer
+    input  wire         credit_return_buffer,
+
+    output wire         tiles_held     // a buffer credit is out: a tile is between its first job and its return
 );
 
     localparam integer ROW_LANES = LANES / 2;
@@ -301,6 +303,8 @@ module tile_dispatch #(
             end
         end
     end
+
+    assign tiles_held = ~(credit[0] & credit[1]);
 
     // JOB REGISTER
     reg         job_valid;

@@ -17,7 +17,8 @@ module tri_ingress (
     output wire [255:0] tri_beat1,
     output wire         tri_last,
 
-    output reg          error_set
+    output reg          error_set,
+    output wire         holding       // a beat, a triangle or an open tile is held
 );
 
     // Only bits 181:0, the first-beat mark and tlast are kept. Reserved bits are
@@ -169,6 +170,20 @@ module tri_ingress (
     endgenerate
 
     wire [ENTRY_BITS-1:0] head = entry[read_slot];
+
+    // OPEN TILE
+    // A tile is open from its first accepted triangle until the triangle with tri_tlast. Tracked where triangles
+    // enter the queue: a triangle without tlast opens the tile (or keeps it open), one with tlast closes it.
+    reg stream_tile_open;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            stream_tile_open <= 1'b0;
+        else if (push)
+            stream_tile_open <= ~beat_last;
+    end
+
+    assign holding = main_valid | skid_valid | expect_second | (count != 2'd0) | stream_tile_open;
 
     assign tri_valid = (count != 2'd0);
     assign tri_beat0 = {1'b1, 73'd0, head[181:0]};
