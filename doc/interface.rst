@@ -576,32 +576,32 @@ work while any of these holds:
 
 Every triangle, job, blend and resolve belongs to a tile, so the slice holds no
 work exactly when none of the three holds. The ``clk`` side registers the
-condition on every edge and the register slave reads it through a two-flop
-synchronizer, the fifth crossing listed in *Fanon-RAST plan*, section
+condition on every edge, through two registers in series, and the register
+slave reads it through a two-flop synchronizer, the fifth crossing listed in *Fanon-RAST plan*, section
 Crossings. Cycles below count rising edges; a read's data phase is the
 ``hclk`` cycle after its address phase.
 
 * Going to 1. Let the ``res_tlast`` beat of the last tile be accepted at
   ``clk`` edge E, with no triangle beat accepted after it and none held. The
-  credit is back at edge E+4 and the register reads idle from edge E+5.
-  Every read whose data phase starts at the third ``hclk`` edge after E+5 or
-  later returns bit 3 at 1: at most 5 ``clk`` plus 3 ``hclk`` cycles
-  (12.2 ns) after the beat. A beat still in the synchronizer when the read
+  credit is back at edge E+4 and the second register reads idle from edge
+  E+6. Every read whose data phase starts at the third ``hclk`` edge after
+  E+6 or later returns bit 3 at 1: at most 6 ``clk`` plus 3 ``hclk`` cycles
+  (13.2 ns) after the beat. A beat still in the synchronizer when the read
   starts may read either value.
 * Never 1 with work held. Let a triangle beat be accepted at ``clk`` edge A.
-  From edge A+1 the ``clk`` register reads busy, and it stays busy while that
-  beat, its triangle or its tile is held. A read whose data phase starts at
-  the third ``hclk`` edge after A+1 or later, while that work is held,
-  returns bit 3 at 0. Only work accepted in the last 1 ``clk`` plus 3
-  ``hclk`` cycles (8.4 ns) before the data phase can be missed.
+  From edge A+2 the second ``clk`` register reads busy, and it stays busy
+  while that beat, its triangle or its tile is held. A read whose data phase
+  starts at the third ``hclk`` edge after A+2 or later, while that work is
+  held, returns bit 3 at 0. Only work accepted in the last 2 ``clk`` plus 3
+  ``hclk`` cycles (9.4 ns) before the data phase can be missed.
 * The synchronizer lags the ``clk`` side by two to three ``hclk`` edges, as
   for bits 0 and 1.
 
 Resets, errors and commits:
 
-* ``rst_n``: the compute domain drops all work, so the register reads idle
-  from the second ``clk`` edge after the synchronized reset takes effect, at
-  most 4 ``clk`` edges after ``rst_n`` falls, and stays idle while ``rst_n``
+* ``rst_n``: the compute domain drops all work, so the second register reads
+  idle from the third ``clk`` edge after the synchronized reset takes effect,
+  at most 5 ``clk`` edges after ``rst_n`` falls, and stays idle while ``rst_n``
   is low. Bit 3 reads 1 from the third ``hclk`` edge after that, together
   with bit 1. After release it reads 1 until a beat is accepted.
 * ``hresetn``: the synchronizer is not reset, so bit 3 goes on following the
@@ -610,7 +610,7 @@ Resets, errors and commits:
   keeps bit 3 at 0 through an ``hresetn`` of the fabric alone, and
   ``tri_tready`` held at 0 until the new clear color arrives is no work.
 * After both resets from an unknown state bit 3 is known by the third
-  ``hclk`` edge after the ``clk`` register reads idle, within the minimum
+  ``hclk`` edge after the second ``clk`` register reads idle, within the minimum
   reset lengths (section Resets).
 * A stream error: a malformed beat is work while it is in the skid or main
   register and is dropped from there; the error sets bit 0 and changes

@@ -19,9 +19,13 @@ module clk_status (
         compute_in_reset <= ~rst_n;
     end
 
-    // Not reset: its inputs are, so it reads 0 from the second edge of the reset.
+    // Registered twice, so that the path to the register block can be split across the die. Not reset: the
+    // inputs are, so both read 0 from the third edge of the reset.
+    reg work_seen;
+
     always @(posedge clk) begin
-        slice_busy <= work_held;
+        work_seen <= work_held;
+        slice_busy <= work_seen;
     end
 
     always @(posedge clk) begin
