@@ -1,7 +1,7 @@
 # The simulator runs through this wrapper; its options live there.
 SIMULATE := tools/simulate.sh
 SCAN_LANE_NETLIST ?= build/rast_lane/route/rast_lane.v
-SCAN_TOP_NETLIST ?= build/fanon_rast/eco/fanon_rast.v
+SCAN_TOP_NETLIST ?= build/fanon_rast/metal/fanon_rast.v
 
 .PHONY: scan-check scan-check-fails reset-check reset-check-fails
 

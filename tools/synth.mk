@@ -21,7 +21,7 @@ TOP_RTL := $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v)
 # A Liberty view of the hardened lane, once layout has written one; until then the lane's RTL gives its ports.
 LANE_VIEW ?=
 
-.PHONY: lane-synth top-synth lane-eqcheck
+.PHONY: lane-synth top-synth top-revision-synth lane-eqcheck
 
 # LANE
 lane-synth: build/rast_lane/synth/rast_lane.v
@@ -41,6 +41,7 @@ build/rast_lane/synth/rast_lane.v: tools/synth.tcl flow/tied_pins.py constraints
 # the synthesis estimate had passed; the top maps its adders without them.
 TOP_DONT_USE ?= FAx1_ASAP7_75t_*
 top-synth: build/fanon_rast/synth/fanon_rast.v
+top-revision-synth: build/fanon_rast/revision/fanon_rast.v
 
 ifeq ($(LANE_VIEW),)
 TOP_SOURCES := $(TOP_RTL) $(wildcard rtl/lane/*.v)
@@ -50,15 +51,25 @@ TOP_SOURCES := $(TOP_RTL)
 TOP_SYNTH_ENV := MACRO_LIBS="$(LANE_VIEW) $(SRAM_LIB)" DONT_USE="$(TOP_DONT_USE)"
 endif
 
-build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
+define top_synthesis
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	env DESIGN=fanon_rast SOURCES="$(TOP_SOURCES)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_SYNTH_ENV) \
+	env DESIGN=fanon_rast SOURCES="$(1)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_SYNTH_ENV) \
 	  BASE_DONT_USE="$(SYNTH_DONT_USE)" \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
 	$(call tied_pins,$@,$(TOP_DONT_USE))
+endef
+
+# The base layers are laid out from the base RTL (BASE_RTL), the metal revision's netlist from rtl/.
+TOP_BASE_SOURCES := $(addprefix $(BASE_RTL)/,$(TOP_SOURCES))
+
+build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_BASE_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_BASE_SOURCES))
+
+build/fanon_rast/revision/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_SOURCES))
 
 # LANE EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder behind build/,
