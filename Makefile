@@ -7,6 +7,18 @@ THREADS ?= 8
 
 # The top is synthesized against the lane's slow timing view.
 LANE_VIEW ?= build/rast_lane/view/rast_lane_ss.lib
+
+# BASE RTL
+# Release 1.5 is a metal revision of release 1.4.2: the base layers are laid out from the RTL frozen at
+# BASE_RTL_COMMIT, written out of the repository's history, and the metal revision changes them in metal alone.
+BASE_RTL_COMMIT := 962f0ea
+BASE_RTL := build/base_rtl
+
+$(BASE_RTL)/%.v:
+	mkdir -p $(@D)
+	git show $(BASE_RTL_COMMIT):$*.v > $@.part
+	mv $@.part $@
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
@@ -19,7 +31,7 @@ TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/rast_lane.func.sdc
 
-.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -85,7 +97,7 @@ pictures: lane-final top-final
 	$(PICTURE) flow/picture.py --def $(LANE)/route/rast_lane.def --out runs/rast_lane_routed.png
 	$(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
 	  --out runs/fanon_rast_placed.png --width 2400
-	$(PICTURE) flow/picture.py --def $(TOP)/eco/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
+	$(PICTURE) flow/picture.py --def $(METAL)/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
 	  --out runs/fanon_rast_routed.png --width 2400
 
 # FLOW CHECKS
@@ -132,26 +144,26 @@ signoff: lane-final lane-views top-final
 HANDOFF := build/handoff
 HANDOFF_STA := sta -threads 2 -no_splash -exit
 
-top-abstract: top-eco
-	$(STAGE) $(TOP)/abstract "$(TOP)/eco/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
-	  env IN=$(TOP)/eco OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
+top-abstract: top-metal
+	$(STAGE) $(TOP)/abstract "$(METAL)/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
+	  env IN=$(METAL) OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
 
 handoff: lane-final lane-views top-final top-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rast_lane $(HANDOFF)/fanon_rast
 	cp $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib \
 	  $(LANE)/view/rast_lane_ff.lib $(LANE)/route/rast_lane.v $(HANDOFF)/rast_lane/
-	cp $(TOP)/final/fanon_rast.gds $(TOP)/abstract/fanon_rast.lef $(TOP)/eco/fanon_rast.v $(HANDOFF)/fanon_rast/
-	cat $(TOP)/eco/fanon_rast.v $(LANE)/route/rast_lane.v > $(HANDOFF)/fanon_rast/fanon_rast_with_lanes.v
+	cp $(TOP)/final/fanon_rast.gds $(TOP)/abstract/fanon_rast.lef $(METAL)/fanon_rast.v $(HANDOFF)/fanon_rast/
+	cat $(METAL)/fanon_rast.v $(LANE)/route/rast_lane.v > $(HANDOFF)/fanon_rast/fanon_rast_with_lanes.v
 	for corner in ss tt ff; do \
 	  cp $(LANE)/route/rast_lane.spef $(HANDOFF)/rast_lane/rast_lane_$$corner.spef; \
-	  cp $(TOP)/eco/fanon_rast.spef $(HANDOFF)/fanon_rast/fanon_rast_$$corner.spef; \
+	  cp $(METAL)/fanon_rast.spef $(HANDOFF)/fanon_rast/fanon_rast_$$corner.spef; \
 	done
 	for mode in func shift; do \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=rast_lane NETLIST=$(LANE)/route/rast_lane.v SPEF=$(LANE)/route/rast_lane.spef \
 	    SDC=constraints/rast_lane.$$mode.sdc OUT=$(HANDOFF)/rast_lane/rast_lane.$$mode.sdc \
 	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/rast_lane/sdc_$$mode.log 2>&1 || exit 1; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=fanon_rast NETLIST=$(TOP)/eco/fanon_rast.v SPEF=$(TOP)/eco/fanon_rast.spef \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=fanon_rast NETLIST=$(METAL)/fanon_rast.v SPEF=$(METAL)/fanon_rast.spef \
 	    EXTRA_LIBS="$(TOP_LIBS)" SDC=constraints/fanon_rast.$$mode.sdc OUT=$(HANDOFF)/fanon_rast/fanon_rast.$$mode.sdc \
 	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/fanon_rast/sdc_$$mode.log 2>&1 || exit 1; \
 	done
@@ -260,9 +272,21 @@ top-eco: top-eco1
 	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco TRUNK_BALANCE=1 $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
-top-final: top-eco lane-final
-	$(STAGE) $(TOP)/final "$(TOP)/eco/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
-	  $(PYTHON_EXE) flow/gds.py --def $(TOP)/eco/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
+# METAL REVISION
+# The routed base takes the revision's logic on spare cells, in metal alone (flow/fanon_rast/metal_eco.tcl): no
+# cell is added, moved or resized. The revision's netlist is synthesized from rtl/ for the equivalence checks,
+# and its registers that the base lacks must be the ones the stage builds.
+METAL := $(TOP)/metal
+
+top-metal: top-eco top-revision-synth
+	$(STAGE) $(METAL) "$(TOP)/eco/fanon_rast.odb $(TOP)/synth/registers.tsv $(TOP)/revision/registers.tsv $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/fanon_rast/metal_eco.tcl" \
+	  env IN=$(TOP)/eco OUT=$(METAL) SDC=$(TOP_SDC) SHIFT_SDC=constraints/fanon_rast.shift.sdc \
+	  BASE_REGISTERS=$(TOP)/synth/registers.tsv REVISION_REGISTERS=$(TOP)/revision/registers.tsv \
+	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/fanon_rast/metal_eco.tcl
+
+top-final: top-metal lane-final
+	$(STAGE) $(TOP)/final "$(METAL)/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
+	  $(PYTHON_EXE) flow/gds.py --def $(METAL)/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
 	  --lef $(LANE)/view/rast_lane.lef --gds $(LANE)/final/rast_lane.gds --blackbox fakeregfile_64x64
 
 top-signoff: top-final

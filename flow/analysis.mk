@@ -7,7 +7,7 @@ ANALYSIS_CORES ?= 4
 .PHONY: bump-pitch-analysis
 .PRECIOUS: $(ANALYSIS)/bumps_pitch%.toml $(ANALYSIS)/fanon_rast_pitch%.toml
 
-$(ANALYSIS)/bumps_pitch%.toml: $(TOP)/eco/fanon_rast.def flow/fanon_rast/bump_sources.py
+$(ANALYSIS)/bumps_pitch%.toml: $(TOP)/metal/fanon_rast.def flow/fanon_rast/bump_sources.py
 	mkdir -p $(@D)
 	python3 flow/fanon_rast/bump_sources.py --def $< --pitch $* --out $@ --table $(ANALYSIS)/bumps_pitch$*.tsv
 
