@@ -10,7 +10,7 @@ CHECK_STA := sta -threads 2 -no_splash -exit
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LANE_NETLIST=$(CHECK_INPUT)/rast_lane.v LANE_SPEF=$(CHECK_INPUT)/rast_lane.spef \
   TOP_NETLIST=$(CHECK_INPUT)/fanon_rast.v TOP_SPEF=$(CHECK_INPUT)/fanon_rast.spef
 ROUTED := $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef $(LANE)/route/rast_lane.def \
-  $(TOP)/eco/fanon_rast.v $(TOP)/eco/fanon_rast.spef $(TOP)/eco/fanon_rast.def
+  $(TOP)/metal/fanon_rast.v $(TOP)/metal/fanon_rast.spef $(TOP)/metal/fanon_rast.def
 # The views are copied but not made prerequisites, since the main makefile would rebuild the lane for them.
 LANE_VIEWS := $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib
 FLAT_SESSIONS := flat_func_SS flat_func_TT flat_func_FF flat_shift_SS flat_shift_TT flat_shift_FF
@@ -114,7 +114,7 @@ model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SE
 # The census of added buffers, inverters and other cells, by class and by the stage that added them.
 BUFFER_RUN := $(CHECK_RUN)/buffers
 LANE_STAGES := floorplan place cts route
-TOP_STAGES := floorplan place cts lane_clock route eco1 eco
+TOP_STAGES := floorplan place cts lane_clock route eco1 eco metal
 
 .PHONY: buffer-count buffer-count-fails
 
@@ -133,7 +133,8 @@ buffer-count:
 	python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/input \
 	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/out
 	python3 flow/checks/buffer_count.py --level fanon_rast --input $(BUFFER_RUN)/input \
-	  --stages floorplan,place,cts,lane_clock,route,eco1,eco --out $(BUFFER_RUN)/out
+	  --stages floorplan,place,cts,lane_clock,route,eco1,eco,metal --out $(BUFFER_RUN)/out \
+	  $(if $(TOP_USED_SPARES),--used $(TOP_USED_SPARES))
 
 # The lane's routed DEF loses its last lines, so the census must fail.
 buffer-count-fails:
@@ -166,8 +167,8 @@ seam-nets-fails: $(CHECK_INPUT)/stamp
 # routed layout and must be the same, or the check fed straps that no longer lie under the bumps.
 .PHONY: bump-sources bump-sources-check bump-sources-fails
 
-bump-sources: $(TOP)/eco/fanon_rast.def
-	python3 flow/fanon_rast/bump_sources.py --def $< --out signoff/fanon_rast.bumps.toml --table $(TOP)/eco/bumps.tsv
+bump-sources: $(TOP)/metal/fanon_rast.def
+	python3 flow/fanon_rast/bump_sources.py --def $< --out signoff/fanon_rast.bumps.toml --table $(TOP)/metal/bumps.tsv
 
 bump-sources-check: $(CHECK_INPUT)/stamp
 	mkdir -p $(CHECK_RUN)/bumps
@@ -208,12 +209,16 @@ bump-currents-fails:
 # The lane holds eight by four clusters. The top's count is the one its placement log reports ("SPARE N clusters").
 # Each distance limit lies above the farthest logic cell of the first layouts with spares: 15.4 um in the lane,
 # half a grid cell, and 25.0 um in the top, at its north edge above the last row of clusters.
+# A metal revision names the spares it connects in TOP_USED_SPARES, and the top's netlist and DEF in CHECK_INPUT
+# must then be that revision's.
 LANE_SPARE_CLUSTERS := 32
 TOP_SPARE_CLUSTERS := 75
+TOP_USED_SPARES ?= $(TOP)/metal/used_spares.tsv
 SPARE_RUN := $(CHECK_RUN)/spares
 SPARE_DAMAGED := $(CHECK_DAMAGED)/spares
 SPARE_LANE := python3 flow/checks/spare_cells.py --level rast_lane --clusters $(LANE_SPARE_CLUSTERS) --max-distance 20
 SPARE_TOP := python3 flow/checks/spare_cells.py --level fanon_rast --clusters $(TOP_SPARE_CLUSTERS) --max-distance 30
+SPARE_USED := $(if $(TOP_USED_SPARES),--used $(TOP_USED_SPARES))
 
 .PHONY: spare-check spare-check-fails
 
@@ -224,31 +229,54 @@ spare-check: $(CHECK_INPUT)/stamp
 	$(SPARE_LANE) --netlist $(CHECK_INPUT)/rast_lane.v --def $(CHECK_INPUT)/rast_lane.def \
 	  --out $(SPARE_RUN)/rast_lane.tsv || status=1; \
 	echo; \
-	$(SPARE_TOP) --netlist $(CHECK_INPUT)/fanon_rast.v --def $(CHECK_INPUT)/fanon_rast.def \
+	$(SPARE_TOP) $(SPARE_USED) --netlist $(CHECK_INPUT)/fanon_rast.v --def $(CHECK_INPUT)/fanon_rast.def \
 	  --out $(SPARE_RUN)/fanon_rast.tsv || status=1; \
 	exit $$status
 
 # Copies of the top are damaged one way each, and each must fail for its own fault: spare_c05 taken out of the
 # netlist and the layout, one input of spare_c05_nand2_0 opened, and the output of spare_c05_inv1 put on the input
-# net of the netlist's first logic inverter.
+# net of the netlist's first logic inverter. With a list of used spares, every case reads it and two more follow.
+# The first listed cluster's inverter that the list leaves out drives that same net, and the list loses its first
+# row, whose spare must be named as the one off its tie net.
 spare-check-fails: $(CHECK_INPUT)/stamp
 	rm -rf $(SPARE_DAMAGED) && mkdir -p $(SPARE_DAMAGED)
 	awk '/ spare_c05_[a-z0-9_]+ \(/ { skip = 1 } skip { if (/;$$/) skip = 0; next } { print }' \
 	  $(CHECK_INPUT)/fanon_rast.v > $(SPARE_DAMAGED)/no_cluster.v
 	awk '/^COMPONENTS [0-9]+ ;/ { inside = 1; $$2 -= 15 } /^END COMPONENTS/ { inside = 0 } \
 	  !(inside && /^ *- spare_c05_/) { print }' $(CHECK_INPUT)/fanon_rast.def > $(SPARE_DAMAGED)/no_cluster.def
-	! $(SPARE_TOP) --netlist $(SPARE_DAMAGED)/no_cluster.v --def $(SPARE_DAMAGED)/no_cluster.def \
+	! $(SPARE_TOP) $(SPARE_USED) --netlist $(SPARE_DAMAGED)/no_cluster.v --def $(SPARE_DAMAGED)/no_cluster.def \
 	  > $(SPARE_DAMAGED)/no_cluster.log
 	grep 'spare_c05: cluster missing' $(SPARE_DAMAGED)/no_cluster.log
 	sed -e '/ spare_c05_nand2_0 (/,/;$$/s/\.B(spare_c05_low)/.B()/' $(CHECK_INPUT)/fanon_rast.v \
 	  > $(SPARE_DAMAGED)/open_input.v
-	! $(SPARE_TOP) --netlist $(SPARE_DAMAGED)/open_input.v --def $(CHECK_INPUT)/fanon_rast.def \
+	! $(SPARE_TOP) $(SPARE_USED) --netlist $(SPARE_DAMAGED)/open_input.v --def $(CHECK_INPUT)/fanon_rast.def \
 	  > $(SPARE_DAMAGED)/open_input.log
 	grep 'spare_c05_nand2_0/B: unconnected' $(SPARE_DAMAGED)/open_input.log
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  net = re.search(r"^ INVx\w+ _\d+_ \(\.A\((\w+)\)", text, re.M).group(1); \
 	  sys.stdout.write(text.replace(" spare_c05_inv1 (", f" spare_c05_inv1 (.Y({net}),", 1))' \
 	  $(CHECK_INPUT)/fanon_rast.v > $(SPARE_DAMAGED)/driving_output.v
-	! $(SPARE_TOP) --netlist $(SPARE_DAMAGED)/driving_output.v --def $(CHECK_INPUT)/fanon_rast.def \
+	! $(SPARE_TOP) $(SPARE_USED) --netlist $(SPARE_DAMAGED)/driving_output.v --def $(CHECK_INPUT)/fanon_rast.def \
 	  > $(SPARE_DAMAGED)/driving_output.log
 	grep 'spare_c05_inv1/Y: on ' $(SPARE_DAMAGED)/driving_output.log
+ifneq ($(TOP_USED_SPARES),)
+	awk -F '\t' 'NR > 1 { used[$$1] = 1; cluster[NR] = $$2 } \
+	  END { for (row = 2; row <= NR; row++) { \
+	  if (!((cluster[row] "_inv1") in used)) { print cluster[row] "_inv1"; exit } \
+	  if (!((cluster[row] "_inv4") in used)) { print cluster[row] "_inv4"; exit } } exit 1 }' \
+	  $(TOP_USED_SPARES) > $(SPARE_DAMAGED)/unlisted.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); spare = open(sys.argv[2]).read().strip(); \
+	  net = re.search(r"^ INVx\w+ _\d+_ \(\.A\((\w+)\)", text, re.M).group(1); \
+	  sys.stdout.write(text.replace(f" {spare} (", f" {spare} (.Y({net}),", 1))' \
+	  $(CHECK_INPUT)/fanon_rast.v $(SPARE_DAMAGED)/unlisted.txt > $(SPARE_DAMAGED)/unlisted_output.v
+	! cmp -s $(CHECK_INPUT)/fanon_rast.v $(SPARE_DAMAGED)/unlisted_output.v
+	! $(SPARE_TOP) $(SPARE_USED) --netlist $(SPARE_DAMAGED)/unlisted_output.v --def $(CHECK_INPUT)/fanon_rast.def \
+	  > $(SPARE_DAMAGED)/unlisted_output.log
+	grep "^FAIL: $$(cat $(SPARE_DAMAGED)/unlisted.txt)/Y: on .*not listed as used" $(SPARE_DAMAGED)/unlisted_output.log
+	sed -e 2d $(TOP_USED_SPARES) > $(SPARE_DAMAGED)/short_list.tsv
+	! $(SPARE_TOP) --used $(SPARE_DAMAGED)/short_list.tsv --netlist $(CHECK_INPUT)/fanon_rast.v \
+	  --def $(CHECK_INPUT)/fanon_rast.def > $(SPARE_DAMAGED)/short_list.log
+	grep "^FAIL: $$(sed -n 2p $(TOP_USED_SPARES) | cut -f 1)/.*not listed as used" $(SPARE_DAMAGED)/short_list.log
+else
+	@echo "spare-check-fails: TOP_USED_SPARES is empty, so the two cases of a metal revision are not run"
+endif

@@ -13,7 +13,24 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1400)
+parser.add_argument("--mark", help="TSV whose column 'cell' names the cells to ring (a metal revision's used spares)")
 args = parser.parse_args()
+
+# MARKED CELLS
+marked = []
+if args.mark:
+    lines = open(args.mark).read().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "cell" not in header:
+        sys.exit("picture: no column 'cell' in the header of " + args.mark)
+    column = header.index("cell")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header) or not fields[column]:
+            sys.exit("picture: cannot parse line %d of %s" % (number, args.mark))
+        marked.append(fields[column])
+    if not marked:
+        sys.exit("picture: no cell listed in " + args.mark)
 
 # CELL SIZES
 platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
@@ -68,6 +85,10 @@ for entry in section.split(";"):
 
 if not cells:
     sys.exit("picture: no placed cells in " + args.def_file)
+placed = {name: cell for name, cell in zip(names, cells)}
+missing = [name for name in marked if name not in placed]
+if missing:
+    sys.exit("picture: %d marked cells are not placed in %s, e.g. %s" % (len(missing), args.def_file, missing[0]))
 
 # DRAWING
 layout = db.Layout()
@@ -91,9 +112,28 @@ for points in clusters.values():
     y = sum(point[1] for point in points) / len(points)
     top.shapes(markers).insert(db.DBox(x - reach, y - reach, x + reach, y + reach))
 
+# Each marked cell gets a ring wider than its cluster's frame, since the cell itself is a few pixels at most.
+# The caption sits in a band below the die, its ring drawn at the caption's left.
+rings = layout.layer(1002, 0)
+radius = 1.5 * reach
+view_box = db.DBox(die[0], die[1], die[2], die[3]).enlarged(1.0, 1.0)
+for name in marked:
+    group, x, y, width, height = placed[name]
+    centre = db.DPoint(x + width / 2, y + height / 2)
+    top.shapes(rings).insert(db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(radius, radius), 32))
+if marked:
+    band = 7 * radius
+    view_box = db.DBox(view_box.left, view_box.bottom - band, view_box.right, view_box.top)
+    centre = db.DPoint(die[0] + 2 * radius, die[1] - band / 2)
+    top.shapes(rings).insert(db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(radius, radius), 32))
+    caption = db.DText("spares used by the metal revision (%d cells)" % len(marked), centre.x + 2 * radius, centre.y)
+    caption.valign = db.VAlign.VAlignCenter
+    top.shapes(rings).insert(caption)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("default-font-size", "4")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell_name = "picture"
@@ -117,14 +157,22 @@ properties.width = 2
 properties.dither_pattern = 1
 view.insert_layer(view.end_layers(), properties)
 properties = lay.LayerPropertiesNode()
+properties.source = "1002/0"
+properties.name = "spares used by the metal revision"
+properties.frame_color = 0xff0000
+properties.width = 3
+properties.dither_pattern = 1
+view.insert_layer(view.end_layers(), properties)
+properties = lay.LayerPropertiesNode()
 properties.source = "1000/0"
 properties.frame_color = 0x000000
 properties.dither_pattern = 1
 view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(die[0], die[1], die[2], die[3]).enlarged(1.0, 1.0))
-height = int(args.width * (die[3] - die[1] + 2) / (die[2] - die[0] + 2))
+view.zoom_box(view_box)
+height = int(args.width * view_box.height() / view_box.width())
 view.save_image(args.out, args.width, height)
 if not os.path.exists(args.out):
     sys.exit("picture: nothing written to " + args.out)
-print("picture: %d cells in %d groups: %s; %d spare clusters" % (len(cells), len(groups), ", ".join(groups), len(clusters)))
+print("picture: %d cells in %d groups: %s; %d spare clusters; %d cells marked"
+      % (len(cells), len(groups), ", ".join(groups), len(clusters), len(marked)))

@@ -7,7 +7,7 @@ from collections import Counter, defaultdict
 
 # Layout stages in flow order, with the repairs that add cells in each. The top's shift-mode hold session
 # writes no DEF, so what it adds shows up at route.
-STAGES = ("floorplan", "place", "cts", "lane_clock", "route", "eco1", "eco")
+STAGES = ("floorplan", "place", "cts", "lane_clock", "route", "eco1", "eco", "metal")
 STAGE_TITLES = {
     "floorplan": "floorplan (taps, scan swap)",
     "place": "placement repair",
@@ -16,6 +16,7 @@ STAGE_TITLES = {
     "route": "shift hold, global-route repair, fill",
     "eco1": "first ECO round: scan enable tree, setup and hold repair, fill",
     "eco": "second ECO round: setup and hold repair, fill",
+    "metal": "metal revision: spares connected",
 }
 
 # INSTANCE NAME CLASSES
@@ -75,6 +76,8 @@ LOG_FIGURES = (
     ("clock buffers", r"CTS-0018\]\s+Created (\d+)"),
     ("hold buffers", r"RSZ-0032\] Inserted (\d+)"),
 )
+
+USED_COLUMNS = ["cell", "cluster", "master", "role", "output"]
 
 INSTANCE = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
@@ -167,6 +170,25 @@ def classify(name, master, known):
     return None
 
 
+def read_used(path):
+    """Cell and master of each spare that a metal revision connects."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise ValueError(f"{path}: the first line must be the header {', '.join(USED_COLUMNS)}, tab-separated")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS) or any(not field or field != field.strip() for field in fields):
+            raise ValueError(f"{path}:{number}: cannot parse '{line}'")
+        if fields[0] in used:
+            raise ValueError(f"{path}:{number}: {fields[0]} listed twice")
+        used[fields[0]] = fields[2]
+    if not used:
+        raise ValueError(f"{path}: no spare listed")
+    return used
+
+
 def read_log(path):
     figures = Counter()
     with open(path, errors="replace") as handle:
@@ -189,7 +211,10 @@ def main():
     parser.add_argument("--level", required=True, help="design name, e.g. rast_lane")
     parser.add_argument("--input", required=True, help="folder with LEVEL.synth.v, LEVEL.STAGE.def and LEVEL.STAGE.log")
     parser.add_argument("--stages", required=True, help="comma-separated stages in flow order, e.g. floorplan,place,cts,route")
-    parser.add_argument("--out", required=True, help="folder for LEVEL.classes.tsv, LEVEL.stages.tsv and LEVEL.cells.tsv")
+    parser.add_argument("--out", required=True,
+                        help="folder for LEVEL.classes.tsv, LEVEL.stages.tsv, LEVEL.cells.tsv and LEVEL.spares.tsv")
+    parser.add_argument("--used", help="TSV of the spares that a metal revision connects (cell, cluster, master, "
+                                       "role, output)")
     args = parser.parse_args()
 
     stages = args.stages.split(",")
@@ -206,6 +231,7 @@ def main():
             path = os.path.join(args.input, f"{args.level}.{stage}.def")
             layouts[stage] = read_components(path)
             print(f"read {path}: {len(layouts[stage])} components", file=sys.stderr)
+        used = read_used(args.used) if args.used else {}
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -233,6 +259,21 @@ def main():
         print(f"FAIL: {len(unclassified)} added cells of {args.level} match no class:")
         for name, master in sorted(unclassified)[:50]:
             print(f"  {name} {master}")
+        return 1
+
+    # USED SPARES
+    wrong = []
+    for name, master in sorted(used.items()):
+        if name not in layouts[final]:
+            wrong.append(f"{name}: listed as used but not in the {final} layout")
+        elif classes.get(name) != "spare":
+            wrong.append(f"{name}: listed as used but not a spare cell")
+        elif layouts[final][name][0] != master:
+            wrong.append(f"{name}: listed as {master}, {layouts[final][name][0]} in the {final} layout")
+    if wrong:
+        print(f"FAIL: {len(wrong)} cells of the list {args.used} disagree with the {final} layout of {args.level}:")
+        for line in wrong[:50]:
+            print(f"  {line}")
         return 1
 
     # COUNT
@@ -300,6 +341,22 @@ def main():
                               "" if x is None else f"{x:.3f}", "" if y is None else f"{y:.3f}"])
         write_table(handle, ["name", "master", "class", "master_type", "first_stage", "x", "y"], cell_rows)
 
+    # SPARE TABLE
+    spare_rows = []
+    spares = Counter()
+    spares_used = Counter()
+    for name, (master, x, y) in layouts[final].items():
+        if classes.get(name) == "spare":
+            spares[master_type(master)] += 1
+            if name in used:
+                spares_used[master_type(master)] += 1
+    for label in sorted(spares):
+        spare_rows.append([label, spares[label], spares_used[label], spares[label] - spares_used[label]])
+    spare_rows.append(["all", sum(spares.values()), sum(spares_used.values()),
+                       sum(spares.values()) - sum(spares_used.values())])
+    with open(os.path.join(args.out, f"{args.level}.spares.tsv"), "w") as handle:
+        write_table(handle, ["master_type", "present_" + final, "used", "unused"], spare_rows)
+
     # SUMMARY
     print(f"{args.level}: {len(synthesized)} synthesized cells")
     print()
@@ -312,6 +369,15 @@ def main():
     for row in [summary] + stage_rows:
         print("  ".join(str(value).rjust(12) if column else str(value).ljust(10) for column, value in enumerate(row)))
     print()
+    spare_total, used_total = spare_rows[-1][1], spare_rows[-1][2]
+    others = stage_rows[-1][3] - spare_total
+    blocks = sum(1 for master, x, y in layouts[final].values() if master_type(master) == "macro")
+    print(f"spare cells at {final}: {spare_total}, " + ", ".join(f"{row[0]} {row[1]}" for row in spare_rows[:-1]))
+    if args.used:
+        print(f"  used {used_total}: " + ", ".join(f"{row[0]} {row[2]}" for row in spare_rows[:-1] if row[2]))
+        print(f"  unused {spare_total - used_total}: " + ", ".join(f"{row[0]} {row[3]}" for row in spare_rows[:-1]))
+    print(f"logic cells at {final} other than spares: {others}, "
+          f"{others - blocks} without the {blocks} macros and blocks")
     print("synthesized cells removed, by stage: " + ", ".join(f"{stage} {removed[stage]}" for stage in stages))
     print("synthesized cells gone at " + final + ", by type: " +
           ", ".join(f"{label} {count}" for label, count in removed_types.most_common()))

@@ -316,6 +316,28 @@ def read_components(path, design):
     return components
 
 
+# USED SPARES
+USED_COLUMNS = ["cell", "cluster", "master", "role", "output"]
+
+
+def read_used(path):
+    """Rows of the metal revision's list of used spares, by cell name."""
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise Unreadable(f"{path}: the first line must be the header {', '.join(USED_COLUMNS)}, tab-separated")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_COLUMNS) or any(not field or field != field.strip() for field in fields):
+            raise Unreadable(f"{path}:{number}: cannot parse '{line}'")
+        if fields[0] in rows:
+            raise Unreadable(f"{path}:{number}: {fields[0]} listed twice")
+        rows[fields[0]] = dict(zip(USED_COLUMNS, fields))
+    if not rows:
+        raise Unreadable(f"{path}: no spare listed")
+    return rows
+
+
 def centre(component, macro):
     _, _, x, y, orient = component
     width, height = macro["size"]
@@ -332,6 +354,8 @@ def main():
     parser.add_argument("--clusters", type=int, required=True, help="clusters expected")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest Manhattan distance in um from a logic cell to the nearest cluster centre")
+    parser.add_argument("--used", help="TSV of the spares that a metal revision connects (cell, cluster, master, "
+                                       "role, output)")
     parser.add_argument("--out", help="summary TSV")
     args = parser.parse_args()
 
@@ -344,6 +368,7 @@ def main():
         macros = read_lef(Path(platform) / "lef")
         instances, connections = read_netlist(args.netlist, args.level)
         components = read_components(args.def_path, args.level)
+        used = read_used(args.used) if args.used else {}
     except Unreadable as error:
         print(f"FAIL: {error}")
         print("spare-check: FAIL")
@@ -380,12 +405,16 @@ def main():
     # MASTERS AND PLACEMENT
     spare_names = {name for cells in clusters.values() for name in cells.values()}
     by_type = Counter()
+    used_by_type = Counter()
     wrong_masters = defaultdict(list)
     spare_area = 0.0
+    unused_area = 0.0
     for number, cells in sorted(clusters.items(), key=lambda item: int(item[0])):
         for kind, name in cells.items():
             master = instances[name][0]
             by_type[master] += 1
+            if name in used:
+                used_by_type[master] += 1
             if master != KINDS[kind][0]:
                 wrong_masters[(master, KINDS[kind][0])].append(name)
             if master not in macros:
@@ -399,11 +428,56 @@ def main():
                 failures.append(f"{name}: {component[0]} in the DEF, {master} in the netlist")
             if component[1] not in ("FIXED", "PLACED"):
                 failures.append(f"{name}: {component[1]} in the DEF, FIXED or PLACED expected")
-            spare_area += macros[master]["size"][0] * macros[master]["size"][1]
+            area = macros[master]["size"][0] * macros[master]["size"][1]
+            spare_area += area
+            if name not in used:
+                unused_area += area
     for (master, wanted), names in sorted(wrong_masters.items()):
         failures.append(f"{len(names)} spare cells are {master}, {wanted} expected, e.g. {names[0]}")
 
+    # USED LIST AGAINST NETLIST AND LAYOUT
+    for name, row in used.items():
+        match = SPARE.match(name)
+        if name not in instances:
+            where = "the DEF only" if name in components else "neither the netlist nor the DEF"
+            failures.append(f"{name}: listed as used but in {where}")
+            continue
+        if not match or match.group(2) not in KINDS:
+            failures.append(f"{name}: listed as used but not a spare cell")
+            continue
+        number, kind = match.groups()
+        master, pins = instances[name]
+        if row["cluster"] != f"spare_c{number}":
+            failures.append(f"{name}: listed in cluster {row['cluster']}, spare_c{number} by its name")
+        if row["master"] != master:
+            failures.append(f"{name}: listed as {row['master']}, {master} in the netlist")
+        component = components.get(name)
+        if component and component[0] != row["master"]:
+            failures.append(f"{name}: listed as {row['master']}, {component[0]} in the DEF")
+        output = KINDS[kind][1]
+        bits = pins.get(output, [])
+        if bits != [row["output"]]:
+            found = ", ".join(bit or "a constant" for bit in bits) or "nothing"
+            failures.append(f"{name}/{output}: listed as driving {row['output']}, on {found} in the netlist")
+        elif not [item for item in connections.get(bits[0], []) if item != (name, output)]:
+            failures.append(f"{name}/{output}: listed as used but {bits[0]} has no load")
+
     # CONNECTIONS
+    # A listed spare may take any driven net on its inputs and drive logic. Every other spare keeps its inputs on
+    # its own cluster's tie net and its outputs open.
+    def driven(net):
+        for other, pin in connections.get(net, []):
+            if other == PORT:
+                if pin in ("input", "inout"):
+                    return True
+                continue
+            if other == ASSIGN:
+                return True
+            macro = macros.get(instances[other][0])
+            if macro is None or macro["pins"].get(pin) in ("OUTPUT", "INOUT"):
+                return True
+        return False
+
     ties = {name for number, cells in clusters.items() for kind, name in cells.items() if kind in TIES}
     flop_clocks = {}
     for number, cells in sorted(clusters.items(), key=lambda item: int(item[0])):
@@ -414,6 +488,8 @@ def main():
             if macro is None:
                 continue
             output = KINDS[kind][1]
+            listed = name in used
+            unlisted = f" ({name} is not listed as used)" if args.used else ""
             for pin, direction in macro["pins"].items():
                 bits = pins.get(pin, [])
                 if direction == "INPUT":
@@ -427,15 +503,23 @@ def main():
                             failures.append(f"{name}/{pin}: on the tie net {net}")
                         elif any(other in ties for other, _ in connections[net]):
                             failures.append(f"{name}/{pin}: {net} reaches a spare tie cell")
+                        elif not driven(net):
+                            failures.append(f"{name}/{pin}: {net} has no driver")
                         else:
                             flop_clocks.setdefault(number, set()).add(net)
+                    elif listed:
+                        for bit in bits:
+                            if bit is None:
+                                failures.append(f"{name}/{pin}: tied to a constant")
+                            elif not driven(bit):
+                                failures.append(f"{name}/{pin}: {bit} has no driver")
                     elif bits != [low]:
                         found = ", ".join(bit or "a constant" for bit in bits)
-                        failures.append(f"{name}/{pin}: on {found}, {low} expected")
+                        failures.append(f"{name}/{pin}: on {found}, {low} expected{unlisted}")
                 elif direction == "OUTPUT" and pin == output and kind == "tielo":
-                    if bits != [low]:
-                        failures.append(f"{name}/{pin}: drives {bits or 'nothing'}, {low} expected")
-                elif direction == "OUTPUT":
+                    if not listed and bits != [low]:
+                        failures.append(f"{name}/{pin}: drives {bits or 'nothing'}, {low} expected{unlisted}")
+                elif direction == "OUTPUT" and not listed:
                     for bit in bits:
                         if bit is None:
                             failures.append(f"{name}/{pin}: tied to a constant")
@@ -444,19 +528,22 @@ def main():
                         if loads:
                             other, other_pin = loads[0]
                             failures.append(f"{name}/{pin}: on {bit} with {len(loads)} other pins, "
-                                            f"e.g. {other}/{other_pin}".rstrip("/"))
+                                            f"e.g. {other}/{other_pin}".rstrip("/") + unlisted)
             for pin in pins:
                 if pin not in macro["pins"]:
                     failures.append(f"{name}: no pin {pin} on {master}")
 
         # Tie net
+        # Listed spares of any cluster may tie an input to it, and any input may use it once its tie cell is listed.
         for other, pin in connections.get(low, []):
             if other == cells.get("tielo") and pin == "L":
                 continue
             spare = SPARE.match(other)
             direction = None
-            if spare and other in instances and instances[other][0] in macros:
+            if other in instances and instances[other][0] in macros:
                 direction = macros[instances[other][0]]["pins"].get(pin)
+            if direction == "INPUT" and (other in used or cells.get("tielo") in used):
+                continue
             if not spare or spare.group(1) != number or direction != "INPUT":
                 failures.append(f"{low}: connects {other}/{pin}".rstrip("/"))
 
@@ -505,21 +592,31 @@ def main():
                             f"cluster, limit {args.max_distance:g} um")
 
     # REPORT
-    print(f"Spare cells of {args.level}: {len(clusters)} clusters ({args.clusters} expected), "
-          f"{len(spare_names)} cells")
-    print(f"{'cell':22} {'count':>6}")
+    # Used spares stay spare cells in every figure: the logic cells and area leave out all spares, so that the
+    # logic count matches the layout without the revision. Both shares are of the same total, all spares and logic.
+    unused_names = spare_names - set(used)
+    header = (f"Spare cells of {args.level}: {len(clusters)} clusters ({args.clusters} expected), "
+              f"{len(spare_names)} cells")
+    if args.used:
+        header += f", {len(spare_names & set(used))} used by {args.used}, {len(unused_names)} unused"
+    print(header)
+    print(f"{'cell':22} {'count':>6} {'used':>6} {'unused':>6}")
     for master, count in sorted(by_type.items()):
-        print(f"{master:22} {count:6d}")
+        print(f"{master:22} {count:6d} {used_by_type[master]:6d} {count - used_by_type[master]:6d}")
     print()
-    print(f"{'cluster':10} {'cells':>5} {'centre x um':>12} {'centre y um':>12}  flop clock")
+    print(f"{'cluster':10} {'cells':>5} {'used':>5} {'centre x um':>12} {'centre y um':>12}  flop clock; used cells")
     for number in sorted(clusters, key=int):
         x, y = centres.get(number, (float("nan"), float("nan")))
         clock = ", ".join(sorted(flop_clocks.get(number, []))) or "-"
-        print(f"spare_c{number:<3} {len(clusters[number]):5d} {x:12.3f} {y:12.3f}  {clock}")
+        taken = [kind for kind, name in clusters[number].items() if name in used]
+        line = f"spare_c{number:<3} {len(clusters[number]):5d} {len(taken):5d} {x:12.3f} {y:12.3f}  {clock}"
+        print(line + ("; " + " ".join(taken) if taken else ""))
     print()
-    share = 100.0 * spare_area / (spare_area + logic_area) if spare_area + logic_area else float("nan")
-    print(f"spare area {spare_area:.3f} um2, logic area {logic_area:.3f} um2 in {len(logic)} cells, "
-          f"spares {share:.2f} % of the two")
+    total = spare_area + logic_area
+    share = 100.0 * spare_area / total if total else float("nan")
+    unused_share = 100.0 * unused_area / total if total else float("nan")
+    print(f"spare area {spare_area:.3f} um2 (unused {unused_area:.3f} um2), logic area {logic_area:.3f} um2 in "
+          f"{len(logic)} cells, spares {share:.2f} % of the two (unused {unused_share:.2f} %)")
     if unknown:
         print("left out as blocks, their masters in no kit LEF: "
               + ", ".join(f"{master} {count}" for master, count in sorted(unknown.items())))
@@ -527,17 +624,33 @@ def main():
         print(f"farthest logic cell from a cluster centre (Manhattan): {worst[1]} at "
               f"({worst[2]:.3f}, {worst[3]:.3f}) um, {worst[0]:.2f} um, limit {args.max_distance:g} um")
 
+    # Figures first, then a blank line and the unused spares by cluster and master
     if args.out:
         rows = [("level", args.level), ("clusters", len(clusters)), ("spare_cells", len(spare_names))]
         rows += [(f"cells_{master}", count) for master, count in sorted(by_type.items())]
         rows += [("spare_area_um2", f"{spare_area:.3f}"), ("logic_cells", len(logic)),
                  ("logic_area_um2", f"{logic_area:.3f}"), ("spare_share_pct", f"{share:.3f}")]
+        rows += [("used_list", args.used or "-"), ("used_spare_cells", len(spare_names) - len(unused_names)),
+                 ("unused_spare_cells", len(unused_names)), ("unused_spare_area_um2", f"{unused_area:.3f}"),
+                 ("unused_spare_share_pct", f"{unused_share:.3f}")]
         if worst:
             rows += [("max_distance_um", f"{worst[0]:.3f}"), ("max_distance_cell", worst[1]),
                      ("max_distance_x_um", f"{worst[2]:.3f}"), ("max_distance_y_um", f"{worst[3]:.3f}")]
         rows.append(("result", "FAIL" if failures else "PASS"))
+        rows.append(())
+
+        masters = sorted(by_type)
+        rows.append(["cluster", "used", "unused"] + [f"unused_{master}" for master in masters] + ["used_cells"])
+        for number in sorted(clusters, key=int):
+            names = clusters[number].values()
+            left = Counter(instances[name][0] for name in names if name not in used)
+            taken = [name for name in names if name in used]
+            rows.append([f"spare_c{number}", len(taken), sum(left.values())] + [left[master] for master in masters]
+                        + [",".join(taken) or "-"])
+        rows.append(["all", len(spare_names) - len(unused_names), len(unused_names)]
+                    + [by_type[master] - used_by_type[master] for master in masters] + ["-"])
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text("".join(f"{key}\t{value}\n" for key, value in rows))
+        Path(args.out).write_text("".join("\t".join(str(value) for value in row) + "\n" for row in rows))
 
     shown = 20
     for failure in failures[:shown]:
