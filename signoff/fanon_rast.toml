@@ -3,9 +3,17 @@ design = "designs/fanon_rast.json"
 patience = 4
 
 [files]
-synth = "build/fanon_rast/synth/fanon_rast.v"
-def = "build/fanon_rast/eco/fanon_rast.def"
+synth = "build/fanon_rast/revision/fanon_rast.v"
+def = "build/fanon_rast/metal/fanon_rast.def"
 gds = "build/fanon_rast/final/fanon_rast.gds"
+
+# METAL REVISION
+# Release 1.5 changes release 1.4.2's routed layout, rebuilt from the base RTL in the same run, in metal alone.
+[frozen]
+start = "build/fanon_rast/eco/fanon_rast.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_c73_flop_0", "spare_c73_flop_1"]
+reason = "every spare flop of the top hangs on a clk leaf, since each cluster took the clock of its nearest register and clk registers are nearest to all 75; the idle synchronizer needs two hclk flops, so the two flops of cluster c73, beside the register block, move from clk leaf 38 to hclk leaf 1 by their clock pins' wiring alone, with no clock cell added, moved or resized"
 
 # MODES
 [[mode]]
@@ -79,6 +87,11 @@ reason = "the register map decodes address bits 4 to 0 only, a transfer is told 
 scheme = "synchroniser"
 from = ["u_config.cfg_ack", "u_config.cfg_request", "u_regs.cfg_req", "u_status.stream_error", "u_status.tile_count_gray"]
 reason = "the four-phase request and acknowledge, the clk side's request for the registers, the sticky stream error and the Gray-coded tile count, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_c37_flop_0"]
+reason = "the compute side's busy level (u_status.slice_busy, a spare flop of the metal revision) through a two-flop synchronizer of two spare flops on hclk"
 
 [[crossing]]
 scheme = "reset"
