@@ -22,7 +22,8 @@ scan-check-fails:
 reset-check:
 	python3 tests/reset/reset_check.py --simulator $(SIMULATE) --work build/reset_sim
 
-# The result queue's valid register loses its reset, so res_tvalid must come out unknown.
+# The result queue's valid register loses its reset, so res_tvalid must come out unknown; the idle level's second
+# register holds its own value, so STATUS bit 3 must read unknown.
 reset-check-fails:
 	mkdir -p build/reset_sim/damaged
 	sed "/entry_valid <= 3'b000;/d" rtl/top/resolve_unit.v > build/reset_sim/damaged/resolve_unit.v
@@ -31,3 +32,11 @@ reset-check-fails:
 	  --replace build/reset_sim/damaged/resolve_unit.v > build/reset_sim/damaged/check.txt; status=$$?; \
 	  cat build/reset_sim/damaged/check.txt; test $$status -ne 0
 	grep -q '^res_tvalid unknown' build/reset_sim/damaged/check.txt
+	mkdir -p build/reset_sim/idle_damaged
+	sed "s/slice_busy <= work_seen;/slice_busy <= work_seen | slice_busy;/" rtl/top/clk_status.v \
+	  > build/reset_sim/idle_damaged/clk_status.v
+	! cmp -s rtl/top/clk_status.v build/reset_sim/idle_damaged/clk_status.v
+	python3 tests/reset/reset_check.py --simulator $(SIMULATE) --work build/reset_sim/idle_damaged \
+	  --replace build/reset_sim/idle_damaged/clk_status.v > build/reset_sim/idle_damaged/check.txt; status=$$?; \
+	  cat build/reset_sim/idle_damaged/check.txt; test $$status -ne 0
+	grep -q '^STATUS bit 3 unknown' build/reset_sim/idle_damaged/check.txt
