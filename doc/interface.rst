@@ -519,8 +519,9 @@ read-only registers are ignored.
    * - 0x0C
      - ``STATUS``
      - RO
-     - 0
-     - see below
+     - 0x8
+     - see below (bit 3 reads 1 once the synchronizer holds the ``clk``
+       side's value, section Idle)
    * - 0x10
      - ``TILES``
      - RO
@@ -602,8 +603,9 @@ Resets, errors and commits:
 * ``rst_n``: the compute domain drops all work, so the second register reads
   idle from the third ``clk`` edge after the synchronized reset takes effect,
   at most 5 ``clk`` edges after ``rst_n`` falls, and stays idle while ``rst_n``
-  is low. Bit 3 reads 1 from the third ``hclk`` edge after that, together
-  with bit 1. After release it reads 1 until a beat is accepted.
+  is low. Bit 3 reads 1 from the third ``hclk`` edge after that. Bit 1 passes
+  one ``clk`` register where bit 3 passes two, so it sets about two ``clk``
+  edges earlier. After release bit 3 reads 1 until a beat is accepted.
 * ``hresetn``: the synchronizer is not reset, so bit 3 goes on following the
   ``clk`` side with the same lag. No read is served while ``hresetn`` is low;
   the first reads after it see the ``clk`` side as above. Work in flight

@@ -1,4 +1,4 @@
-// Four-state reset bench of the top: every control output must be known once both resets have ended.
+// Four-state reset bench of the top: every control output and the idle bit must be known once both resets have ended.
 `timescale 1ns/1ps
 
 module fanon_rast_reset_tb;
@@ -9,6 +9,8 @@ module fanon_rast_reset_tb;
     localparam int HRESET_CYCLES = 4;
     localparam int WATCH_CYCLES = 400;
     localparam int CHECKS = 6;
+    localparam int STATUS_READS = 24;
+    localparam logic [31:0] REG_STATUS = 32'h0C;
 
     // PORTS
     // Nothing is initialized, so every register of the design starts unknown.
@@ -26,6 +28,10 @@ module fanon_rast_reset_tb;
     wire ahb_hresp;
     wire [7:0] scan_out;
 
+    logic ahb_hsel = 1'b0;
+    logic [31:0] ahb_haddr = '0;
+    logic [1:0] ahb_htrans = 2'b00;
+
     fanon_rast dut (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -39,11 +45,11 @@ module fanon_rast_reset_tb;
         .res_tready   (1'b1),
         .res_tdata    (res_tdata),
         .res_tlast    (res_tlast),
-        .ahb_hsel     (1'b0),
-        .ahb_haddr    ('0),
-        .ahb_htrans   (2'b00),
+        .ahb_hsel     (ahb_hsel),
+        .ahb_haddr    (ahb_haddr),
+        .ahb_htrans   (ahb_htrans),
         .ahb_hwrite   (1'b0),
-        .ahb_hsize    (3'b000),
+        .ahb_hsize    (3'b010),
         .ahb_hwdata   ('0),
         .ahb_hready   (1'b1),
         .ahb_hrdata   (ahb_hrdata),
@@ -69,6 +75,49 @@ module fanon_rast_reset_tb;
     initial begin
         #(RST_NS);
         rst_n = 1'b1;
+    end
+
+    // STATUS READS
+    // Back to back from the first hclk cycle that hresetn allows, driven and sampled on the falling edge. The
+    // first data phase starts at 12.5 ns, after the idle bit's bound from an unknown state: the fifth clk edge
+    // (4.2 ns), where the second idle register has taken the reset, and three hclk edges more (10 ns).
+    int status_unknown = 0;
+    int status_busy = 0;
+    realtime status_first_read = 0.0;
+    realtime status_first_bad = 0.0;
+    logic [31:0] status_bad_value = '0;
+    bit status_done = 1'b0;
+
+    initial begin
+        realtime data_phase;
+
+        wait (hresetn === 1'b1);
+        @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_haddr = REG_STATUS;
+        ahb_htrans = 2'b10;
+        for (int k = 0; k < STATUS_READS; k++) begin
+            @(posedge hclk);
+            data_phase = $realtime;
+            if (k == 0)
+                status_first_read = data_phase;
+            @(negedge hclk);
+            if (k == STATUS_READS - 1) begin
+                ahb_hsel = 1'b0;
+                ahb_htrans = 2'b00;
+            end
+            if ($isunknown(ahb_hrdata[3]) || ahb_hrdata[3] !== 1'b1) begin
+                if (status_unknown + status_busy == 0) begin
+                    status_first_bad = data_phase;
+                    status_bad_value = ahb_hrdata;
+                end
+                if ($isunknown(ahb_hrdata[3]))
+                    status_unknown++;
+                else
+                    status_busy++;
+            end
+        end
+        status_done = 1'b1;
     end
 
     // CHECKS
@@ -114,6 +163,7 @@ module fanon_rast_reset_tb;
             end
         end
 
+        wait (status_done);
         passed = 0;
         failed = 0;
         for (int i = 0; i < CHECKS; i++) begin
@@ -126,10 +176,19 @@ module fanon_rast_reset_tb;
                 failed++;
             end
         end
+        if (status_unknown + status_busy == 0) begin
+            $display("reset: STATUS bit 3 idle in %0d reads from %0.3f ns: pass", STATUS_READS, status_first_read);
+            passed++;
+        end else begin
+            $display("reset: STATUS bit 3 %s in %0d of %0d reads, first at %0.3f ns (%08h): FAIL",
+                     status_unknown != 0 ? "unknown" : "busy", status_unknown + status_busy, STATUS_READS,
+                     status_first_bad, status_bad_value);
+            failed++;
+        end
         $display("RESET %s", failed == 0 ? "PASS" : "FAIL");
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
-            $error("control outputs unknown after reset");
+            $error("control outputs or STATUS bit 3 not as required after reset");
         end
         $finish;
     end

@@ -27,7 +27,8 @@ module fanon_rast_tb;
     localparam logic [31:0] REG_CLEAR_BA = 32'h08;
     localparam logic [31:0] REG_STATUS = 32'h0C;
     localparam logic [31:0] REG_TILES = 32'h10;
-    localparam logic [31:0] ID_VALUE = 32'h4652_0100;
+    localparam logic [31:0] ID_VALUE = 32'h4652_0101;
+    localparam logic [31:0] STATUS_IDLE = 32'h8;
 
     localparam logic [3:0] KIND_TRIANGLE = 4'd1;
     localparam logic [3:0] KIND_CLEAR = 4'd2;
@@ -545,6 +546,239 @@ module fanon_rast_tb;
         ahb_write(REG_CLEAR_BA, color[63:32]);
         ahb_poll(REG_STATUS, 32'h4, 32'h0, "clear color commit never taken");
         committed_clear = color;
+    endtask
+
+    // IDLE MODEL
+    // The work the ports show as held, turned into the value that the last of the clk side's idle registers
+    // takes at each clk edge: busy, idle, or either where the specification leaves it open.
+    localparam int CLK_BUSY = 0;
+    localparam int CLK_IDLE = 1;
+    localparam int CLK_EITHER = 2;
+    localparam int CLK_HISTORY = 64;
+    localparam int HCLK_HISTORY = 8;
+    localparam int REGISTER_STAGES = 2;
+    localparam int CREDIT_CYCLES = 4;
+    localparam int RESET_IDLE_EDGES = 5;
+    localparam int SYNC_EDGES = 3;
+
+    bit idle_checks_armed = 1'b0;
+    bit model_second_due = 1'b0;        // a first beat waits for its second
+    bit model_tile_open = 1'b0;
+    int model_tiles_closed = 0;         // taken whole up to tri_tlast, res_tlast beat not yet accepted
+    longint model_credit_edges [$];     // clk edges at which returned credits are back
+    bit model_dropped = 1'b0;           // a malformed beat may still be in the ingress registers
+    int model_reset_edges = 0;
+    bit model_reset_from_work = 1'b1;   // power-on counts as a reset from an unknown state
+    int register_stage [REGISTER_STAGES] = '{default: CLK_EITHER};
+
+    longint clk_edges = 0;
+    realtime clk_edge_time [CLK_HISTORY];
+    int clk_edge_state [CLK_HISTORY];
+    longint hclk_edges = 0;
+    realtime hclk_edge_time [HCLK_HISTORY];
+    bit status_read_due = 1'b0;
+    bit status_read_ready_low = 1'b0;
+    longint status_read_edge = 0;
+    int reads_busy = 0;
+    int reads_idle = 0;
+    int reads_either = 0;
+    int reads_idle_ready_low = 0;
+    int case_busy = 0;
+    int case_idle = 0;
+    int case_either = 0;
+
+    function automatic bit model_holds_work();
+        return model_second_due || model_tile_open || model_tiles_closed != 0 || model_credit_edges.size() != 0;
+    endfunction
+
+    always @(negedge rst_n) begin
+        model_reset_from_work = model_holds_work() || model_dropped || model_reset_edges < RESET_IDLE_EDGES;
+        model_reset_edges = 0;
+        model_second_due = 1'b0;
+        model_tile_open = 1'b0;
+        model_tiles_closed = 0;
+        model_credit_edges.delete();
+        model_dropped = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        longint edge_index;
+        int state;
+
+        // REGISTER VALUES AT THIS EDGE
+        edge_index = clk_edges;
+        for (int k = REGISTER_STAGES - 1; k > 0; k--)
+            register_stage[k] = register_stage[k - 1];
+        if (model_holds_work())
+            register_stage[0] = CLK_BUSY;
+        else if (model_dropped)
+            register_stage[0] = CLK_EITHER;
+        else
+            register_stage[0] = CLK_IDLE;
+        state = register_stage[REGISTER_STAGES - 1];
+        if (model_reset_edges < RESET_IDLE_EDGES) begin
+            model_reset_edges = model_reset_edges + 1;
+            if (model_reset_edges < RESET_IDLE_EDGES && model_reset_from_work)
+                state = CLK_EITHER;
+        end
+        clk_edge_time[edge_index % CLK_HISTORY] = $realtime;
+        clk_edge_state[edge_index % CLK_HISTORY] = state;
+        clk_edges = edge_index + 1;
+
+        // CREDITS BACK
+        while (model_credit_edges.size() != 0 && model_credit_edges[0] <= edge_index)
+            void'(model_credit_edges.pop_front());
+
+        // TILE ENDS
+        if (rst_n === 1'b1 && res_tvalid === 1'b1 && res_tready_pin === 1'b1 && res_tlast === 1'b1) begin
+            if (model_tiles_closed == 0) begin
+                if (idle_checks_armed)
+                    fail("res_tlast beat accepted for a tile that no tri_tlast closed");
+            end else begin
+                model_tiles_closed = model_tiles_closed - 1;
+            end
+            model_credit_edges.push_back(edge_index + CREDIT_CYCLES);
+            // The last tile's end also ends any malformed beat taken before it
+            if (!model_second_due && !model_tile_open && model_tiles_closed == 0)
+                model_dropped = 1'b0;
+        end
+
+        // INGRESS STATES
+        if (rst_n === 1'b1 && tri_tvalid_pin === 1'b1 && tri_tready === 1'b1) begin
+            if (tri_tdata_pin[255] && !tri_tlast_pin) begin
+                model_dropped = model_dropped || model_second_due;
+                model_second_due = 1'b1;
+            end else if (tri_tdata_pin[255]) begin
+                model_second_due = 1'b0;
+                model_dropped = 1'b1;
+            end else if (model_second_due) begin
+                model_second_due = 1'b0;
+                model_tile_open = !tri_tlast_pin;
+                if (tri_tlast_pin)
+                    model_tiles_closed = model_tiles_closed + 1;
+            end else begin
+                model_dropped = 1'b1;
+            end
+        end
+    end
+
+    // STATUS READS
+    // A read is judged when the register held one value from before the second hclk edge ahead of the read's
+    // data phase up to the start of that data phase, which is then the third hclk edge after the value was taken
+    // or later. Reads nearer a change may return either value.
+    task automatic judge_idle_bit(input logic [31:0] value, input longint data_edge, input bit ready_low);
+        realtime low;
+        realtime high;
+        realtime since;
+        int state;
+        int entry;
+        bit complete;
+        longint k;
+
+        low = hclk_edge_time[(data_edge - (SYNC_EDGES - 1)) % HCLK_HISTORY];
+        high = hclk_edge_time[data_edge % HCLK_HISTORY];
+        state = -1;
+        complete = 1'b0;
+        since = high;
+        for (k = clk_edges - 1; k >= 0 && k >= clk_edges - CLK_HISTORY; k--) begin
+            if (clk_edge_time[k % CLK_HISTORY] > high)
+                continue;
+            entry = clk_edge_state[k % CLK_HISTORY];
+            state = (state < 0 || state == entry) ? entry : CLK_EITHER;
+            since = clk_edge_time[k % CLK_HISTORY];
+            if (since < low) begin
+                complete = 1'b1;
+                break;
+            end
+        end
+        if (!complete)
+            state = CLK_EITHER;
+
+        // Back to where the clk side took this value, for the message
+        for (k = k - 1; state != CLK_EITHER && k >= 0 && k >= clk_edges - CLK_HISTORY; k--) begin
+            if (clk_edge_state[k % CLK_HISTORY] != state)
+                break;
+            since = clk_edge_time[k % CLK_HISTORY];
+        end
+
+        if ($isunknown(value[3]))
+            fail($sformatf("STATUS bit 3 is unknown at %0.3f ns (%08h)", high, value));
+        case (state)
+            CLK_BUSY: begin
+                reads_busy = reads_busy + 1;
+                if (value[3] !== 1'b0)
+                    fail($sformatf("STATUS bit 3 reads idle at %0.3f ns (%08h), work held since the clk edge at %0.3f ns",
+                                   high, value, since));
+            end
+            CLK_IDLE: begin
+                reads_idle = reads_idle + 1;
+                if (ready_low)
+                    reads_idle_ready_low = reads_idle_ready_low + 1;
+                if (value[3] !== 1'b1)
+                    fail($sformatf("STATUS bit 3 reads busy at %0.3f ns (%08h), clk side idle since the edge at %0.3f ns",
+                                   high, value, since));
+            end
+            default:
+                reads_either = reads_either + 1;
+        endcase
+    endtask
+
+    always @(posedge hclk) begin
+        hclk_edge_time[hclk_edges % HCLK_HISTORY] = $realtime;
+        if (idle_checks_armed && status_read_due && hresetn_pin === 1'b1)
+            judge_idle_bit(ahb_hrdata, status_read_edge, status_read_ready_low);
+        status_read_due = hresetn_pin === 1'b1 && ahb_hready === 1'b1 && ahb_hsel_pin === 1'b1
+                          && ahb_htrans_pin[1] === 1'b1 && ahb_hwrite_pin === 1'b0 && ahb_haddr_pin[4:2] === 3'd3;
+        status_read_ready_low = tri_tready === 1'b0;
+        status_read_edge = hclk_edges;
+        hclk_edges = hclk_edges + 1;
+    end
+
+    // STATUS POLLER
+    bit poller_held = 1'b1;
+
+    task automatic status_poller();
+        int count;
+
+        forever begin
+            @(posedge hclk);
+            if (poller_held)
+                continue;
+            count = 1 + random_below(8);
+            for (int k = 0; k < count; k++)
+                ahb_set(k, REG_STATUS, 1'b0, 32'h0);
+            ahb_run(count);
+        end
+    endtask
+
+    // Returns with the bus free, at or after the hclk edge that ended the poller's last transfer
+    task automatic poller_stop();
+        poller_held = 1'b1;
+        do
+            @(posedge hclk);
+        while (ahb_busy);
+    endtask
+
+    task automatic poller_start();
+        poller_held = 1'b0;
+    endtask
+
+    task automatic idle_case(input string name, input bit need_busy, input bit need_idle);
+        int busy;
+        int idle;
+        int either;
+
+        busy = reads_busy - case_busy;
+        idle = reads_idle - case_idle;
+        either = reads_either - case_either;
+        $display("idle: %s: %0d STATUS reads judged busy, %0d idle, %0d open", name, busy, idle, either);
+        if (need_busy && busy == 0)
+            fail($sformatf("idle: %s: no STATUS read fell where work was surely held", name));
+        if (need_idle && idle == 0)
+            fail($sformatf("idle: %s: no STATUS read fell where the slice was surely idle", name));
+        case_busy = reads_busy;
+        case_idle = reads_idle;
+        case_either = reads_either;
     endtask
 
     // VECTOR FILES
@@ -1157,7 +1391,7 @@ module fanon_rast_tb;
     endtask
 
     task automatic check_registers_idle(input logic error_bit, input int tiles);
-        ahb_expect(REG_STATUS, {31'h0, error_bit}, "STATUS at rest");
+        ahb_expect(REG_STATUS, STATUS_IDLE | {31'h0, error_bit}, "STATUS at rest");
         ahb_poll(REG_TILES, 32'hFFFF, 32'(tiles & 16'hFFFF), "TILES does not count the resolved tiles");
     endtask
 
@@ -1431,7 +1665,7 @@ module fanon_rast_tb;
 
         ahb_expect(REG_CLEAR_RG, known_clear[31:0], "CLEAR_RG after rst_n");
         ahb_expect(REG_CLEAR_BA, known_clear[63:32], "CLEAR_BA after rst_n");
-        ahb_expect(REG_STATUS, 32'h0, "STATUS after rst_n");
+        ahb_expect(REG_STATUS, STATUS_IDLE, "STATUS after rst_n");
 
         // HALF A TRIANGLE ACROSS RST_N
         // The first beat is taken before the reset and the second one is offered through it, so after release
@@ -1682,7 +1916,7 @@ module fanon_rast_tb;
                 fail($sformatf("tri_tready high as hresetn ends (offset %0d)", offset));
             wait_tri_ready($sformatf("after hresetn at offset %0d of a transfer", offset));
             ahb_expect(REG_CLEAR_BA, 32'h0, "CLEAR_BA after hresetn");
-            ahb_expect(REG_STATUS, 32'h0, "STATUS after hresetn");
+            ahb_expect(REG_STATUS, STATUS_IDLE, "STATUS after hresetn");
             send_synthetic(300 + offset, 17, offset % 4, offset / 4, random_color8(), 64'h0);
             wait_drained($sformatf("hresetn at offset %0d of a transfer", offset));
         end
@@ -1711,7 +1945,7 @@ module fanon_rast_tb;
         other = poison;
         other[163:132] = 32'hFF_00_00_FF;
 
-        ahb_expect(REG_STATUS, 32'h0, "STATUS before any stream error");
+        ahb_expect(REG_STATUS, STATUS_IDLE, "STATUS before any stream error");
 
         // SECOND BEAT WITHOUT A FIRST
         source_q.push_back(triangle_word(right_second(1, 1), 1'b1));
@@ -1754,7 +1988,7 @@ module fanon_rast_tb;
         send_known();
         wait_drained("known tile after two dropped first beats");
 
-        ahb_expect(REG_STATUS, 32'h1, "STATUS keeps the stream error");
+        ahb_expect(REG_STATUS, STATUS_IDLE | 32'h1, "STATUS keeps the stream error");
         check_registers_idle(1'b1, 7);
 
         @(posedge clk);
@@ -1785,7 +2019,7 @@ module fanon_rast_tb;
         ahb_expect(REG_ID, ID_VALUE, "ID");
         ahb_expect(REG_CLEAR_RG, 32'h0, "CLEAR_RG reset value");
         ahb_expect(REG_CLEAR_BA, 32'h0, "CLEAR_BA reset value");
-        ahb_expect(REG_STATUS, 32'h0, "STATUS reset value");
+        ahb_expect(REG_STATUS, STATUS_IDLE, "STATUS reset value");
         ahb_expect(REG_TILES, 32'h0, "TILES reset value");
         for (int k = 5; k < 8; k++)
             ahb_expect(32'(4 * k), 32'h0, "undefined address");
@@ -1824,7 +2058,7 @@ module fanon_rast_tb;
         ahb_run(3);
         ahb_expect(32'h14, 32'h0, "undefined address after a write");
         ahb_expect(REG_ID, ID_VALUE, "ID after a write");
-        ahb_expect(REG_STATUS, 32'h0, "STATUS after a write");
+        ahb_expect(REG_STATUS, STATUS_IDLE, "STATUS after a write");
         ahb_expect(REG_TILES, 32'h0, "TILES after a write");
         ahb_expect(REG_CLEAR_RG, rg, "CLEAR_RG after ignored transfers");
         ahb_expect(REG_CLEAR_BA, ba, "CLEAR_BA after ignored transfers");
@@ -2001,10 +2235,197 @@ module fanon_rast_tb;
         $display("registers: all checks passed");
     endtask
 
+    task automatic run_idle();
+        logic [63:0] color;
+        logic [255:0] poison;
+        logic [271:0] second_word;
+        int group_x;
+        int group_y;
+        int ready_low_reads;
+
+        start_up();
+        sink_mode = SINK_RANDOM;
+        source_gap_percent = 10;
+        idle_checks_armed = 1'b1;
+        fork
+            status_poller();
+        join_none
+        poller_start();
+
+        // AT REST
+        repeat (100)
+            @(posedge clk);
+        idle_case("at rest after both resets", 1'b0, 1'b1);
+
+        // WORKLOAD
+        // The last beat of every tile waits, so a tile is still held after all its other beats have left
+        sink_mode = SINK_HOLD_LAST;
+        last_hold_cycles = 60;
+        group_x = random_below(3);
+        group_y = random_below(3);
+        send_hazard_chain(60, 70, 6, group_x, group_y, committed_clear);
+        send_synthetic(61, 70, 2, 1, random_color8(), committed_clear);
+        send_hazard_chain(62, 70, 4, group_x, group_y, committed_clear);
+        wait_drained("workload");
+        idle_case("workload and its end", 1'b1, 1'b1);
+
+        // HRESETN ALONE
+        // The clear color is still at its reset value, so the tiles in flight resolve alike with either value
+        last_hold_cycles = 300;
+        beats_sent = 0;
+        send_hazard_chain(63, 70, 6, group_x, group_y, committed_clear);
+        send_synthetic(64, 70, 1, 3, random_color8(), committed_clear);
+        while (beats_sent < 6)
+            @(posedge clk);
+        repeat (100)
+            @(posedge clk);
+        idle_case("traffic before hresetn", 1'b1, 1'b0);
+        poller_stop();
+        pulse_hresetn_min();
+        poller_start();
+        repeat (100)
+            @(posedge clk);
+        idle_case("work held through hresetn", 1'b1, 1'b0);
+        wait_drained("hresetn during traffic");
+        idle_case("end of the tiles of hresetn", 1'b0, 1'b1);
+
+        // tri_tready stays low until the new register values arrive, which is no work. The reads start in the
+        // first hclk cycle after hresetn, because the values arrive only a few cycles later.
+        poller_stop();
+        pulse_hresetn_min();
+        ready_low_reads = reads_idle_ready_low;
+        for (int k = 0; k < 4; k++)
+            ahb_set(k, REG_STATUS, 1'b0, 32'h0);
+        ahb_run(4);
+        poller_start();
+        wait_tri_ready("after hresetn at rest");
+        repeat (100)
+            @(posedge clk);
+        idle_case("hresetn at rest", 1'b0, 1'b1);
+        $display("idle: %0d STATUS reads judged idle while tri_tready was low after hresetn",
+                 reads_idle_ready_low - ready_low_reads);
+        if (reads_idle_ready_low == ready_low_reads)
+            fail("no STATUS read judged idle while tri_tready was low after hresetn");
+
+        // RST_N ALONE
+        sink_mode = SINK_RANDOM;
+        results_accepted = 0;
+        send_hazard_chain(65, 70, 6, group_x, group_y, committed_clear);
+        send_synthetic(66, 70, 3, 2, random_color8(), committed_clear);
+        while (results_accepted < 40)
+            @(posedge clk);
+        idle_case("traffic before rst_n", 1'b1, 1'b0);
+        #(inside_cycle());
+        assert_rst_n();
+        release_rst_n(random_ns(RST_MIN_NS, 60.0));
+        idle_case("rst_n low", 1'b0, 1'b1);
+        wait_tri_ready("after rst_n");
+        repeat (100)
+            @(posedge clk);
+        idle_case("after rst_n", 1'b0, 1'b1);
+
+        // STREAM ERROR AT REST
+        // A lone second beat and a first beat with tri_tlast are dropped. Their stay in the ingress registers has
+        // no bound of its own, so bit 3 is judged again only after the next tile.
+        poison = right_first(67, 70, 0, 0, 1, 1, 15, 32'hFFFF_FFFF);
+        source_q.push_back(triangle_word(right_second(1, 1), 1'b0));
+        source_q.push_back(triangle_word(poison, 1'b1));
+        while (source_q.size() != 0 || source_busy)
+            @(posedge clk);
+        poller_stop();
+        ahb_poll(REG_STATUS, 32'h1, 32'h1, "stream error not flagged for dropped beats");
+        poller_start();
+        send_synthetic(67, 70, 1, 1, random_color8(), committed_clear);
+        wait_drained("tile after dropped beats");
+        idle_case("stream error at rest", 1'b1, 1'b1);
+
+        // STREAM ERROR IN AN OPEN TILE
+        // A lone second beat with tri_tlast must not close the tile
+        poison = right_first(68, 70, 0, 0, 1, 1, 15, 32'hFFFF_FFFF);
+        shadow_begin(68, 70, committed_clear);
+        shadow_triangle(1, 1, 1, 1, 3, random_color8(), 1'b0);
+        source_q.push_back(triangle_word(right_second(1, 1), 1'b1));
+        source_q.push_back(triangle_word(poison, 1'b1));
+        source_q.push_back(triangle_word(poison, 1'b0));
+        shadow_triangle(5, 8, -1, 1, 3, random_color8(), 1'b1);
+        shadow_finish();
+        wait_drained("stream error in an open tile");
+        idle_case("stream error in an open tile", 1'b1, 1'b1);
+
+        // FIRST BEAT WAITING FOR ITS SECOND
+        beats_sent = 0;
+        shadow_begin(69, 70, committed_clear);
+        shadow_triangle(6, 2, 1, -1, 3, random_color8(), 1'b1);
+        second_word = source_q.pop_back();
+        while (beats_sent < 1)
+            @(posedge clk);
+        repeat (200)
+            @(posedge clk);
+        idle_case("first beat waiting for its second", 1'b1, 1'b0);
+        source_q.push_back(second_word);
+        shadow_finish();
+        wait_drained("triangle completed after a pause");
+        idle_case("end of the waiting triangle's tile", 1'b0, 1'b1);
+
+        // OPEN TILE OF DROPPED TRIANGLES
+        // The leading triangles lie left of the tile, so they have no groups and issue nothing
+        beats_sent = 0;
+        shadow_begin(72, 70, committed_clear);
+        for (int k = 0; k < 3; k++)
+            shadow_general(right_first(72, 70, -10, 4 * k + 2, 1, 1, 3, random_color8()), right_second(1, 1), 1'b0);
+        while (beats_sent < 6)
+            @(posedge clk);
+        repeat (300)
+            @(posedge clk);
+        idle_case("open tile of dropped triangles", 1'b1, 1'b0);
+        shadow_triangle(9, 9, 1, 1, 3, random_color8(), 1'b1);
+        shadow_finish();
+        wait_drained("open tile of dropped triangles");
+        idle_case("end of the tile of dropped triangles", 1'b0, 1'b1);
+
+        // CLEAR COLOR COMMIT
+        poller_stop();
+        commit_clear({random_word(), random_word()});
+        poller_start();
+        repeat (50)
+            @(posedge clk);
+        idle_case("commit at rest", 1'b0, 1'b1);
+
+        // The tile latched its color long before its last beat, so the commit applies to the next tile only
+        sink_mode = SINK_HOLD_LAST;
+        last_hold_cycles = 400;
+        send_synthetic(70, 70, 3, 0, random_color8(), committed_clear);
+        wait (last_held);
+        repeat (20)
+            @(posedge clk);
+        poller_stop();
+        color = {random_word(), random_word()};
+        commit_clear(color);
+        poller_start();
+        idle_case("commit while a last beat is held", 1'b1, 1'b0);
+        wait_drained("tile held through a commit");
+        sink_mode = SINK_RANDOM;
+        send_synthetic(71, 70, 0, 1, random_color8(), committed_clear);
+        wait_drained("tile after a commit");
+        idle_case("tiles around a commit", 1'b1, 1'b1);
+
+        // END OF TRAFFIC
+        repeat (200)
+            @(posedge clk);
+        idle_case("end of traffic", 1'b0, 1'b1);
+        poller_stop();
+        check_registers_idle(1'b1, tiles_resolved);
+        ahb_expect(REG_ID, ID_VALUE, "ID");
+        $display("idle: %0d STATUS reads judged busy, %0d idle, %0d open", reads_busy, reads_idle, reads_either);
+    endtask
+
     // TEST SELECTION
-    initial begin : main
-        #0.001;
-        case (test_name)
+    // A run may name several tests, separated by commas, which follow one another with the traffic dropped
+    // between them; sign-off takes twelve runs at most.
+    string tests [$];
+
+    task automatic run_test(input string name);
+        case (name)
             "workload":
                 run_workload();
             "hazard":
@@ -2020,9 +2441,9 @@ module fanon_rast_tb;
             "random":
                 run_random();
             "lanes12", "lanes14": begin
-                if (test_name != $sformatf("lanes%0d", LANES))
-                    fail($sformatf("%s needs the design built with its LANES, this one has %0d", test_name, LANES));
-                run_vectors(test_name, 10, SINK_RANDOM, 0);
+                if (name != $sformatf("lanes%0d", LANES))
+                    fail($sformatf("%s needs the design built with its LANES, this one has %0d", name, LANES));
+                run_vectors(name, 10, SINK_RANDOM, 0);
             end
             "reset_compute":
                 run_reset_compute();
@@ -2034,9 +2455,33 @@ module fanon_rast_tb;
                 run_malformed();
             "registers":
                 run_registers();
+            "idle":
+                run_idle();
             default:
-                fail({"unknown test '", test_name, "'"});
+                fail({"unknown test '", name, "'"});
         endcase
+    endtask
+
+    initial begin : main
+        int start;
+
+        #0.001;
+        start = 0;
+        for (int k = 0; k <= test_name.len(); k++) begin
+            if (k == test_name.len() || test_name[k] == ",") begin
+                tests.push_back(test_name.substr(start, k - 1));
+                start = k + 1;
+            end
+        end
+        foreach (tests[k]) begin
+            // The next test starts with rst_n falling, away from the clock edges that the reset monitor samples
+            if (k > 0) begin
+                drop_traffic();
+                @(posedge clk);
+                #(DRIVE_SKEW_NS);
+            end
+            run_test(tests[k]);
+        end
 
         $display("BENCH PASS");
         $finish;
