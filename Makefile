@@ -98,7 +98,7 @@ pictures: lane-final top-final
 	$(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
 	  --out runs/fanon_rast_placed.png --width 2400
 	$(PICTURE) flow/picture.py --def $(METAL)/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
-	  --out runs/fanon_rast_routed.png --width 2400
+	  --mark $(METAL)/used_spares.tsv --out runs/fanon_rast_routed.png --width 2400
 
 # FLOW CHECKS
 # Each check is also run once on a damaged input, where it must fail.
