@@ -20,7 +20,9 @@ integrator would, and were settled in release 1.4, each checked by the release
 open items and the builds that closed them, and were settled in release 1.4.1,
 each checked by the release 1.4.1 run. Rows C-17 and C-18 come from the two
 targets that release 1.4.1 missed, and were settled in release 1.4.2, each
-checked by the release 1.4.2 run.
+checked by the release 1.4.2 run. Rows M-1 to M-4 belong to release 1.5, the
+first metal revision, and are each checked by the release 1.5 run as the row
+says.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
@@ -373,3 +375,48 @@ the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle
 frame, 16 tags against the triangles in flight, lane edge pin capacity, the top
 outline, the 595 ps insertion sum, the port budgets, the 40-bit accumulate at
 SS, the SRAM read with its derate, and the 402,000-cell total.
+   * - M-1
+     - Software could not tell that the slice had drained: ``TILES`` counts
+       tiles, but nothing showed a triangle, job, blend or tile still held.
+     - minor
+     - ``STATUS`` bit 3 reads idle: no beat or open tile in ingress and both
+       buffer credits at the dispatcher. Every job, blend and resolve belongs
+       to a tile that holds a credit until four cycles after its
+       ``res_tlast`` beat, so these three terms cover all work. Guarantee: 1
+       within 6 ``clk`` + 3 ``hclk`` cycles of the last ``res_tlast`` beat,
+       and never 1 while work accepted more than 2 ``clk`` + 3 ``hclk``
+       cycles before the read is held (*Fanon-RAST interface*, section Idle).
+     - top ``+test=registers,idle`` on the RTL and both netlists (sign-off bench and
+       gatesim), reset check, release 1.5 run
+   * - M-2
+     - A tile whose first triangles are all dropped for having no groups takes
+       no buffer credit until its first triangle with groups, so the credits
+       alone read idle inside an open tile.
+     - minor
+     - Ingress keeps its own open-tile register, set by a queued triangle
+       without ``tri_tlast`` and cleared by one with it.
+     - top ``+test=registers,idle`` (leading dropped triangles and a pause), release
+       1.5 run
+   * - M-3
+     - The metal revision needs two ``hclk`` flops, but every spare flop of the
+       top is on ``clk``: each cluster took the clock of its nearest register,
+       a ``clk`` register for all 75, although the plan expected ``hclk`` by
+       the register block.
+     - minor
+     - The two flops of cluster c73 beside the register block move onto the
+       nearest ``hclk`` leaf by their clock pins' wiring; the sign-off's
+       frozen check lists the two sinks as its only clock-tree exception. The
+       plan now states how the spare flops are clocked.
+     - sign-off ``frozen`` (clock tree) and ``crossings``, release 1.5 run
+   * - M-4
+     - With both work registers by the ingress, the single-cycle path from the
+       ingress registers through the cone and 430 um of channel wire missed by
+       85 ps at SS in a trial metal stage: one hop of ``BUFx4`` and 65 um takes
+       about 77 ps.
+     - serious
+     - The work level is registered twice in the RTL. The second register is
+       a spare flop halfway along the channel, so the crossing to the register
+       block, which has a full ``clk`` period of maximum delay, carries the
+       other half of the wire. The guarantees grew by one ``clk`` cycle.
+     - sign-off ``slack`` and flat timing of the release 1.5 run (paths into
+       and out of ``spare_c37_flop_0``)

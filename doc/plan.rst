@@ -1125,9 +1125,14 @@ chain sets the shift cycles of every pattern. Release 1.3 joined eight lanes
 to each of four chains (24,952 flops) and gave the top's own flops the other
 four, so a pattern took 24,952 shift cycles.
 
-The reset synchronizers stay off the chains and are bypassed by
-``test_mode``. Clock gates are enabled by ``scan_en`` in ``shift``. Spare flops
-are on no chain (section Spare cells).
+The flops of every two-flop synchronizer (``sync_2ff``: the reset
+synchronizer and the crossings of section Crossings) stay off the chains, as
+plain ``DFFHQNx1`` flops or, in the metal revision, spare scan flops with their
+scan pins tied low, so that no chain runs through a synchronizer. The reset
+synchronizer is bypassed by ``test_mode``. Clock gates are enabled by
+``scan_en`` in ``shift``. Unused spare flops are on no chain (section Spare
+cells); the metal revision joins its three ``clk`` flops to chain 2 (section
+Metal revision).
 
 Vt mix
 ======
@@ -1168,9 +1173,12 @@ All cells are of the RVT flavor, which leaks least while idle. Every input is
 tied to the cluster's ``TIELOx1``, so the outputs are static, and every output
 is left open. ``TIEHIx1`` gives a fix a constant 1 on the spot. The clock gate's
 clock input is tied low as well. The two flops take the clock of the nearest
-functional register (``clk`` everywhere but by the register block, where it is
-``hclk``), so that they sit on a leaf of the tree and a fix that uses one needs no
-new clock wire and gets the skew of its neighbors. They stay off the scan chains,
+functional register, so that they sit on a leaf of the tree and a fix that
+uses one needs no new clock wire and gets the skew of its neighbors. In the
+top that register is a ``clk`` register for all 75 clusters, the one beside
+the register block included, so no spare flop is on ``hclk``; a fix that needs
+one moves a flop's clock pin onto an ``hclk`` leaf in metal (section Metal
+revision). They stay off the scan chains,
 because a spare flop on a chain would change the chains' lengths with every
 fix that takes one; a fix that needs a spare flop scanned joins it to a chain in
 metal. Their clock pins cost power (section Power).
@@ -1225,6 +1233,105 @@ spare check reads both routed netlists and DEFs, counts the cells by type and
 cluster, finds the largest distance from a logic cell to its nearest cluster,
 and fails on a cluster missing, a spare input left floating or a spare cell
 driving logic. The flat timing check lists the spares' open outputs by name.
+
+Metal revision
+==============
+
+Release 1.5 is the first metal revision of release 1.4.2. It adds ``STATUS``
+bit 3 (idle) and the metal revision in ``ID`` (*Fanon-RAST interface*, section
+Registers), and it changes only metal and via layers.
+
+Sources
+-------
+
+The base layers are those of release 1.4.2, whose RTL froze at commit
+``962f0ea``. The build writes that RTL out of the repository's history into
+its build folder, synthesizes it and lays it out as release 1.4.2 did, so the
+routed base is rebuilt in every run; its synthesized netlist is identical to
+release 1.4.2's. ``rtl/`` holds the revision's RTL, which is synthesized on
+its own (``make top-revision-synth``). That netlist adds five registers to the
+base and removes none, and the metal stage stops unless these are the five
+that it builds. It is the reference for the equivalence check, and the RTL
+for the RTL check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - function
+     - clock
+     - spare flop
+     - scan
+   * - ``u_ingress.stream_tile_open``
+     - a tile is open
+     - ``clk``
+     - ``spare_c17_flop_1``
+     - chain 2
+   * - ``u_status.work_seen``
+     - work held, first stage
+     - ``clk``
+     - ``spare_c17_flop_0``
+     - chain 2
+   * - ``u_status.slice_busy``
+     - work held, second stage
+     - ``clk``
+     - ``spare_c37_flop_0``
+     - chain 2
+   * - ``u_regs.idle_sync.capture_stage``
+     - synchronizer, first stage
+     - ``hclk``
+     - ``spare_c73_flop_0``
+     - off (synchronizer)
+   * - ``u_regs.idle_sync.settle_stage``
+     - synchronizer, second stage
+     - ``hclk``
+     - ``spare_c73_flop_1``
+     - off (synchronizer)
+
+Metal stage
+-----------
+
+``make top-metal`` starts from the top's routed database after the ECO
+rounds (``build/fanon_rast/eco``). The fan-in cone of each new register and
+the two changed read data bits are mapped by hand onto the spare kinds, and
+the script takes for each gate the free spare of its kind nearest to a given
+point, or to its inputs' drivers. It connects them, routes the touched nets
+again (incremental global route, then detailed route) and extracts. No cell is
+added, removed, moved or resized, and fill is left as it was. The list of the
+spares used, with each one's role and new net, is ``used_spares.tsv``, and the
+spare check reads it.
+
+* The open-tile register and the first work register, with their 16 gates,
+  take clusters c16 to c19 by the ingress and the dispatcher's credits, whose
+  outputs (``QN``, the complement, and existing inverters) they read. The
+  reset of the open-tile register comes from the branch of the synchronized
+  compute reset nearest to the ingress.
+* The first work register drives an ``INVx4`` and six ``BUFx4`` along the
+  channel (clusters c20 to c35, about 65 um apart) to the second one in
+  cluster c37, halfway along the die. With both stages at one end, the
+  single-cycle path from the ingress registers missed by 85 ps at SS, the
+  wire alone taking 470 ps; the second register moves half of the wire into
+  the crossing, which has a full ``clk`` period of maximum delay.
+* The second register's complement crosses to the register block through an
+  ``INVx4`` and eight ``BUFx4`` (c38 to c68), 900 um of wire.
+* The synchronizer takes both flops of cluster c73, 5 um from the register
+  block. Their clock pins move from ``clk`` leaf 38 onto the nearest ``hclk``
+  leaf, the only clock change, which the sign-off's frozen check lists as an
+  exception with this reason. An inverter between the stages restores the
+  true value, as in the other synchronizers.
+* Read data: ``ahb_hrdata[3]`` becomes the old bit ORed with address 3 and
+  the synchronized idle, ``ahb_hrdata[0]`` the old bit ORed with address 0,
+  each ahead of its port buffer (9 gates in clusters c68 to c74).
+* Each new ``clk`` flop joins the chain link with the least added wire on
+  its own clock leaf, with the enable of the flop that follows it. All three
+  fall on chain 2 (13,245 flops before, 13,248 after), which stays within 10%
+  of the mean.
+
+The sign-off's ``frozen`` check compares the result with the rebuilt base
+and keeps ports, base layers, pins, pin order, outline and clock tree;
+``equiv`` proves the routed netlist equal to the revision's netlist, and
+``rtl`` to the revision's RTL. Run figures, the paths and the spares by
+cluster are in *Fanon-RAST release 1.5*.
 
 Verification
 ============
