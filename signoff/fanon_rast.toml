@@ -12,6 +12,8 @@ gds = "build/fanon_rast/final/fanon_rast.gds"
 [frozen]
 start = "build/fanon_rast/eco/fanon_rast.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+# Layers that the revision leaves as drawn; it rewires on M1 to M7 and the vias V1 to V6 between them.
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_c73_flop_0", "spare_c73_flop_1"]
 reason = "every spare flop of the top hangs on a clk leaf, since each cluster took the clock of its nearest register and clk registers are nearest to all 75; the idle synchronizer needs two hclk flops, so the two flops of cluster c73, beside the register block, move from clk leaf 38 to hclk leaf 1 by their clock pins' wiring alone, with no clock cell added, moved or resized"
 
