@@ -508,3 +508,33 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 40,558
      - 6,022 (cells)
+   * - :doc:`release-1.5`
+     - fanon_rast
+     - trial metal stage, both work registers by the ingress (single-cycle path through 430 um of channel)
+     - -85.0 (flow extraction)
+     - -85.0
+     - +15.6
+     - n/a
+     - 0
+     - 40,558
+     - n/a
+   * - :doc:`release-1.5`
+     - rast_lane
+     - release 1.5 sign-off, the release 1.5 run (SIGNOFF PASS), layout of release 1.4.2
+     - +25.1
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 27,873
+     - 4,607 (cells)
+   * - :doc:`release-1.5`
+     - fanon_rast
+     - release 1.5 sign-off, the release 1.5 run (SIGNOFF OPEN, parasitics only), metal revision on 47 spares
+     - +24.6
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 40,558
+     - 6,022 (cells)

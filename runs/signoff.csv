@@ -3,16 +3,16 @@ fanon_rast,bench_results_per_cycle,1.959
 fanon_rast,cell_area_um2,6022.02
 fanon_rast,core_area_um2,147358
 fanon_rast,die_area_um2,152215
-fanon_rast,excepted_endpoints,575
+fanon_rast,excepted_endpoints,581
 fanon_rast,exceptions,16
 fanon_rast,hold_slack_ns,0.015
 fanon_rast,max_delays_ns,10.022
 fanon_rast,period_ns,0.943
 fanon_rast,power_mw,288.439
-fanon_rast,setup_slack_ns,0.024821
-fanon_rast,synth_cells,29270
-fanon_rast,timed_endpoints,39103
-fanon_rast,wire_length_um,351884
+fanon_rast,setup_slack_ns,0.02464
+fanon_rast,synth_cells,29084
+fanon_rast,timed_endpoints,39119
+fanon_rast,wire_length_um,353809
 rast_lane,bench_latency_cycles,47
 rast_lane,cell_area_um2,4606.99
 rast_lane,core_area_um2,7399.64
