@@ -1248,8 +1248,8 @@ The base layers are those of release 1.4.2, whose RTL froze at commit
 ``962f0ea``. The build writes that RTL out of the repository's history into
 its build folder, synthesizes it and lays it out as release 1.4.2 did, so the
 routed base is rebuilt in every run; its synthesized netlist is identical to
-release 1.4.2's. ``rtl/`` holds the revision's RTL, which is synthesized on
-its own (``make top-revision-synth``). That netlist adds five registers to the
+release 1.4.2's. ``rtl/`` holds the revision's RTL, frozen at commit
+``fe497dd``, which is synthesized on its own (``make top-revision-synth``). That netlist adds five registers to the
 base and removes none, and the metal stage stops unless these are the five
 that it builds. It is the reference for the equivalence check, and the RTL
 for the RTL check.
