@@ -7,22 +7,29 @@ holds four of them. Each slice is a hard block: the top ``fanon_rast`` with its
 sixteen ``rast_lane`` macros in two abutted rows of eight and eight
 ``fakeregfile_64x64`` SRAMs, on ASAP7 for a 0.943 ns compute clock ``clk`` and a
 2.5 ns fabric clock ``hclk``. The slice is delivered as GDS, LEF, netlists, SPEF
-and constraints for both levels, plus the lane's Liberty views. These notes
-give what those views do not show: where the slice's clocks, resets and supplies
-enter, what the port budgets mean for the chip's clock tree, how the slice is
-tested, where its spare cells stand, and what rests on the SRAM model.
+and constraints for both levels, plus the lane's Liberty views. Release 1.5 is
+the first metal revision of release 1.4.2. It keeps the base layers and the
+lane of release 1.4.2 and rewires spare cells of the top in the metal and via
+layers. These notes give what those views do not show: where the slice's
+clocks, resets and supplies enter, what the port budgets mean for the chip's
+clock tree, how the slice is tested, which masks the metal revision changes,
+where its spare cells stand, and what rests on the SRAM model.
 
-Every measured figure comes from one run, the release 1.4.2 run: a clean
-checkout of commit 5f083b8 built with ``make signoff SIGNOFF_FLAGS=--record``,
-``make handoff``, ``make pictures`` and ``make bump-pitch-analysis`` from an
-empty build folder. The bump pitch analysis in section Supply and IR drop ran
-after sign-off on that run's routed top, and it is an analysis, not a
-sign-off. The delivered views are the ones that ``make handoff`` wrote in that
-build. Each figure names the check of that run that gave it, in a column of its
-own or in parentheses, and the checks are listed in section Sources of the
-figures. The ports and their behavior are
-specified in *Fanon-RAST interface*, and the budgets are derived in
-*Fanon-RAST plan*, section Clocking.
+Every measured figure comes from one run, the release 1.5 run: a clean
+checkout of commit b1235d2 built with ``make signoff SIGNOFF_FLAGS=--record``,
+``make handoff``, ``make pictures`` and ``make spare-check-fails
+reset-check-fails`` from an empty build folder. The same build was then signed
+off again at commit 1200402, which only adds frozen layers to the top's
+sign-off configuration, with ``make signoff SIGNOFF_FLAGS=--record``. That
+second sign-off rebuilt no stage. The delivered views are the ones that
+``make handoff`` wrote in that build. Each figure names the check of that run
+that gave it, in a column of its own or in parentheses, and the checks are
+listed in section Sources of the figures. The bump pitch analysis in section
+Supply and IR drop was not run again. Its figures are those of the release
+1.4.2 run (commit 5f083b8), whose base layers and M8 and M9 grid the release
+1.5 layout keeps unchanged, and it is an analysis, not a sign-off. The ports
+and their behavior are specified in *Fanon-RAST interface*, and the budgets
+are derived in *Fanon-RAST plan*, section Clocking.
 
 
 Outline and layers
@@ -243,7 +250,11 @@ pitches (bump pitch analysis). Each array is centered on the outline that the
 stated array is centered on, with as many columns and rows as keep every pad on
 that outline, so the 50 um array is the stated one and repeats the top
 sign-off's figures. This is an analysis of the release 1.4.2 layout, not a
-sign-off.
+sign-off, and the run folders in the table belong to the release 1.4.2 run's
+build. It was not run again for release 1.5. The analysis read the routed
+base DEF that the release 1.5 run rebuilds with the same SHA-256, and the
+metal revision leaves M8 and M9 unchanged (frozen check, section Metal
+revision). The revision's top sign-off gives the same drops and workload power.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +340,24 @@ its two column buffers a slower flavor, and in this run it kept all seven SLVT
 of each row, where the halves meet, differ by at most 1.0 ps at SS and 0.3 ps
 at FF at their ``clk`` pins (flat timing).
 
-The first stage of every synchronizer is placed beside its second stage (23 of
-them), and the 64 ``cfg_data`` registers are placed inside the box of the flops
-that ``hclk`` clocks directly (top placement). The ``hclk`` tree has three
-levels: every ``hclk`` flop is reached through three buffers, or in the case of
-the ``cfg_data`` registers through a buffer, their clock gate and a buffer
-(routed netlists). The top's own cells are 13.27% SLVT and the whole slice
-14.35% (Vt check, limit 25%).
+The first stage of every synchronizer of the base layers is placed beside its
+second stage (23 of them), and the 64 ``cfg_data`` registers are placed inside
+the box of the flops that ``hclk`` clocks directly (top placement). The
+synchronizer that release 1.5 adds takes the two spare flops of cluster c73
+beside the register block, 1.9 um apart (routed netlists). The ``hclk`` tree
+has three levels: every ``hclk`` flop, these two included, is reached through
+three buffers, or in the case of the ``cfg_data`` registers through a buffer,
+their clock gate and a buffer (routed netlists). The top's own cells are
+13.27% SLVT and the whole slice 14.35% (Vt check, limit 25%).
+
+Release 1.5 adds one crossing, from ``clk`` to ``hclk``. The slice's busy level
+(``u_status.slice_busy`` on ``spare_c37_flop_0``) reaches ``STATUS`` bit 3
+through that synchronizer, from the middle of the channel to the register
+block. The path needs no constraint of its own. It falls under the maximum
+delay of one ``clk`` period (943 ps, clock latency ignored) that the
+constraints already set on every path from ``clk`` to ``hclk``, and it meets
+it with 163.9 ps to spare at SS at ``spare_c73_flop_0/D`` (top sign-off). The
+crossings check accepts it as a two-flop synchronizer.
 
 Both clocks pass integrated clock gates on their way to the register groups that
 hold under a load enable. The top has 34 of them and each lane 15 (routed
@@ -358,19 +380,19 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the top's port registers
-     - 384.9
-     - 297.9
-     - 252.2
+     - 385.2
+     - 298.1
+     - 252.3
      - top sign-off
    * - largest distance of a port register from that mean
      - 13.9
      - 13.0
-     - 12.2
+     - 12.3
      - top sign-off (limit 47.15)
    * - the top's own flops
      - 384.9 to 416.3
      - not reported
-     - 241.0 to 270.1
+     - 241.0 to 270.4
      - flat timing
    * - lane ``clk`` pins
      - 230.3 to 235.3
@@ -385,17 +407,17 @@ clock at SS and FF only.
    * - through the hierarchy, latest flop
      - 416.3
      - not reported
-     - 271.5
+     - 271.6
      - flat timing (limit 595)
    * - skew through the hierarchy
      - 31.4
      - not reported
-     - 30.5
+     - 30.6
      - flat timing (limit 100)
    * - neighboring lanes, difference at the ``clk`` pins
      - up to 2.5
      - not reported
-     - up to 3.0
+     - up to 2.9
      - flat timing (target 10)
    * - lane alone, insertion and skew
      - 179.7, 12.2
@@ -418,20 +440,20 @@ clock at SS and FF only.
      - FF
      - source
    * - mean arrival at the port registers
-     - 70.6
-     - 52.7
-     - 43.4
+     - 70.9
+     - 53.0
+     - 43.6
      - top sign-off
    * - largest distance of a port register from that mean
-     - 3.5
-     - 3.6
-     - 4.0
+     - 3.7
+     - 3.7
+     - 4.1
      - top sign-off (limit 125)
 
 The lanes' ``clk`` pins are reached 230.3 to 235.3 ps after the ``clk`` port at
 SS, inside the planned 245 ps share with 9.7 ps to spare. The whole hierarchy
 stays inside its 595 ps insertion limit and its 100 ps skew limit. Neighboring
-lanes differ at their ``clk`` pins by at most 2.5 ps at SS and 3.0 ps at FF,
+lanes differ at their ``clk`` pins by at most 2.5 ps at SS and 2.9 ps at FF,
 inside the 10 ps target.
 
 Port budgets
@@ -483,9 +505,9 @@ For the chip this means:
 
 * The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
   the registers that drive ``tri_*`` and take ``res_*``, by the mean arrival
-  above (384.9 ps at SS, 297.9 ps at TT, 252.2 ps at FF). Then the slice's port
+  above (385.2 ps at SS, 298.1 ps at TT, 252.3 ps at FF). Then the slice's port
   registers and their partners see one edge, and the outside path gets its full
-  budget. The same holds for ``hclk`` with 70.6, 52.7 and 43.4 ps.
+  budget. The same holds for ``hclk`` with 70.9, 53.0 and 43.6 ps.
 * The insertion does not scale alike over corners in the chip tree and in the
   slice. Whatever differs at a corner counts against the budget of that corner.
 * Balancing at the ``clk`` pin instead would leave the resolve outputs
@@ -495,10 +517,10 @@ For the chip this means:
   the edge at the port registers.
 
 The closest port path is the resolve stream's ``res_tready`` input into the
-result queue (``u_resolve.entry1[105]``), +24.8 ps at SS, and it is also the
-top's worst setup path. The resolve outputs have +210.5 ps of setup at SS
-(``res_tvalid``). At FF the register inputs have +18.9 ps of hold
-(``ahb_haddr[0]``) and the register outputs +69.1 ps (``ahb_hrdata[4]``), all
+result queue (``u_resolve.entry1[105]``), +24.6 ps at SS, and it is also the
+top's worst setup path. The resolve outputs have +210.6 ps of setup at SS
+(``res_tvalid``). At FF the register inputs have +18.7 ps of hold
+(``ahb_haddr[0]``) and the register outputs +70.0 ps (``ahb_hrdata[4]``), all
 from the top sign-off. The sign-off gives the worst path of each register only.
 Some registers that the triangle stream feeds have a worse path from inside the
 ingress, so no setup figure is given here for the triangle stream inputs.
@@ -621,8 +643,10 @@ instead of taking every flop as clocked.
 ``test_mode`` bypasses the reset synchronizer, so the ``rst_n`` port reaches the
 compute domain directly and the tester controls the reset in capture. The lanes
 still see it through the three pipeline registers, which are on the chains.
-``hresetn`` needs no bypass, since it has no synchronizer. The 46 synchronizer
-flops of the top and the spare flops stay off the chains (routed netlists).
+``hresetn`` needs no bypass, since it has no synchronizer. The 48 synchronizer
+flops of the top, the two spare flops of the idle synchronizer included, and
+the unused spare flops stay off the chains. The three spare flops that release
+1.5 uses on ``clk`` are on chain 2 (routed netlists, section Chains).
 
 Chains
 ------
@@ -656,9 +680,9 @@ in a lockup latch on the clock of its last flops.
      - 13,240
      - ``scan_lockup_1``
    * - ``scan_in[2]``, ``scan_out[2]``
-     - row 1, columns 0 to 3, lane chain 0, then 769 top flops
+     - row 1, columns 0 to 3, lane chain 0, then 772 top flops
      - ``clk``
-     - 13,245
+     - 13,248
      - ``scan_lockup_2``
    * - ``scan_in[3]``, ``scan_out[3]``
      - row 1, columns 0 to 3, lane chain 1, then 768 top flops
@@ -695,27 +719,151 @@ edge of ``clk``, half a cycle away from the edge at which the ``hclk`` flops
 capture. In shift mode the step holds with 2.76 ns to spare at FF (top
 sign-off).
 
-Chains 0, 1, 3, 4 and 6 have an even number of inversions from ``scan_in`` to
-``scan_out``, so they shift out what was shifted in. Chains 2, 5 and 7 have an
-odd number and shift out the complement (scan check). A lane's chain 0 taken
-alone inverts. ``scan_out`` changes after the falling edge, when its lockup latch
-opens.
+Chains 0 to 4 and 6 have an even number of inversions from ``scan_in`` to
+``scan_out``, so they shift out what was shifted in. Chains 5 and 7 have an odd
+number and shift out the complement (scan check). Chain 2 shifted out the
+complement in release 1.4.2. The three flops joined to it in release 1.5 each
+pass their value on inverted through ``QN``, which made its count of inversions
+even. A lane's chain 0 taken alone inverts. ``scan_out`` changes after the
+falling edge, when its lockup latch opens.
 
-The longest chain sets the shift time. One pattern takes 13,245 shift cycles,
-which is 66.225 us at 5 ns, plus its capture cycle. The unload of one pattern
-overlaps the load of the next. The eight chains hold 105,939 scan flops,
-13,242.4 on average, and differ by 5 flops at most (scan check). The number of
+The longest chain sets the shift time. One pattern takes 13,248 shift cycles,
+which is 66.24 us at 5 ns, plus its capture cycle. The unload of one pattern
+overlaps the load of the next. The eight chains hold 105,942 scan flops,
+13,242.8 on average, and differ by 8 flops at most (scan check). The number of
 patterns is not measured, since no pattern set has been generated.
 
 The order inside each chain must be taken from the routed netlists. Once the
 clock tree stood, every chain was ordered again leaf by leaf of the tree. It
 keeps its flops and its last stage, and it opens at the flop nearest the buffer
-that feeds it from its scan input.
+that feeds it from its scan input. The metal revision joined its three ``clk``
+flops to chain 2 in metal, each ahead of a flop on its own clock leaf:
 
-Shift-mode timing closes with +709.3 ps of setup at SS (``scan_out[7]``) and
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - register
+     - spare flop
+     - placed ahead of
+   * - ``u_ingress.stream_tile_open``
+     - ``spare_c17_flop_1``
+     - ``u_dispatch.pixel[0]``
+   * - ``u_status.work_seen``
+     - ``spare_c17_flop_0``
+     - ``u_dispatch.job_tile_end``
+   * - ``u_status.slice_busy``
+     - ``spare_c37_flop_0``
+     - ``return_pipe_valid[0]``
+
+Shift-mode timing closes with +709.6 ps of setup at SS (``scan_out[7]``) and
 +15.0 ps of hold at FF (a scan link in the ingress, into
 ``u_ingress.skid_beat[120]``) in the top sign-off. Flat timing gives
-+706.8 ps and +7.1 ps.
++707.5 ps and +7.1 ps.
+
+
+Metal revision
+==============
+
+Release 1.5 adds ``STATUS`` bit 3 and the metal revision field of ``ID`` to
+release 1.4.2. Both are made from spare cells of the top, wired in the metal
+and via layers, and the lane is untouched. The run rebuilds the base layers
+from the RTL of release 1.4.2, and its routed base DEF and netlist and the
+lane's routed DEF have the same SHA-256 as those of the release 1.4.2 run.
+
+Software tells the two releases apart by ``ID``. Its ``[31:16]`` hold the part
+code 0x4652, ``[15:8]`` the base layer revision and ``[7:0]`` the metal
+revision, so release 1.4.2 reads 0x46520100 and release 1.5 reads 0x46520101
+(*Fanon-RAST interface*, section Registers). ``STATUS`` bit 3 reads 1 while
+the slice holds no work, with no beat in ingress, no open tile and no tile
+holding an accumulation buffer. It reads 1 at most 6 ``clk`` and 3 ``hclk``
+cycles after the last ``res_tlast`` beat, and it never reads 1 while the slice
+still holds work that it accepted more than 2 ``clk`` and 3 ``hclk`` cycles
+before the read (*Fanon-RAST interface*, section Registers, subsection Idle).
+Release 1.4.2 reads the bit as 0, so software that relies on it must first
+read ``ID`` above 0x46520100.
+
+Masks
+-----
+
+The revision changes 13 masks, M1 to M7 and V1 to V6. Every other mask is the
+one of release 1.4.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - layers
+     - release 1.5
+     - source
+   * - base layers, every cell and fill cell in place
+     - unchanged
+     - top sign-off, frozen check
+   * - M1 to M7, V1 to V6
+     - changed
+     - frozen check, scratch run
+   * - V0, V7, M8, V8, M9, V9, Pad
+     - unchanged
+     - top sign-off, frozen check
+
+The sign-off's frozen check compares the routed top with the base that the
+same build routed. It holds the ports, the base layers, the pins, the pin
+order, the outline and the clock tree, and the layers V0, V7, M8, V8, M9, V9
+and Pad, and it finds no change on any of them. The clock tree has one listed
+exception, the two spare flops of cluster c73, whose clock pins moved from
+``clk`` leaf 38 to ``hclk`` leaf 1 by wiring alone. The check counts 0 cells
+added, removed, resized or moved and 97 nets rerouted. A scratch run of the
+same check on the run's routed top and base, which also held M1 to M7 and V1
+to V6, failed on each of them with these counts of changed nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - metal
+     - nets changed
+     - via above
+     - nets changed
+   * - M1
+     - 89
+     - V1
+     - 89
+   * - M2
+     - 96
+     - V2
+     - 90
+   * - M3
+     - 90
+     - V3
+     - 70
+   * - M4
+     - 71
+     - V4
+     - 45
+   * - M5
+     - 45
+     - V5
+     - 27
+   * - M6
+     - 27
+     - V6
+     - 12
+   * - M7
+     - 12
+     - V7
+     - unchanged
+
+Delivered views
+---------------
+
+The lane's views are those of release 1.4.2, apart from the date in the
+header of its constraints, and the top's LEF is release 1.4.2's byte for byte.
+The top's GDS, netlists and SPEF are new. Its constraints come from the same
+source as release 1.4.2's. The files written for the hand-off differ in the
+reference register of each clock and, in shift mode, in the list of ``hclk``
+endpoints, which now holds the two flops of cluster c73 (hand-off). A
+chip-level timer that sets the references itself must take them from the
+release 1.5 constraints.
 
 
 Spare cells
@@ -723,7 +871,9 @@ Spare cells
 
 Both levels carry clusters of spare cells for logic fixes in the metal layers
 alone. A fix inside the lane changes all sixteen lanes at once, and a fix in the
-top uses the clusters near the logic that it mends.
+top uses the clusters near the logic that it mends. Release 1.5 uses 47 of the
+top's 1,125 spare cells (section Used and left), and every spare cell of the
+lane is still unused.
 
 .. list-table::
    :header-rows: 1
@@ -782,11 +932,14 @@ Every input of a cluster except the flops' clock pins is tied to the net
 ``spare_cNN_low`` of its own ``TIELOx1``, the clock gate's clock included, and
 every output is left open. The ``TIEHIx1`` drives nothing and gives a fix a
 constant 1. The two flops take the clock of the nearest functional register and
-hang on a leaf of its tree. In this run that is a ``clk`` leaf for every
-cluster of both levels (spare check). A fix that takes a spare flop therefore
-needs no new clock wire. The spare flops are on no scan chain. The flat timing
-check finds the 8,218 open spare outputs of the slice without parasitics, and a
-chip-level timer will find them too.
+hang on a leaf of its tree. The clock tree put them on a ``clk`` leaf in every
+cluster of both levels, so no spare flop of the top was on ``hclk`` in the base
+layers. Release 1.5 moved the two flops of cluster c73 onto ``hclk`` leaf 1 for
+its synchronizer, and the flops of every other cluster remain on ``clk``
+leaves (routed netlists, spare check). A fix that takes a spare flop on the
+clock of its cluster needs no new clock wire. The unused spare flops are on no
+scan chain. The flat timing check finds the 8,171 open outputs of the unused
+spares without parasitics, and a chip-level timer will find them too.
 
 A metal fix takes the cells of the nearest cluster: each input that the fix uses
 is cut from ``spare_cNN_low`` and joined to its logic net, and each output that
@@ -795,6 +948,82 @@ Every spare cell was fixed in place after legalization, so the cells stand
 where the routed DEF shows them. A flop that must be scanned after a fix is
 joined to a chain in metal, which lengthens that chain by one. A fix in the lane
 needs the lane's timing views written again and the top timed with them.
+
+Used and left
+-------------
+
+The metal revision uses 47 spare cells of the top in 24 clusters: c16 to c20,
+every third cluster from c23 to c35, c37, c38, every third from c40 to c58,
+c68, c69 and c72 to c74. The cells by name, with the role and new net of each,
+are listed in ``build/fanon_rast/metal/used_spares.tsv`` of the build. The
+spare check accepts the cells on this list and fails on any other spare that
+drives logic, as its damaged cases show (``make spare-check-fails``). The
+lane's 480 spare cells are unchanged. These remain in the top for a later fix
+(spare check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell
+     - in the top
+     - used in release 1.5
+     - left
+   * - ``NAND2x1``
+     - 150
+     - 9
+     - 141
+   * - ``NOR2x1``
+     - 150
+     - 6
+     - 144
+   * - ``INVx1``
+     - 75
+     - 8
+     - 67
+   * - ``INVx4``
+     - 75
+     - 2
+     - 73
+   * - ``BUFx2``
+     - 75
+     - 0
+     - 75
+   * - ``BUFx4``
+     - 75
+     - 14
+     - 61
+   * - ``AOI21x1``
+     - 75
+     - 3
+     - 72
+   * - ``OAI21x1``
+     - 75
+     - 0
+     - 75
+   * - ``SDFHx1`` scan flop
+     - 150
+     - 5
+     - 145
+   * - ``ICGx1`` clock gate
+     - 75
+     - 0
+     - 75
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 75 each
+     - 0
+     - 75 each
+   * - all
+     - 1,125
+     - 47
+     - 1,078
+
+The unused spares take 142.2 um\ :sup:`2`, 2.36% of the top's spare and logic
+area together (spare check). 51 clusters are untouched. Clusters c17 and c73
+have given both flops and c37 one, so every spare flop left in the top is on a
+``clk`` leaf. A later fix that needs an ``hclk`` flop must move a flop's clock
+pin onto an ``hclk`` leaf in metal, as the revision did in cluster c73, and
+list it as an exception of the frozen check.
 
 
 SRAM model
@@ -905,11 +1134,17 @@ figure.
 Sources of the figures
 ======================
 
-Every source below belongs to the release 1.4.2 run, which built both levels
-from a clean checkout of commit 5f083b8 into an empty build folder, ran the
-sign-off command on the lane and then on the top, then the project's own checks,
-then wrote the hand-off views and the layout pictures, and last ran the bump
-pitch analysis on the run's routed top. Every own check passed.
+Every source below belongs to the release 1.5 run, except the bump pitch
+analysis and the scratch run of the frozen check. The run built both levels
+from a clean checkout of commit b1235d2 into an empty build folder: the lane,
+the top's base layers from the RTL of release 1.4.2, and the metal stage on
+that base. It ran the sign-off command on the lane and then on the top, then
+the project's own checks, then wrote the hand-off views and the layout
+pictures, and last ran the damaged cases of the spare and reset checks. The
+sign-off command then ran again on the same build at commit 1200402, which adds
+the frozen layers to the top's configuration. It rebuilt no stage and ran the
+own checks again, except the flat timing sessions, which were up to date. Every
+own check passed both times, and every damaged case failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -918,58 +1153,70 @@ pitch analysis on the run's routed top. Every own check passed.
    * - source
      - run
    * - top sign-off
-     - the sign-off of the routed top after its second ECO round, release
-       1.4.2 run. It is open on the parasitics row only.
+     - the sign-off of the metal stage's routed top, at commit 1200402. The
+       sign-off at commit b1235d2 gave the same figures and held no layers in
+       its frozen check. It is open on the parasitics row only.
+   * - frozen check
+     - the frozen check of the top sign-off at commit 1200402, which compares
+       the metal stage's routed top with the base routed in the same build
+   * - frozen check, scratch run
+     - the same check on the run's routed top and base, with M1 to M7 and V1
+       to V6 added to the layers it holds, run apart from the sign-off. It
+       failed on each of these layers, as it must.
    * - top floorplan
-     - the floorplan stage of the same build, which reports the region widths
-       and cell areas
+     - the floorplan stage of the base layers in the same build, which
+       reports the region widths and cell areas
    * - top placement
-     - the placement stage of the same build, which reports the synchronizer
-       stages and ``cfg_data`` registers it moved, the scan stitching and the
-       spare clusters
+     - the placement stage of the base layers in the same build, which
+       reports the synchronizer stages and ``cfg_data`` registers it moved,
+       the scan stitching and the spare clusters
    * - top ECO rounds
-     - the two ECO rounds of the same build after routing, which report the
-       trunk root's move and the flavors kept for the trunk's buffers
+     - the two ECO rounds of the base layers in the same build after routing,
+       which report the trunk root's move and the flavors kept for the trunk's
+       buffers
    * - routed netlists
-     - the routed top after its second ECO round and the routed lane of the
-       same build.
-       Pin positions and layers are read from the top's DEF.
+     - the routed top of the metal stage and the routed lane of the same
+       build. Pin positions and layers are read from the top's DEF.
+   * - hand-off
+     - the views that ``make handoff`` wrote in the build, compared with those
+       of the release 1.4.2 run
    * - lane sign-off
-     - the sign-off of the routed lane, release 1.4.2 run
+     - the sign-off of the routed lane, release 1.5 run
    * - flat timing
-     - the six flat timing sessions (two modes at SS, TT and FF) and the
-       hierarchy clock check of the release 1.4.2 run's own checks
+     - the six flat timing sessions (two modes at SS, TT and FF) of the first
+       sign-off's own checks and the hierarchy clock check, release 1.5 run
    * - model agreement
-     - the model-agreement check of the release 1.4.2 run's own checks
+     - the model-agreement check of the release 1.5 run's own checks
    * - IR sum script
-     - the sum of the two sign-off drops, release 1.4.2 run
+     - the sum of the two sign-off drops, release 1.5 run
    * - seam-nets check
      - the comparison of the top sign-off's unannotated nets with the abutted
-       seams of the routed top's DEF, release 1.4.2 run
+       seams of the routed top's DEF, release 1.5 run
    * - bump feed points
      - the feed points of each bump, written from the routed top's DEF and
-       compared with those that the top sign-off was given, release 1.4.2
-       run
+       compared with those that the top sign-off was given, release 1.5 run
    * - bump-currents check
      - the current of each bump and the worst M8 and M9 segment of each rail,
-       from the top sign-off's IR results, release 1.4.2 run
+       from the top sign-off's IR results, release 1.5 run
    * - bump pitch analysis
      - the power and IR checks of the sign-off command on the routed top of
-       the release 1.4.2 run, one run a pitch with its analysis array in place
-       of the stated one (``make bump-pitch-analysis``, each run in
-       ``build/analysis/pitchP``, the figures in
-       ``build/analysis/bump_pitch.tsv``). The 70 and 100 um runs were started
-       by their own make targets in the same build, on the same routed top
-       (the four reports name one DEF). An analysis, not a sign-off
+       the release 1.4.2 run (commit 5f083b8), one run a pitch with its
+       analysis array in place of the stated one (``make
+       bump-pitch-analysis``, each run in ``build/analysis/pitchP``, the
+       figures in ``build/analysis/bump_pitch.tsv``). The 70 and 100 um runs
+       were started by their own make targets in the same build, on the same
+       routed top (the four reports name one DEF). It was not run again for
+       release 1.5. An analysis, not a sign-off
    * - scan check
-     - the scan shift simulation of the routed netlists, release 1.4.2 run
+     - the scan shift simulation of the routed netlists, release 1.5 run
    * - spare check
      - the count, ties, clocks and reach of the spare clusters in the routed
-       netlists and DEFs of both levels, release 1.4.2 run
+       netlists and DEFs of both levels, with the top's list of used spares,
+       release 1.5 run
    * - Vt check
-     - the SLVT share of the routed DEFs of both levels, release 1.4.2 run
+     - the SLVT share of the routed DEFs of both levels, release 1.5 run
    * - buffer census
      - the cells that layout added to each level, by class and stage,
-       release 1.4.2 run
+       release 1.5 run
    * - kit Liberty
      - the kit's typical view of ``fakeregfile_64x64``

@@ -1313,8 +1313,9 @@ spare check reads it.
   wire alone taking 470 ps; the second register moves half of the wire into
   the crossing, which has a full ``clk`` period of maximum delay.
 * The second register's complement crosses to the register block through an
-  ``INVx4`` and eight ``BUFx4`` (c38 to c68), 900 um of wire.
-* The synchronizer takes both flops of cluster c73, 5 um from the register
+  ``INVx4`` and eight ``BUFx4`` (c38 to c68), about 510 um from cluster
+  c37 to c73.
+* The synchronizer takes both flops of cluster c73, beside the register
   block. Their clock pins move from ``clk`` leaf 38 onto the nearest ``hclk``
   leaf, the only clock change, which the sign-off's frozen check lists as an
   exception with this reason. An inverter between the stages restores the

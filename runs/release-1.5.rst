@@ -83,7 +83,7 @@ cell.
      - second work register, halfway along the die
    * - c38, c40 to c58 (every third), c68
      - 1 INVx4, 8 BUFx4
-     - the crossing to the register block, 900 um
+     - the crossing to the register block, about 510 um
    * - c68, c69, c72 to c74, beside the register block
      - 2 flops, 2 NAND2, 1 NOR2, 5 INVx1, 2 AOI21
      - synchronizer (clock pins moved to ``hclk`` leaf 1), address decode, ``ahb_hrdata[3]`` and ``[0]``
