@@ -24,12 +24,12 @@ LANE_VIEW ?=
 .PHONY: lane-synth top-synth top-revision-synth lane-eqcheck
 
 # LANE
-lane-synth: build/rast_lane/synth/rast_lane.v
+lane-synth: $(LANE)/synth/rast_lane.v
 
-build/rast_lane/synth/rast_lane.v: tools/synth.tcl flow/tied_pins.py constraints/rast_lane.func.sdc $(LANE_RTL)
+$(LANE)/synth/rast_lane.v: tools/synth.tcl flow/tied_pins.py $(LANE_SDC) $(LANE_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	env DESIGN=rast_lane SOURCES="$(LANE_RTL)" SDC=constraints/rast_lane.func.sdc OUT=$(@D) \
+	env DESIGN=rast_lane SOURCES="$(LANE_RTL)" SDC=$(LANE_SDC) OUT=$(@D) DEFINES="$(GRADE_DEFINES)" \
 	  BASE_DONT_USE="$(SYNTH_DONT_USE)" \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
@@ -40,8 +40,8 @@ build/rast_lane/synth/rast_lane.v: tools/synth.tcl flow/tied_pins.py constraints
 # The blenders' products missed by 110 ps after the clock tree through chains of slow full-adder cells, which
 # the synthesis estimate had passed; the top maps its adders without them.
 TOP_DONT_USE ?= FAx1_ASAP7_75t_*
-top-synth: build/fanon_rast/synth/fanon_rast.v
-top-revision-synth: build/fanon_rast/revision/fanon_rast.v
+top-synth: $(TOP)/synth/fanon_rast.v
+top-revision-synth: $(TOP)/revision/fanon_rast.v
 
 ifeq ($(LANE_VIEW),)
 TOP_SOURCES := $(TOP_RTL) $(wildcard rtl/lane/*.v)
@@ -54,7 +54,7 @@ endif
 define top_synthesis
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	env DESIGN=fanon_rast SOURCES="$(1)" SDC=constraints/fanon_rast.func.sdc OUT=$(@D) $(TOP_SYNTH_ENV) \
+	env DESIGN=fanon_rast SOURCES="$(1)" SDC=$(TOP_SDC) OUT=$(@D) DEFINES="$(2)" $(TOP_SYNTH_ENV) \
 	  BASE_DONT_USE="$(SYNTH_DONT_USE)" \
 	  THREADS=$(SYNTH_THREADS) EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
@@ -62,14 +62,20 @@ define top_synthesis
 	$(call tied_pins,$@,$(TOP_DONT_USE))
 endef
 
+ifeq ($(GRADE),)
 # The base layers are laid out from the base RTL (BASE_RTL), the metal revision's netlist from rtl/.
 TOP_BASE_SOURCES := $(addprefix $(BASE_RTL)/,$(TOP_SOURCES))
 
-build/fanon_rast/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_BASE_SOURCES) $(LANE_VIEW)
-	$(call top_synthesis,$(TOP_BASE_SOURCES))
+$(TOP)/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_BASE_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_BASE_SOURCES),)
 
-build/fanon_rast/revision/fanon_rast.v: tools/synth.tcl flow/tied_pins.py constraints/fanon_rast.func.sdc $(TOP_SOURCES) $(LANE_VIEW)
-	$(call top_synthesis,$(TOP_SOURCES))
+$(TOP)/revision/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_SOURCES),)
+else
+# A grade's top is laid out from rtl/ under the grade's define.
+$(TOP)/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_SOURCES),$(GRADE_DEFINES))
+endif
 
 # LANE EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder behind build/,
@@ -78,10 +84,10 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-lane-eqcheck: build/rast_lane/synth/rast_lane.v tools/eqcheck_lane.yaml
-	set -e; dir=$$(realpath -m build/rast_lane/eqcheck); \
+lane-eqcheck: $(LANE)/synth/rast_lane.v tools/eqcheck_lane.yaml
+	set -e; dir=$$(realpath -m $(LANE)/eqcheck); \
 	rm -rf $$dir; mkdir -p $$dir/in; \
-	gatesyn ref --top rast_lane $(addprefix --lib ,$(SYNTH_LIBS)) --findings $$dir/in/ref.findings \
+	gatesyn ref --top rast_lane $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -D ,$(GRADE_DEFINES)) --findings $$dir/in/ref.findings \
 	  -o $$dir/in/ref.v $(LANE_RTL); \
 	cp $< $$dir/in/rast_lane.v; \
 	cp -r $(<D)/stages $$dir/in/stages; \

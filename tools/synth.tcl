@@ -30,7 +30,14 @@ if {[info exists ::env(BLACKBOXES)]} {
         lappend boxes -blackbox $box
     }
 }
-read_rtl -top $design {*}$boxes {*}$::env(SOURCES)
+# The grade of a level is chosen by a define of its design description (DEFINES, NAME=VALUE words).
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $design {*}$boxes {*}$defines {*}$::env(SOURCES)
 
 # Registers keep their names and polarity, so that the RTL check of sign-off and eqcheck can pair them.
 set_register_policy keep
