@@ -5,8 +5,37 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := $(CURDIR)/flow
 THREADS ?= 8
 
+# GRADES
+# GRADE names the speed grade that a make call builds: empty for the 1.06 GHz design of release 1.5, 1200 for the
+# 1,200 MHz grade (make signoff-1200 and the other *-1200 targets below). A grade's levels keep the module names
+# rast_lane and fanon_rast; LANE_NAME and TOP_NAME name its configurations, constraints, build folders and
+# hand-off files, and GRADE_DEFINES its define, which the design descriptions give the simulators too.
+GRADE ?=
+ifeq ($(GRADE),)
+LANE_NAME := rast_lane
+TOP_NAME := fanon_rast
+GRADE_DEFINES :=
+else ifeq ($(GRADE),1200)
+LANE_NAME := rast_lane_1200
+TOP_NAME := fanon_rast_1200
+GRADE_DEFINES := FANON_GRADE_1200=1
+else
+$(error GRADE is empty or 1200)
+endif
+LANE := build/$(LANE_NAME)
+TOP := build/$(TOP_NAME)
+METAL := $(TOP)/metal
+# The top's last routed stage: the metal revision for the 1.06 GHz design, the ECO stage for the 1,200 MHz grade.
+ifeq ($(GRADE),)
+TOP_OUT := $(METAL)
+TOP_OUT_STAGE := top-metal
+else
+TOP_OUT := $(TOP)/eco
+TOP_OUT_STAGE := top-eco
+endif
+
 # The top is synthesized against the lane's slow timing view.
-LANE_VIEW ?= build/rast_lane/view/rast_lane_ss.lib
+LANE_VIEW ?= $(LANE)/view/rast_lane_ss.lib
 
 # BASE RTL
 # Release 1.5 is a metal revision of release 1.4.2: the base layers are laid out from the RTL frozen at
@@ -26,15 +55,22 @@ include tools/checks.mk
 STAGE := flow/stage.sh
 PYTHON_EXE ?= python3
 PICTURE := $(PYTHON_EXE)
-LANE := build/rast_lane
-TOP := build/fanon_rast
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
-LANE_SDC := constraints/rast_lane.func.sdc
+LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
 .PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
+
+# THE 1,200 MHz GRADE
+# Each target below makes its namesake for the grade's levels, rast_lane_1200 and fanon_rast_1200: make signoff-1200
+# builds both from their sources to GDS, runs the sign-off command on each and the own checks.
+GRADE_1200_TARGETS := $(addsuffix -1200,signoff handoff pictures lane top lane-final top-final lane-views bench \
+  lane-place top-place lane-signoff top-signoff)
+.PHONY: $(GRADE_1200_TARGETS)
+$(GRADE_1200_TARGETS):
+	$(MAKE) GRADE=1200 $(@:-1200=)
 
 # MODEL AND VECTORS
 model:
@@ -84,7 +120,7 @@ lane-final: lane-route
 	  $(PYTHON_EXE) flow/gds.py --def $(LANE)/route/rast_lane.def --top rast_lane --out $(LANE)/final/rast_lane.gds
 
 lane-signoff: lane-final
-	signoff run signoff/rast_lane.toml
+	signoff run signoff/$(LANE_NAME).toml
 
 lane-picture: lane-place
 	$(STAGE) $(LANE)/picture "$(LANE)/place/rast_lane.def flow/picture.py" \
@@ -93,12 +129,12 @@ lane-picture: lane-place
 # PICTURES
 # The committed pictures in runs/ are made by this target from the placed and routed layouts.
 pictures: lane-final top-final
-	$(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out runs/rast_lane_placed.png
-	$(PICTURE) flow/picture.py --def $(LANE)/route/rast_lane.def --out runs/rast_lane_routed.png
+	$(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out runs/$(LANE_NAME)_placed.png
+	$(PICTURE) flow/picture.py --def $(LANE)/route/rast_lane.def --out runs/$(LANE_NAME)_routed.png
 	$(PICTURE) flow/picture.py --def $(TOP)/place/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
-	  --out runs/fanon_rast_placed.png --width 2400
-	$(PICTURE) flow/picture.py --def $(METAL)/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
-	  --mark $(METAL)/used_spares.tsv --out runs/fanon_rast_routed.png --width 2400
+	  --out runs/$(TOP_NAME)_placed.png --width 2400
+	$(PICTURE) flow/picture.py --def $(TOP_OUT)/fanon_rast.def --lef $(LANE)/view/rast_lane.lef \
+	  $(if $(GRADE),,--mark $(METAL)/used_spares.tsv) --out runs/$(TOP_NAME)_routed.png --width 2400
 
 # FLOW CHECKS
 # Each check is also run once on a damaged input, where it must fail.
@@ -131,8 +167,8 @@ top: top-place
 SIGNOFF_FLAGS ?=
 signoff: lane-final lane-views top-final
 	status=0; \
-	signoff run signoff/rast_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fanon_rast.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LANE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j4 scan-check reset-check vt-check flat-timing model-agreement buffer-count || status=1; \
 	$(MAKE) ir-sum seam-nets bump-sources-check bump-currents spare-check || status=1; \
 	exit $$status
@@ -144,36 +180,44 @@ signoff: lane-final lane-views top-final
 HANDOFF := build/handoff
 HANDOFF_STA := sta -threads 2 -no_splash -exit
 
-top-abstract: top-metal
-	$(STAGE) $(TOP)/abstract "$(METAL)/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
-	  env IN=$(METAL) OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
+top-abstract: $(TOP_OUT_STAGE)
+	$(STAGE) $(TOP)/abstract "$(TOP_OUT)/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
+	  env IN=$(TOP_OUT) OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
 
 handoff: lane-final lane-views top-final top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rast_lane $(HANDOFF)/fanon_rast
-	cp $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib \
-	  $(LANE)/view/rast_lane_ff.lib $(LANE)/route/rast_lane.v $(HANDOFF)/rast_lane/
-	cp $(TOP)/final/fanon_rast.gds $(TOP)/abstract/fanon_rast.lef $(METAL)/fanon_rast.v $(HANDOFF)/fanon_rast/
-	cat $(METAL)/fanon_rast.v $(LANE)/route/rast_lane.v > $(HANDOFF)/fanon_rast/fanon_rast_with_lanes.v
+	rm -rf $(HANDOFF)/$(LANE_NAME) $(HANDOFF)/$(TOP_NAME)
+	mkdir -p $(HANDOFF)/$(LANE_NAME) $(HANDOFF)/$(TOP_NAME)
+	cp $(LANE)/final/rast_lane.gds $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME).gds
+	cp $(LANE)/view/rast_lane.lef $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME).lef
 	for corner in ss tt ff; do \
-	  cp $(LANE)/route/rast_lane.spef $(HANDOFF)/rast_lane/rast_lane_$$corner.spef; \
-	  cp $(METAL)/fanon_rast.spef $(HANDOFF)/fanon_rast/fanon_rast_$$corner.spef; \
+	  cp $(LANE)/view/rast_lane_$$corner.lib $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME)_$$corner.lib || exit 1; \
+	done
+	cp $(LANE)/route/rast_lane.v $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME).v
+	cp $(TOP)/final/fanon_rast.gds $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME).gds
+	cp $(TOP)/abstract/fanon_rast.lef $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME).lef
+	cp $(TOP_OUT)/fanon_rast.v $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME).v
+	cat $(TOP_OUT)/fanon_rast.v $(LANE)/route/rast_lane.v > $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME)_with_lanes.v
+	for corner in ss tt ff; do \
+	  cp $(LANE)/route/rast_lane.spef $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME)_$$corner.spef; \
+	  cp $(TOP_OUT)/fanon_rast.spef $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME)_$$corner.spef; \
 	done
 	for mode in func shift; do \
+	  lane_sdc=constraints/$(LANE_NAME).func.sdc; top_sdc=constraints/$(TOP_NAME).func.sdc; \
+	  if [ $$mode = shift ]; then lane_sdc=constraints/rast_lane.shift.sdc; top_sdc=constraints/fanon_rast.shift.sdc; fi; \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=rast_lane NETLIST=$(LANE)/route/rast_lane.v SPEF=$(LANE)/route/rast_lane.spef \
-	    SDC=constraints/rast_lane.$$mode.sdc OUT=$(HANDOFF)/rast_lane/rast_lane.$$mode.sdc \
-	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/rast_lane/sdc_$$mode.log 2>&1 || exit 1; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=fanon_rast NETLIST=$(METAL)/fanon_rast.v SPEF=$(METAL)/fanon_rast.spef \
-	    EXTRA_LIBS="$(TOP_LIBS)" SDC=constraints/fanon_rast.$$mode.sdc OUT=$(HANDOFF)/fanon_rast/fanon_rast.$$mode.sdc \
-	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/fanon_rast/sdc_$$mode.log 2>&1 || exit 1; \
+	    SDC=$$lane_sdc OUT=$(HANDOFF)/$(LANE_NAME)/$(LANE_NAME).$$mode.sdc \
+	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/$(LANE_NAME)/sdc_$$mode.log 2>&1 || exit 1; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=fanon_rast NETLIST=$(TOP_OUT)/fanon_rast.v SPEF=$(TOP_OUT)/fanon_rast.spef \
+	    EXTRA_LIBS="$(TOP_LIBS)" SDC=$$top_sdc OUT=$(HANDOFF)/$(TOP_NAME)/$(TOP_NAME).$$mode.sdc \
+	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF)/$(TOP_NAME)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	! grep -l '^Error' $(HANDOFF)/*/sdc_*.log
-	ls -l $(HANDOFF)/rast_lane $(HANDOFF)/fanon_rast
+	! grep -l '^Error' $(HANDOFF)/$(LANE_NAME)/sdc_*.log $(HANDOFF)/$(TOP_NAME)/sdc_*.log
+	ls -l $(HANDOFF)/$(LANE_NAME) $(HANDOFF)/$(TOP_NAME)
 
 # VERIFICATION
 bench:
-	signoff run signoff/rast_lane.toml --only lock,design,bench
-	signoff run signoff/fanon_rast.toml --only lock,design,bench
+	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench
 
 # The lane's slot assertion must fire when a neighbour's result meets the lane's own.
 lane-slot-assert-fails:
@@ -200,7 +244,7 @@ lane-views: lane-route
 # TOP LAYOUT
 TOP_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/hold_swap.tcl
-TOP_SDC := constraints/fanon_rast.func.sdc
+TOP_SDC := constraints/$(TOP_NAME).func.sdc
 TOP_NETLIST ?= $(TOP)/synth/fanon_rast.v
 TOP_LEFS := $(LANE)/view/rast_lane.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 TOP_LIBS := $(LANE)/view/rast_lane_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -276,7 +320,6 @@ top-eco: top-eco1
 # The routed base takes the revision's logic on spare cells, in metal alone (flow/fanon_rast/metal_eco.tcl): no
 # cell is added, moved or resized. The revision's netlist is synthesized from rtl/ for the equivalence checks,
 # and its registers that the base lacks must be the ones the stage builds.
-METAL := $(TOP)/metal
 
 top-metal: top-eco top-revision-synth
 	$(STAGE) $(METAL) "$(TOP)/eco/fanon_rast.odb $(TOP)/synth/registers.tsv $(TOP)/revision/registers.tsv $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/fanon_rast/metal_eco.tcl" \
@@ -284,12 +327,12 @@ top-metal: top-eco top-revision-synth
 	  BASE_REGISTERS=$(TOP)/synth/registers.tsv REVISION_REGISTERS=$(TOP)/revision/registers.tsv \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/fanon_rast/metal_eco.tcl
 
-top-final: top-metal lane-final
-	$(STAGE) $(TOP)/final "$(METAL)/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
-	  $(PYTHON_EXE) flow/gds.py --def $(METAL)/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
+top-final: $(TOP_OUT_STAGE) lane-final
+	$(STAGE) $(TOP)/final "$(TOP_OUT)/fanon_rast.def $(LANE)/final/rast_lane.gds $(LANE)/view/rast_lane.lef flow/gds.py" \
+	  $(PYTHON_EXE) flow/gds.py --def $(TOP_OUT)/fanon_rast.def --top fanon_rast --out $(TOP)/final/fanon_rast.gds \
 	  --lef $(LANE)/view/rast_lane.lef --gds $(LANE)/final/rast_lane.gds --blackbox fakeregfile_64x64
 
 top-signoff: top-final
-	signoff run signoff/fanon_rast.toml
+	signoff run signoff/$(TOP_NAME).toml
 include flow/checks.mk
 include flow/analysis.mk
