@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 8660
