@@ -63,11 +63,10 @@ define top_synthesis
 endef
 
 ifeq ($(GRADE),)
-# The base layers are laid out from the base RTL (BASE_RTL), the metal revision's netlist from rtl/.
-TOP_BASE_SOURCES := $(addprefix $(BASE_RTL)/,$(TOP_SOURCES))
-
-$(TOP)/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_BASE_SOURCES) $(LANE_VIEW)
-	$(call top_synthesis,$(TOP_BASE_SOURCES),)
+# The base layers are laid out from rtl/ under the base define (BASE_DEFINES), the metal revision's netlist from
+# rtl/ without it.
+$(TOP)/synth/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_SOURCES) $(LANE_VIEW)
+	$(call top_synthesis,$(TOP_SOURCES),$(BASE_DEFINES))
 
 $(TOP)/revision/fanon_rast.v: tools/synth.tcl flow/tied_pins.py $(TOP_SDC) $(TOP_SOURCES) $(LANE_VIEW)
 	$(call top_synthesis,$(TOP_SOURCES),)
