@@ -38,15 +38,10 @@ endif
 LANE_VIEW ?= $(LANE)/view/rast_lane_ss.lib
 
 # BASE RTL
-# Release 1.5 is a metal revision of release 1.4.2: the base layers are laid out from the RTL frozen at
-# BASE_RTL_COMMIT, written out of the repository's history, and the metal revision changes them in metal alone.
-BASE_RTL_COMMIT := 962f0ea
-BASE_RTL := build/base_rtl
-
-$(BASE_RTL)/%.v:
-	mkdir -p $(@D)
-	git show $(BASE_RTL_COMMIT):$*.v > $@.part
-	mv $@.part $@
+# Release 1.5 is a metal revision of release 1.4.2, which changes the base layers in metal alone. The base layers
+# are laid out from rtl/ with the define FANON_BASE, which selects release 1.4.2's RTL in the top files that the
+# revision changed.
+BASE_DEFINES := FANON_BASE=1
 
 include tools/synth.mk
 include tools/layout.mk

@@ -22,8 +22,12 @@ module ahb_regs (
 
     input  wire        stream_error,
     input  wire        compute_in_reset,
+`ifdef FANON_BASE  // release 1.4.2 base layers
+    input  wire [15:0] tile_count_gray
+`else
     input  wire [15:0] tile_count_gray,
     input  wire        slice_busy
+`endif
 );
 
     localparam [2:0] ADDR_ID = 3'd0;
@@ -33,7 +37,11 @@ module ahb_regs (
     localparam [2:0] ADDR_TILES = 3'd4;
 
     // {part code "FR", base layer revision, metal revision}
+`ifdef FANON_BASE
+    localparam [31:0] ID_VALUE = 32'h4652_0100;
+`else
     localparam [31:0] ID_VALUE = 32'h4652_0101;
+`endif
 
     assign ahb_hreadyout = 1'b1;
     assign ahb_hresp = 1'b0;
@@ -151,6 +159,7 @@ module ahb_regs (
         .data_out({in_reset_seen, error_seen, tiles_gray_seen})
     );
 
+`ifndef FANON_BASE
     wire busy_seen;
 
     sync_2ff #(
@@ -160,6 +169,7 @@ module ahb_regs (
         .data_in(slice_busy),
         .data_out(busy_seen)
     );
+`endif
 
     reg [15:0] tiles_binary;
     reg [15:0] tiles_decoded;
@@ -185,7 +195,11 @@ module ahb_regs (
             ADDR_CLEAR_BA:
                 ahb_hrdata = clear_ba;
             ADDR_STATUS:
+`ifdef FANON_BASE
+                ahb_hrdata = {29'd0, commit_waiting | cfg_req, in_reset_seen, error_seen};
+`else
                 ahb_hrdata = {28'd0, ~busy_seen, commit_waiting | cfg_req, in_reset_seen, error_seen};
+`endif
             ADDR_TILES:
                 ahb_hrdata = {16'd0, tiles_binary};
             default:

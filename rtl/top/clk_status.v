@@ -4,11 +4,17 @@ module clk_status (
     input  wire        rst_n,          // synchronized
     input  wire        error_set,
     input  wire        tile_resolved,
+`ifndef FANON_BASE  // release 1.5 metal revision
     input  wire        work_held,
+`endif
     output reg         stream_error,
     output reg         compute_in_reset,
+`ifdef FANON_BASE  // release 1.4.2 base layers
+    output reg  [15:0] tile_count_gray
+`else
     output reg  [15:0] tile_count_gray,
     output reg         slice_busy
+`endif
 );
 
     reg  [15:0] tile_count;
@@ -19,6 +25,7 @@ module clk_status (
         compute_in_reset <= ~rst_n;
     end
 
+`ifndef FANON_BASE
     // Registered twice, so that the path to the register block can be split across the die. Not reset: the
     // inputs are, so both read 0 from the third edge of the reset.
     reg work_seen;
@@ -27,6 +34,7 @@ module clk_status (
         work_seen <= work_held;
         slice_busy <= work_seen;
     end
+`endif
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -70,9 +70,11 @@ module fanon_rast #(
     wire        stream_error;
     wire        compute_in_reset;
     wire [15:0] tile_count_gray;
+`ifndef FANON_BASE  // release 1.5 metal revision
     wire        ingress_holding;
     wire        tiles_held;
     wire        slice_busy;
+`endif
 
     ahb_regs u_regs (
         .hclk             (hclk),
@@ -94,8 +96,12 @@ module fanon_rast #(
         .cfg_request      (cfg_request),
         .stream_error     (stream_error),
         .compute_in_reset (compute_in_reset),
+`ifdef FANON_BASE  // release 1.4.2 base layers
+        .tile_count_gray  (tile_count_gray)
+`else
         .tile_count_gray  (tile_count_gray),
         .slice_busy       (slice_busy)
+`endif
     );
 
     config_receiver u_config (
@@ -116,11 +122,17 @@ module fanon_rast #(
         .rst_n            (core_rst_n),
         .error_set        (error_set),
         .tile_resolved    (tile_resolved),
+`ifndef FANON_BASE
         .work_held        (ingress_holding | tiles_held),
+`endif
         .stream_error     (stream_error),
         .compute_in_reset (compute_in_reset),
+`ifdef FANON_BASE
+        .tile_count_gray  (tile_count_gray)
+`else
         .tile_count_gray  (tile_count_gray),
         .slice_busy       (slice_busy)
+`endif
     );
 
     // INGRESS AND DISPATCH
@@ -145,8 +157,12 @@ module fanon_rast #(
         .tri_beat0   (tri_beat0),
         .tri_beat1   (tri_beat1),
         .tri_last    (tri_last),
+`ifdef FANON_BASE
+        .error_set   (error_set)
+`else
         .error_set   (error_set),
         .holding     (ingress_holding)
+`endif
     );
 
     wire         row_vin_valid [0:1];
@@ -183,8 +199,12 @@ module fanon_rast #(
         .credit_take_valid    (credit_take_valid),
         .credit_take_buffer   (credit_take_buffer),
         .credit_return_valid  (credit_return_valid),
+`ifdef FANON_BASE
+        .credit_return_buffer (credit_return_buffer)
+`else
         .credit_return_buffer (credit_return_buffer),
         .tiles_held           (tiles_held)
+`endif
     );
 
     // LANE ROWS

@@ -26,9 +26,13 @@ module tile_dispatch #(
     output reg          credit_take_valid,
     output wire         credit_take_buffer,
     input  wire         credit_return_valid,
+`ifdef FANON_BASE  // release 1.4.2 base layers
+    input  wire         credit_return_buffer
+`else
     input  wire         credit_return_buffer,
 
     output wire         tiles_held     // a buffer credit is out: a tile is between its first job and its return
+`endif
 );
 
     localparam integer ROW_LANES = LANES / 2;
@@ -304,7 +308,9 @@ module tile_dispatch #(
         end
     end
 
+`ifndef FANON_BASE
     assign tiles_held = ~(credit[0] & credit[1]);
+`endif
 
     // JOB REGISTER
     reg         job_valid;

@@ -17,8 +17,12 @@ module tri_ingress (
     output wire [255:0] tri_beat1,
     output wire         tri_last,
 
+`ifdef FANON_BASE  // release 1.4.2 base layers
+    output reg          error_set
+`else
     output reg          error_set,
     output wire         holding       // a beat, a triangle or an open tile is held
+`endif
 );
 
     // Only bits 181:0, the first-beat mark and tlast are kept. Reserved bits are
@@ -171,6 +175,7 @@ module tri_ingress (
 
     wire [ENTRY_BITS-1:0] head = entry[read_slot];
 
+`ifndef FANON_BASE
     // OPEN TILE
     // A tile is open from its first accepted triangle until the triangle with tri_tlast. Tracked where triangles
     // enter the queue: a triangle without tlast opens the tile (or keeps it open), one with tlast closes it.
@@ -184,6 +189,7 @@ module tri_ingress (
     end
 
     assign holding = main_valid | skid_valid | expect_second | (count != 2'd0) | stream_tile_open;
+`endif
 
     assign tri_valid = (count != 2'd0);
     assign tri_beat0 = {1'b1, 73'd0, head[181:0]};
