@@ -251,9 +251,12 @@ top-floorplan: top-synth
 	$(STAGE) $(TOP)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/floorplan.tcl flow/fanon_rast/pins.tcl flow/fanon_rast/pdn.tcl" \
 	  env NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) OUT=$(TOP)/floorplan $(TOP_ENV) $(PNR) flow/fanon_rast/floorplan.tcl
 
+# The grade's west scan chains start at the flop nearest to their heads (flow/fanon_rast/place.tcl).
+TOP_PLACE_ENV := $(if $(GRADE),SCAN_NEAR_HEADS=1)
+
 top-place: top-floorplan
 	$(STAGE) $(TOP)/place "$(TOP)/floorplan/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/place.tcl" \
-	  env IN=$(TOP)/floorplan SDC=$(TOP_SDC) OUT=$(TOP)/place $(TOP_ENV) $(PNR) flow/fanon_rast/place.tcl
+	  env IN=$(TOP)/floorplan SDC=$(TOP_SDC) OUT=$(TOP)/place $(TOP_ENV) $(TOP_PLACE_ENV) $(PNR) flow/fanon_rast/place.tcl
 
 top-picture: top-place
 	$(STAGE) $(TOP)/picture "$(TOP)/place/fanon_rast.def flow/picture.py" \

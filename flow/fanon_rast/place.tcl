@@ -127,9 +127,40 @@ foreach row {0 1} {
 set clk_flops [scan_flops $block clk]
 set hclk_flops [scan_flops $block hclk]
 set total [expr {[llength $clk_flops] + [llength $hclk_flops]}]
+
+# A west chain's head leaves a lockup latch of the lane in the middle of its row, which has half a period to the
+# first flop. At 0.833 ns the hop to a share of flops east of the lanes missed by 29 ps in the trial placement, so
+# with SCAN_NEAR_HEADS each west chain first takes the clk flop nearest to its head pin, in the channel.
+set near_heads {}
+if {[info exists ::env(SCAN_NEAR_HEADS)]} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set pin [lane_scan_pin $block [expr {$chain / 2}] 3 "scan_out\[[expr {$chain % 2}]\]"]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest -1
+    set best 0
+    set index 0
+    foreach inst $clk_flops {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $index
+        set best $distance
+      }
+      incr index
+    }
+    dict set near_heads $chain [lindex $clk_flops $nearest]
+    puts [format "SCAN chain %d starts at %s, %.1f um from its head" $chain [[lindex $clk_flops $nearest] getName] \
+      [ord::dbu_to_microns $best]]
+    set clk_flops [lreplace $clk_flops $nearest $nearest]
+  }
+}
+
 set start 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set share [expr {($total * ($chain + 1)) / 8 - ($total * $chain) / 8}]
+  if {[dict exists $near_heads $chain]} {
+    incr share -1
+  }
   if {$chain == 7} {
     set share [expr {[llength $clk_flops] - $start}]
     set tail [odb::dbNet_create $block "scan_head_hclk"]
@@ -143,6 +174,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   # The west chains come from the middle of the rows, east of their flops, and run west from there.
   if {$chain < 4} {
     set members [lreverse $members]
+  }
+  if {[dict exists $near_heads $chain]} {
+    set members [linsert $members 0 [dict get $near_heads $chain]]
   }
   stitch_segment $block $name [dict get $scan_heads $chain] $members clk $tail
 }
