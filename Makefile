@@ -53,7 +53,7 @@ PICTURE := $(PYTHON_EXE)
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
-.PHONY: all signoff handoff pictures top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -61,7 +61,7 @@ all: lane top
 # THE 1,200 MHz GRADE
 # Each target below makes its namesake for the grade's levels, rast_lane_1200 and fanon_rast_1200: make signoff-1200
 # builds both from their sources to GDS, runs the sign-off command on each and the own checks.
-GRADE_1200_TARGETS := $(addsuffix -1200,signoff handoff pictures lane top lane-final top-final lane-views bench \
+GRADE_1200_TARGETS := $(addsuffix -1200,signoff handoff pictures path-classes lane top lane-final top-final lane-views bench \
   lane-place top-place lane-signoff top-signoff)
 .PHONY: $(GRADE_1200_TARGETS)
 $(GRADE_1200_TARGETS):
@@ -120,6 +120,19 @@ lane-signoff: lane-final
 lane-picture: lane-place
 	$(STAGE) $(LANE)/picture "$(LANE)/place/rast_lane.def flow/picture.py" \
 	  $(PICTURE) flow/picture.py --def $(LANE)/place/rast_lane.def --out $(LANE)/picture/rast_lane.png
+
+# PLACED PATH CLASSES
+# The worst placed setup slack of each class of paths at SS, one path an endpoint, as the grade's trial read them.
+PATH_CLASSES := $(TOP)/path_classes
+
+path-classes: lane-place top-place
+	mkdir -p $(PATH_CLASSES)/lane $(PATH_CLASSES)/top
+	env IN=$(LANE)/place DESIGN=rast_lane SDC=$(LANE_SDC) OUT=$(PATH_CLASSES)/lane PATHS=4000 \
+	  $(PNR) flow/trial/path_summary.tcl > $(PATH_CLASSES)/lane/log 2>&1
+	env IN=$(TOP)/place DESIGN=fanon_rast SDC=$(TOP_SDC) OUT=$(PATH_CLASSES)/top PATHS=5000 $(TOP_ENV) \
+	  $(PNR) flow/trial/path_summary.tcl > $(PATH_CLASSES)/top/log 2>&1
+	python3 flow/trial/path_classes.py --level lane $(PATH_CLASSES)/lane/paths_max.txt
+	python3 flow/trial/path_classes.py --level top $(PATH_CLASSES)/top/paths_max.txt
 
 # PICTURES
 # The committed pictures in runs/ are made by this target from the placed and routed layouts.
