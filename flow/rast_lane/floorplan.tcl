@@ -26,7 +26,10 @@ set margin_x 1.728
 set margin_y 1.080
 set core_width [expr {sqrt($core_area * 1.5)}]
 set die_width [expr {ceil(($core_width + 2 * $margin_x) / $x_grid) * $x_grid}]
-set die_height [expr {ceil(($core_width / 1.5 + 2 * $margin_y) / $y_grid) * $y_grid}]
+# Row 0 of the top is mirrored about x, so the bus pins of both rows land on the top's M4 tracks (48 nm from
+# 12 nm) only if the die height is an odd multiple of 1.08 um. A height of 73.44 um put all 854 bus pins of the
+# 1,200 MHz grade's lanes half a track off.
+set die_height [expr {(2 * ceil(($core_width / 1.5 + 2 * $margin_y - $y_grid * 2) / ($y_grid * 4)) + 1) * $y_grid * 2}]
 puts [format "OUTLINE cells %.1f um2, flops %d, core target %.1f um2, die %.3f x %.3f um" \
   $cell_area $flops $core_area $die_width $die_height]
 
