@@ -2,20 +2,26 @@
 # A session that dies (out of memory, for one) leaves its first files behind; they must not pass for a result.
 .DELETE_ON_ERROR:
 
-# Inputs are copied first, since the flow rebuilds the routed databases in place.
-CHECK_RUN := build/own_checks
+# Inputs are copied first, since the flow rebuilds the routed databases in place. Each grade checks in a folder of
+# its own.
+CHECK_RUN := build/own_checks$(if $(GRADE),_$(GRADE))
 CHECK_INPUT := $(CHECK_RUN)/input
 CHECK_DAMAGED := $(CHECK_RUN)/damaged
 CHECK_STA := sta -threads 2 -no_splash -exit
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LANE_NETLIST=$(CHECK_INPUT)/rast_lane.v LANE_SPEF=$(CHECK_INPUT)/rast_lane.spef \
   TOP_NETLIST=$(CHECK_INPUT)/fanon_rast.v TOP_SPEF=$(CHECK_INPUT)/fanon_rast.spef
 ROUTED := $(LANE)/route/rast_lane.v $(LANE)/route/rast_lane.spef $(LANE)/route/rast_lane.def \
-  $(TOP)/metal/fanon_rast.v $(TOP)/metal/fanon_rast.spef $(TOP)/metal/fanon_rast.def
+  $(TOP_OUT)/fanon_rast.v $(TOP_OUT)/fanon_rast.spef $(TOP_OUT)/fanon_rast.def
 # The views are copied but not made prerequisites, since the main makefile would rebuild the lane for them.
 LANE_VIEWS := $(LANE)/view/rast_lane_ss.lib $(LANE)/view/rast_lane_tt.lib $(LANE)/view/rast_lane_ff.lib
 FLAT_SESSIONS := flat_func_SS flat_func_TT flat_func_FF flat_shift_SS flat_shift_TT flat_shift_FF
 VIEW_SESSIONS := view_func_SS view_func_TT view_func_FF view_shift_SS view_shift_TT view_shift_FF
 LANE_SESSIONS := lane_SS lane_TT lane_FF
+# The functional constraints are the grade's own, the shift constraints are shared.
+MODE_SDC_func := $(TOP_SDC)
+MODE_SDC_shift := constraints/fanon_rast.shift.sdc
+LANE_SIGNOFF := build/signoff/$(LANE_NAME)
+TOP_SIGNOFF := build/signoff/$(TOP_NAME)
 
 .PHONY: vt-check vt-check-fails ir-sum ir-sum-fails flat-timing flat-timing-fails model-agreement model-agreement-fails
 
@@ -37,7 +43,7 @@ vt-check-fails: $(CHECK_INPUT)/stamp
 
 # SUPPLY DROP THROUGH THE HIERARCHY
 ir-sum:
-	python3 flow/checks/ir_sum.py --lane build/signoff/rast_lane/report.json --top build/signoff/fanon_rast/report.json
+	python3 flow/checks/ir_sum.py --lane $(LANE_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
 
 ir-sum-fails:
 	mkdir -p $(CHECK_DAMAGED)
@@ -55,12 +61,12 @@ $(CHECK_RUN)/flat_%/figures.tsv: $(CHECK_INPUT)/stamp flow/checks/flat_timing.tc
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
 	  VIEW_PINS=$(CHECK_RUN)/view_$*/lane_pins.tsv VIEW_REFERENCES=$(CHECK_RUN)/view_$*/references.tsv \
-	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
+	  SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) $(CHECK_STA) flow/checks/flat_timing.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
 
 $(CHECK_RUN)/lane_%/clock_arrivals.tsv: $(CHECK_INPUT)/stamp flow/checks/lane_clock.tcl flow/kit_libs.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
-	env $(CHECK_ENV) CORNER=$* OUT=$(@D) SDC=constraints/rast_lane.func.sdc $(CHECK_STA) flow/checks/lane_clock.tcl > $(@D)/log 2>&1
+	env $(CHECK_ENV) CORNER=$* OUT=$(@D) SDC=$(LANE_SDC) $(CHECK_STA) flow/checks/lane_clock.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
 
 flat-timing: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS:%=$(CHECK_RUN)/%/clock_arrivals.tsv)
@@ -80,7 +86,7 @@ flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS
 	grep -v '^hclk_outside' $(CHECK_RUN)/view_func_SS/references.tsv > $(CHECK_DAMAGED)/timing/references/references.tsv
 	! env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/timing/references \
 	  VIEW_PINS=$(CHECK_RUN)/view_func_SS/lane_pins.tsv VIEW_REFERENCES=$(CHECK_DAMAGED)/timing/references/references.tsv \
-	  SDC=constraints/fanon_rast.func.sdc $(CHECK_STA) flow/checks/flat_timing.tcl > $(CHECK_DAMAGED)/timing/references/log 2>&1
+	  SDC=$(MODE_SDC_func) $(CHECK_STA) flow/checks/flat_timing.tcl > $(CHECK_DAMAGED)/timing/references/log 2>&1
 	grep -q '^Error.*no reference for hclk_outside' $(CHECK_DAMAGED)/timing/references/log
 	rm -rf $(CHECK_DAMAGED)/drivers && mkdir -p $(CHECK_DAMAGED)/drivers
 	cp -r $(FLAT_SESSIONS:%=$(CHECK_RUN)/%) $(LANE_SESSIONS:%=$(CHECK_RUN)/%) $(CHECK_DAMAGED)/drivers/
@@ -94,7 +100,7 @@ flat-timing-fails: $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv) $(LANE_SESSIONS
 $(CHECK_RUN)/view_%/lane_pins.tsv: $(CHECK_INPUT)/stamp flow/checks/view_timing.tcl flow/kit_libs.tcl flow/open_gates.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(CHECK_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
-	  SDC=constraints/fanon_rast.$(word 1,$(subst _, ,$*)).sdc \
+	  SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) \
 	  LANE_VIEW=$(CHECK_INPUT)/rast_lane_$(shell echo $(word 2,$(subst _, ,$*)) | tr A-Z a-z).lib \
 	  $(CHECK_STA) flow/checks/view_timing.tcl > $(@D)/log 2>&1
 	! grep -q '^Error' $(@D)/log
@@ -106,7 +112,7 @@ model-agreement: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SESSIONS
 model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SESSIONS:%=$(CHECK_RUN)/%/figures.tsv)
 	rm -rf $(CHECK_DAMAGED)/agreement && mkdir -p $(CHECK_DAMAGED)/agreement/view_func_SS
 	cp -r $(FLAT_SESSIONS:%=$(CHECK_RUN)/%) $(patsubst %,$(CHECK_RUN)/%,$(filter-out view_func_SS,$(VIEW_SESSIONS))) $(CHECK_DAMAGED)/agreement/
-	env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/agreement/view_func_SS SDC=constraints/fanon_rast.func.sdc \
+	env $(CHECK_ENV) MODE=func CORNER=SS OUT=$(CHECK_DAMAGED)/agreement/view_func_SS SDC=$(MODE_SDC_func) \
 	  LANE_VIEW=$(CHECK_INPUT)/rast_lane_ff.lib $(CHECK_STA) flow/checks/view_timing.tcl > $(CHECK_DAMAGED)/agreement/view_func_SS/log 2>&1
 	! python3 flow/checks/hierarchy_timing.py agreement --run $(CHECK_DAMAGED)/agreement
 
@@ -114,7 +120,12 @@ model-agreement-fails: $(VIEW_SESSIONS:%=$(CHECK_RUN)/%/lane_pins.tsv) $(FLAT_SE
 # The census of added buffers, inverters and other cells, by class and by the stage that added them.
 BUFFER_RUN := $(CHECK_RUN)/buffers
 LANE_STAGES := floorplan place cts route
-TOP_STAGES := floorplan place cts lane_clock route eco1 eco metal
+# The grade has no metal revision, so its last top stage is the ECO.
+TOP_STAGES := floorplan place cts lane_clock route eco1 eco $(if $(GRADE),,metal)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+stage_list = $(subst $(space),$(comma),$(strip $(1)))
 
 .PHONY: buffer-count buffer-count-fails
 
@@ -131,9 +142,9 @@ buffer-count:
 	  cp $(TOP)/$$stage/log $(BUFFER_RUN)/input/fanon_rast.$$stage.log || exit 1; \
 	done
 	python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/input \
-	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/out
+	  --stages $(call stage_list,$(LANE_STAGES)) --out $(BUFFER_RUN)/out
 	python3 flow/checks/buffer_count.py --level fanon_rast --input $(BUFFER_RUN)/input \
-	  --stages floorplan,place,cts,lane_clock,route,eco1,eco,metal --out $(BUFFER_RUN)/out \
+	  --stages $(call stage_list,$(TOP_STAGES)) --out $(BUFFER_RUN)/out \
 	  $(if $(TOP_USED_SPARES),--used $(TOP_USED_SPARES))
 
 # The lane's routed DEF loses its last lines, so the census must fail.
@@ -142,39 +153,44 @@ buffer-count-fails:
 	cp $(BUFFER_RUN)/input/rast_lane.* $(BUFFER_RUN)/damaged/
 	head -c 20000000 $(BUFFER_RUN)/input/rast_lane.route.def > $(BUFFER_RUN)/damaged/rast_lane.route.def
 	! python3 flow/checks/buffer_count.py --level rast_lane --input $(BUFFER_RUN)/damaged \
-	  --stages floorplan,place,cts,route --out $(BUFFER_RUN)/damaged/out
+	  --stages $(call stage_list,$(LANE_STAGES)) --out $(BUFFER_RUN)/damaged/out
 
 # SEAM NETS
 # The sign-off's parasitics row stands only while its unannotated nets are exactly the abutted seams.
 .PHONY: seam-nets seam-nets-fails
 
 seam-nets: $(CHECK_INPUT)/stamp
-	python3 flow/checks/seam_nets.py --def $(CHECK_INPUT)/fanon_rast.def --report build/signoff/fanon_rast/report.json
+	python3 flow/checks/seam_nets.py --def $(CHECK_INPUT)/fanon_rast.def --report $(TOP_SIGNOFF)/report.json
 
 # A report that counts one net more than the seams hold, and a seam net that carries a wire, must both fail.
 seam-nets-fails: $(CHECK_INPUT)/stamp
 	mkdir -p $(CHECK_DAMAGED)
 	sed -e 's/"\([0-9]*\) of \([0-9]*\) loaded nets have no/"5587 of \2 loaded nets have no/' \
-	  build/signoff/fanon_rast/report.json > $(CHECK_DAMAGED)/seam_report.json
+	  $(TOP_SIGNOFF)/report.json > $(CHECK_DAMAGED)/seam_report.json
 	! python3 flow/checks/seam_nets.py --def $(CHECK_INPUT)/fanon_rast.def --report $(CHECK_DAMAGED)/seam_report.json
 	awk '!done && /u_lane rout_valid \) \+ USE SIGNAL ;$$/ { sub(/ ;$$/, " + ROUTED M4 ( 0 0 ) ( 10 * ) ;"); done = 1 } { print }' \
 	  $(CHECK_INPUT)/fanon_rast.def > $(CHECK_DAMAGED)/seam_wired.def
 	! cmp -s $(CHECK_INPUT)/fanon_rast.def $(CHECK_DAMAGED)/seam_wired.def
-	! python3 flow/checks/seam_nets.py --def $(CHECK_DAMAGED)/seam_wired.def --report build/signoff/fanon_rast/report.json
+	! python3 flow/checks/seam_nets.py --def $(CHECK_DAMAGED)/seam_wired.def --report $(TOP_SIGNOFF)/report.json
 
 # BUMP FEEDS
-# The top's IR check feeds each rail at the points in signoff/fanon_rast.bumps.toml. They are written again from the
-# routed layout and must be the same, or the check fed straps that no longer lie under the bumps.
+# The top's IR check feeds each rail at the points in its bump file (signoff/fanon_rast.bumps.toml for the 1.06 GHz
+# design). They are written again from the routed layout and must be the same, or the check fed straps that no
+# longer lie under the bumps. The 1,200 MHz grade's top has an outline of its own, and its array is centred on it
+# at the specification's pitch.
+BUMPS := signoff/$(TOP_NAME).bumps.toml
+BUMP_ARRAY := $(if $(GRADE),--centred)
+
 .PHONY: bump-sources bump-sources-check bump-sources-fails
 
-bump-sources: $(TOP)/metal/fanon_rast.def
-	python3 flow/fanon_rast/bump_sources.py --def $< --out signoff/fanon_rast.bumps.toml --table $(TOP)/metal/bumps.tsv
+bump-sources: $(TOP_OUT)/fanon_rast.def
+	python3 flow/fanon_rast/bump_sources.py --def $< $(BUMP_ARRAY) --out $(BUMPS) --table $(TOP_OUT)/bumps.tsv
 
 bump-sources-check: $(CHECK_INPUT)/stamp
 	mkdir -p $(CHECK_RUN)/bumps
-	python3 flow/fanon_rast/bump_sources.py --def $(CHECK_INPUT)/fanon_rast.def --out $(CHECK_RUN)/bumps/bumps.toml \
+	python3 flow/fanon_rast/bump_sources.py --def $(CHECK_INPUT)/fanon_rast.def $(BUMP_ARRAY) --out $(CHECK_RUN)/bumps/bumps.toml \
 	  --table $(CHECK_RUN)/bumps/bumps.tsv
-	cmp signoff/fanon_rast.bumps.toml $(CHECK_RUN)/bumps/bumps.toml
+	cmp $(BUMPS) $(CHECK_RUN)/bumps/bumps.toml
 
 # The damaged layout has its M9 straps moved 10.8 um east, so that the other rail lies under each bump.
 bump-sources-fails: $(CHECK_INPUT)/stamp
@@ -183,18 +199,19 @@ bump-sources-fails: $(CHECK_INPUT)/stamp
 	  special && / M9 / { for (i = 1; i <= NF; i++) if ($$i == "STRIPE") { $$(i + 2) += 10800; \
 	  if ($$(i + 6) != "*") $$(i + 6) += 10800 } } { print }' \
 	  $(CHECK_INPUT)/fanon_rast.def > $(CHECK_DAMAGED)/bumps/fanon_rast.def
-	python3 flow/fanon_rast/bump_sources.py --def $(CHECK_DAMAGED)/bumps/fanon_rast.def \
+	python3 flow/fanon_rast/bump_sources.py --def $(CHECK_DAMAGED)/bumps/fanon_rast.def $(BUMP_ARRAY) \
 	  --out $(CHECK_DAMAGED)/bumps/bumps.toml
-	! cmp -s signoff/fanon_rast.bumps.toml $(CHECK_DAMAGED)/bumps/bumps.toml
+	! cmp -s $(BUMPS) $(CHECK_DAMAGED)/bumps/bumps.toml
 
 # BUMP CURRENTS
 # The current out of each bump and the worst M8 and M9 segment, from the current files of the top's IR check.
+# The grade's bumps are placed again from the outline of the DEF that its sign-off read.
 .PHONY: bump-currents bump-currents-fails
-TOP_SIGNOFF := build/signoff/fanon_rast
+BUMP_OUTLINE := $(if $(GRADE),--centred-on $(TOP_OUT)/fanon_rast.def)
 
 bump-currents:
 	mkdir -p $(CHECK_RUN)/bumps
-	python3 flow/checks/bump_currents.py --ir $(TOP_SIGNOFF)/ir --sources signoff/fanon_rast.bumps.toml \
+	python3 flow/checks/bump_currents.py --ir $(TOP_SIGNOFF)/ir --sources $(BUMPS) $(BUMP_OUTLINE) \
 	  --report $(TOP_SIGNOFF)/report.json --out $(CHECK_RUN)/bumps/currents.tsv
 
 # The damaged VSS current file loses all but its first 100,000 segments, so the bumps no longer carry the load.
@@ -202,7 +219,7 @@ bump-currents-fails:
 	rm -rf $(CHECK_DAMAGED)/currents && mkdir -p $(CHECK_DAMAGED)/currents
 	cp $(TOP_SIGNOFF)/ir/VDD.current.csv $(CHECK_DAMAGED)/currents/
 	head -n 100000 $(TOP_SIGNOFF)/ir/VSS.current.csv > $(CHECK_DAMAGED)/currents/VSS.current.csv
-	! python3 flow/checks/bump_currents.py --ir $(CHECK_DAMAGED)/currents --sources signoff/fanon_rast.bumps.toml \
+	! python3 flow/checks/bump_currents.py --ir $(CHECK_DAMAGED)/currents --sources $(BUMPS) $(BUMP_OUTLINE) \
 	  --report $(TOP_SIGNOFF)/report.json
 
 # SPARE CELLS
@@ -210,10 +227,10 @@ bump-currents-fails:
 # Each distance limit lies above the farthest logic cell of the first layouts with spares: 15.4 um in the lane,
 # half a grid cell, and 25.0 um in the top, at its north edge above the last row of clusters.
 # A metal revision names the spares it connects in TOP_USED_SPARES, and the top's netlist and DEF in CHECK_INPUT
-# must then be that revision's.
+# must then be that revision's. The 1,200 MHz grade has no metal revision and uses no spare.
 LANE_SPARE_CLUSTERS := 32
 TOP_SPARE_CLUSTERS := 75
-TOP_USED_SPARES ?= $(TOP)/metal/used_spares.tsv
+TOP_USED_SPARES ?= $(if $(GRADE),,$(METAL)/used_spares.tsv)
 SPARE_RUN := $(CHECK_RUN)/spares
 SPARE_DAMAGED := $(CHECK_DAMAGED)/spares
 SPARE_LANE := python3 flow/checks/spare_cells.py --level rast_lane --clusters $(LANE_SPARE_CLUSTERS) --max-distance 20

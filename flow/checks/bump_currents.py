@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--report", required=True, help="the same run's report.json, for its power")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the power corner")
     parser.add_argument("--out", help="table to write")
+    parser.add_argument("--centred-on", metavar="DEF",
+                        help="sources written for the array centred on this DEF's die area (bump_sources.py --centred)")
     args = parser.parse_args()
 
     try:
@@ -98,6 +100,13 @@ def main():
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: {args.sources}: {error}")
         return 1
+    array = bump_sources.SPECIFIED
+    if args.centred_on:
+        try:
+            array = bump_sources.centred_array(bump_sources.PITCH, bump_sources.read_outline(args.centred_on))
+        except (OSError, ValueError) as error:
+            print(f"FAIL: {error}")
+            return 1
     try:
         with open(args.report) as handle:
             power_mw = float(json.load(handle)["figures"]["power_mw"])
@@ -108,7 +117,7 @@ def main():
     lines = ["rail\tcolumn\trow\tx_um\ty_um\tcurrent_mA"]
     failed = False
     for rail in ("VDD", "VSS"):
-        bumps = [bump for bump in bump_sources.bumps() if bump[4] == rail]
+        bumps = [bump for bump in bump_sources.bumps(array) if bump[4] == rail]
         try:
             carried, worst = read_rail(os.path.join(args.ir, f"{rail}.current.csv"), points[rail], bumps)
         except (OSError, ValueError) as error:

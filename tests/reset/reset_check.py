@@ -13,11 +13,14 @@ def main():
     parser = argparse.ArgumentParser(description="Run the four-state reset bench of the top RTL.")
     parser.add_argument("--simulator", required=True, help="wrapper that runs the simulator")
     parser.add_argument("--work", default="build/reset_sim")
+    parser.add_argument("--design", default="designs/fanon_rast.json",
+                        help="design description of the top, whose files and defines are simulated")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "designs/fanon_rast.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
+    defines = design.get("defines", [])
     files = [ROOT / name for name in design["files"]]
     for replacement in args.replace:
         replacement = Path(replacement).resolve()
@@ -31,13 +34,16 @@ def main():
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / "fanon_rast_reset.f"
-    file_list.write_text("\n".join(str(name) for name in files) + "\n")
+    file_list.write_text("".join(f"+define+{define}\n" for define in defines)
+                         + "\n".join(str(name) for name in files) + "\n")
 
     log = work / "fanon_rast_reset.log"
     with open(log, "w") as handle:
         status = subprocess.run([str(Path(args.simulator).resolve()), "fanon_rast_reset_tb", str(file_list)],
                                 stdout=handle, stderr=subprocess.STDOUT, cwd=work).returncode
     text = log.read_text()
+    if defines:
+        print(f"defines: {' '.join(defines)}")
     for line in text.splitlines():
         if line.startswith("reset: "):
             print(line[len("reset: "):])
