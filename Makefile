@@ -84,9 +84,13 @@ lanes:
 # LANE
 lane: lane-place
 
+# The grade's lanes have their scan inputs at the west end and their scan outputs at the east end of the south edge
+# (flow/rast_lane/pins.tcl).
+LANE_FLOORPLAN_ENV := $(if $(GRADE),SCAN_PINS_AT_ENDS=1)
+
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE)/floorplan "$(LANE)/synth/rast_lane.v $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/floorplan.tcl flow/rast_lane/pins.tcl flow/rast_lane/pdn.tcl" \
-	  env NETLIST=$(LANE)/synth/rast_lane.v SDC=$(LANE_SDC) OUT=$(LANE)/floorplan $(PNR) flow/rast_lane/floorplan.tcl
+	  env NETLIST=$(LANE)/synth/rast_lane.v SDC=$(LANE_SDC) OUT=$(LANE)/floorplan $(LANE_FLOORPLAN_ENV) $(PNR) flow/rast_lane/floorplan.tcl
 
 lane-place: lane-floorplan
 	$(STAGE) $(LANE)/place "$(LANE)/floorplan/rast_lane.odb $(LANE_SDC) $(LANE_SCRIPTS) flow/rast_lane/place.tcl" \

@@ -44,6 +44,20 @@ set south_pins [list strap_row "strap_col\[0\]" "strap_col\[1\]" "strap_col\[2\]
 set spacing 2.7
 set start_x [expr {$die_width / 2.0 - $spacing * 5}]
 set index 0
+# With SCAN_PINS_AT_ENDS the scan inputs stand at the west end and the scan outputs at the east end, so that the
+# half-period hop from a lane's lockup latch to its east neighbour's first flop has no wire across the lane: at
+# 0.833 ns that wire's 65 ps of buffers took the hop 16 ps over after the top's clock tree.
+set scan_ends [info exists ::env(SCAN_PINS_AT_ENDS)]
+if {$scan_ends} {
+  set south_pins [lrange $south_pins 0 end-4]
+  set scan_x [list "scan_in\[0\]" $spacing "scan_in\[1\]" [expr {2 * $spacing}] \
+    "scan_out\[0\]" [expr {$die_width - 2 * $spacing}] "scan_out\[1\]" [expr {$die_width - $spacing}]]
+  foreach {pin x} $scan_x {
+    set x [expr {$m3_offset + round(($x - $m3_offset) / $m3_pitch) * $m3_pitch}]
+    place_pin -pin_name $pin -layer M3 \
+      -location [list $x [expr {$pin_depth / 2}]] -pin_size [list $m3_width $pin_depth]
+  }
+}
 foreach pin $south_pins {
   set x [expr {$start_x + $index * $spacing}]
   set x [expr {$m3_offset + round(($x - $m3_offset) / $m3_pitch) * $m3_pitch}]
