@@ -129,6 +129,11 @@ def family(name):
     return (match.group(2), match.group(3)) if match else None
 
 
+def escaped(net):
+    """An escaped identifier ends at white space, so it keeps one before the closing parenthesis."""
+    return net + " " if net.startswith("\\") else net
+
+
 def parse_pins(text):
     pins = []
     for match in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", text):
@@ -214,8 +219,8 @@ def main():
         candidate, _, order = best
         new_output = cells[candidate][2]
         lines = [f"{indent}{candidate} {name}{'' if name.endswith(' ') else ' '}("]
-        lines += [f"    .{pin}({nets[index]})," for index, pin in enumerate(order)]
-        lines.append(f"    .{new_output}({net_of[output]})")
+        lines += [f"    .{pin}({escaped(nets[index])})," for index, pin in enumerate(order)]
+        lines.append(f"    .{new_output}({escaped(net_of[output])})")
         pieces.append(text[position:match.start()])
         pieces.append("\n".join(lines) + "\n  );")
         position = match.end()
