@@ -25,13 +25,14 @@ endif
 LANE := build/$(LANE_NAME)
 TOP := build/$(TOP_NAME)
 METAL := $(TOP)/metal
-# The top's last routed stage: the metal revision for the 1.06 GHz design, the ECO stage for the 1,200 MHz grade.
+# The top's last routed stage: the metal revision for the 1.06 GHz design, the port ECO stage for the 1,200 MHz
+# grade.
 ifeq ($(GRADE),)
 TOP_OUT := $(METAL)
 TOP_OUT_STAGE := top-metal
 else
-TOP_OUT := $(TOP)/eco
-TOP_OUT_STAGE := top-eco
+TOP_OUT := $(TOP)/port_eco
+TOP_OUT_STAGE := top-port-eco
 endif
 
 # The top is synthesized against the lane's slow timing view.
@@ -53,7 +54,7 @@ PICTURE := $(PYTHON_EXE)
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
-.PHONY: all signoff handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -61,7 +62,7 @@ all: lane top
 # THE 1,200 MHz GRADE
 # Each target below makes its namesake for the grade's levels, rast_lane_1200 and fanon_rast_1200: make signoff-1200
 # builds both from their sources to GDS, runs the sign-off command on each and the own checks.
-GRADE_1200_TARGETS := $(addsuffix -1200,signoff handoff pictures path-classes lane top lane-final top-final lane-views bench \
+GRADE_1200_TARGETS := $(addsuffix -1200,signoff handoff pictures path-classes top-ir-placed lane top lane-final top-final lane-views bench \
   lane-place top-place lane-signoff top-signoff)
 .PHONY: $(GRADE_1200_TARGETS)
 $(GRADE_1200_TARGETS):
@@ -231,6 +232,19 @@ bench:
 	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench
 	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench
 
+# The grade's resolve queue against the 1.06 GHz queue: cycle by cycle in simulation, and an induction proof of
+# the two under a state mapping; each damaged copy must fail.
+.PHONY: resolve-check resolve-check-fails
+resolve-check:
+	sh tests/resolve/run.sh
+	sh tests/resolve/run.sh --prove
+
+resolve-check-fails:
+	for damage in slot last issue; do \
+	  ! sh tests/resolve/run.sh --damaged $$damage --cycles 200000 || exit 1; \
+	  ! sh tests/resolve/run.sh --prove --damaged $$damage || exit 1; \
+	done
+
 # The lane's slot assertion must fire when a neighbour's result meets the lane's own.
 lane-slot-assert-fails:
 	sh tests/lane/slot_assert_fails.sh
@@ -330,6 +344,16 @@ top-eco: top-eco1
 	$(STAGE) $(TOP)/eco "$(TOP)/eco1/fanon_rast.odb $(TOP)/eco1/fanon_rast.spef $(ECO_INPUTS)" \
 	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco TRUNK_BALANCE=1 $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
+
+# PORT HOLD BY CORNER
+# The grade's res_tready stem loses the hold buffers that the flow's two-corner sessions put on it, as far as hold
+# at FF in both modes, read the way sign-off reads it with one corner loaded, stays at 15 ps or more
+# (flow/fanon_rast/port_eco.tcl).
+top-port-eco: top-eco
+	$(STAGE) $(TOP)/port_eco "$(TOP)/eco/fanon_rast.odb $(TOP)/eco/fanon_rast.spef $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/open_gates.tcl flow/fanon_rast/port_eco.tcl" \
+	  env IN=$(TOP)/eco OUT=$(TOP)/port_eco DESIGN=fanon_rast LIB_CORNER=FF SDC=$(TOP_SDC) \
+	  SHIFT_SDC=constraints/fanon_rast.shift.sdc PORT_ECO_PORTS=res_tready PORT_HOLD_MARGIN=15 \
+	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 THREADS=$(THREADS) $(TOP_ENV) $(PNR) flow/fanon_rast/port_eco.tcl
 
 # METAL REVISION
 # The routed base takes the revision's logic on spare cells, in metal alone (flow/fanon_rast/metal_eco.tcl): no
