@@ -27,3 +27,23 @@ $(ANALYSIS)/drop_pitch%.tsv: $(ANALYSIS)/$(TOP_NAME)_pitch%.toml
 bump-pitch-analysis: $(BUMP_PITCHES:%=$(ANALYSIS)/drop_pitch%.tsv)
 	python3 flow/fanon_rast/bump_pitch.py --limits signoff/$(TOP_NAME).limits.toml --out $(ANALYSIS)/bump_pitch.tsv \
 	  $(BUMP_PITCHES:%=$(ANALYSIS)/pitch%)
+
+# PLACED IR DROP
+# Not sign-off: the placed top's drop at the workload power, by the layout tool's own grid analysis, fed at the
+# points of the bump file, before the clock tree and routing. TOP_POWER_MW is the top's workload power from
+# sign-off's power check (release 1.6 run); each lane draws the power of its own sign-off run, and each SRAM its
+# Liberty power and the 1.5 mW of power.macro_mw. IR_STAGE=eco runs the same analysis on a routed top for
+# comparison with sign-off; there the timer runs the gated clocks' trees at the clock's rate, which alone takes
+# the 1,200 MHz grade's top to 331.4 mW, so it needs a TOP_POWER_MW above that.
+TOP_POWER_MW ?= $(if $(GRADE),329.55,288.4)
+IR_STAGE ?= place
+IR_RUN := $(TOP)/ir_$(IR_STAGE)
+
+.PHONY: top-ir-placed
+top-ir-placed: top-$(IR_STAGE)
+	mkdir -p $(IR_RUN)_sources
+	python3 flow/fanon_rast/ir_sources.py --bumps $(BUMPS) --out $(IR_RUN)_sources
+	$(STAGE) $(IR_RUN) "$(TOP)/$(IR_STAGE)/fanon_rast.odb $(wildcard $(TOP)/$(IR_STAGE)/fanon_rast.spef) $(IR_RUN)_sources/VDD.vsrc $(IR_RUN)_sources/VSS.vsrc $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(LANE)/view/rast_lane_tt.lib $(LANE_SIGNOFF)/report.json flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/ir_placed.tcl" \
+	  env IN=$(TOP)/$(IR_STAGE) SDC=$(TOP_SDC) SOURCES=$(IR_RUN)_sources OUT=$(IR_RUN) TARGET_MW=$(TOP_POWER_MW) \
+	  LANE_REPORT=$(LANE_SIGNOFF)/report.json MACRO_MW="fakeregfile_64x64 1.5" $(TOP_ENV) $(PNR) flow/fanon_rast/ir_placed.tcl
+	cat $(IR_RUN)/ir_placed.tsv
