@@ -54,7 +54,7 @@ PICTURE := $(PYTHON_EXE)
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
-.PHONY: all signoff handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff grade-handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -197,7 +197,11 @@ top-abstract: $(TOP_OUT_STAGE)
 	$(STAGE) $(TOP)/abstract "$(TOP_OUT)/fanon_rast.odb $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/abstract.tcl" \
 	  env IN=$(TOP_OUT) OUT=$(TOP)/abstract $(TOP_ENV) $(PNR) flow/fanon_rast/abstract.tcl
 
-handoff: lane-final lane-views top-final top-abstract
+# make handoff writes both grades' views; make handoff-1200 the grade's alone.
+handoff: grade-handoff
+	$(if $(GRADE),,$(MAKE) GRADE=1200 grade-handoff)
+
+grade-handoff: lane-final lane-views top-final top-abstract
 	rm -rf $(HANDOFF)/$(LANE_NAME) $(HANDOFF)/$(TOP_NAME)
 	mkdir -p $(HANDOFF)/$(LANE_NAME) $(HANDOFF)/$(TOP_NAME)
 	cp $(LANE)/final/rast_lane.gds $(HANDOFF)/$(LANE_NAME)/$(LANE_NAME).gds
