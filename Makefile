@@ -25,14 +25,14 @@ endif
 LANE := build/$(LANE_NAME)
 TOP := build/$(TOP_NAME)
 METAL := $(TOP)/metal
-# The top's last routed stage: the metal revision for the 1.06 GHz design, the port ECO stage for the 1,200 MHz
+# The top's last routed stage: the metal revision for the 1.06 GHz design, the port slew stage for the 1,200 MHz
 # grade.
 ifeq ($(GRADE),)
 TOP_OUT := $(METAL)
 TOP_OUT_STAGE := top-metal
 else
-TOP_OUT := $(TOP)/port_eco
-TOP_OUT_STAGE := top-port-eco
+TOP_OUT := $(TOP)/port_slew
+TOP_OUT_STAGE := top-port-slew
 endif
 
 # The top is synthesized against the lane's slow timing view.
@@ -54,7 +54,7 @@ PICTURE := $(PYTHON_EXE)
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
-.PHONY: all signoff handoff grade-handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff grade-handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench model vectors lanes lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-port-slew top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -358,6 +358,14 @@ top-port-eco: top-eco
 	  env IN=$(TOP)/eco OUT=$(TOP)/port_eco DESIGN=fanon_rast LIB_CORNER=FF SDC=$(TOP_SDC) \
 	  SHIFT_SDC=constraints/fanon_rast.shift.sdc PORT_ECO_PORTS=res_tready PORT_HOLD_MARGIN=15 \
 	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 THREADS=$(THREADS) $(TOP_ENV) $(PNR) flow/fanon_rast/port_eco.tcl
+
+# The test ports' nets, which repair leaves alone under case analysis, take a buffer where their loads come within
+# 10% of the slew limit (flow/fanon_rast/port_slew.tcl).
+top-port-slew: top-port-eco
+	$(STAGE) $(TOP)/port_slew "$(TOP)/port_eco/fanon_rast.odb $(TOP)/port_eco/fanon_rast.spef $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) flow/libs.tcl flow/kit_libs.tcl flow/fanon_rast/port_slew.tcl" \
+	  env IN=$(TOP)/port_eco OUT=$(TOP)/port_slew DESIGN=fanon_rast LIB_CORNERS="SS FF" SDC=$(TOP_SDC) \
+	  PORT_SLEW_PORTS="test_mode scan_en" PORT_SLEW_LIMIT=320 PORT_SLEW_BUFFER=BUFx6f_ASAP7_75t_SL \
+	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 THREADS=$(THREADS) $(TOP_ENV) $(PNR) flow/fanon_rast/port_slew.tcl
 
 # METAL REVISION
 # The routed base takes the revision's logic on spare cells, in metal alone (flow/fanon_rast/metal_eco.tcl): no

@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/fanon_rast_1200/synth/fanon_rast.v"
-def = "build/fanon_rast_1200/port_eco/fanon_rast.def"
+def = "build/fanon_rast_1200/port_slew/fanon_rast.def"
 gds = "build/fanon_rast_1200/final/fanon_rast.gds"
 
 # MODES

@@ -1,0 +1,80 @@
+set design $::env(DESIGN)
+source $::env(FLOW_DIR)/libs.tcl
+read_db $::env(IN)/$design.odb
+set ::clock_tree_built 1
+read_mode_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach corner $corners {
+  read_spef -corner $corner $::env(IN)/$design.spef
+}
+
+# TEST PORTS' SLEW
+# Both modes hold test_mode by case analysis, whose net repair leaves alone, while sign-off still judges its slew.
+# On the grade's first release build its only two loads, the reset bypass in the channel, stood 320 um east and
+# 80 um north of the port, and read 349 ps at SS against the 320 ps limit; repair_design -case_ports could not
+# mend it, since the port's own driver is fixed, and it resized and buffered 26 other nets. A port net whose
+# loads come within 10% of the slew limit (PORT_SLEW_LIMIT, ps) takes one buffer halfway between the port and the
+# loads' centre.
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+foreach port $::env(PORT_SLEW_PORTS) {
+  set pins [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+  set over 0
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > 0.9 * $::env(PORT_SLEW_LIMIT)} {
+      incr over
+    }
+  }
+  if {$over == 0} continue
+  set box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set load_x 0
+  set load_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set load_x [expr {$load_x + $x / double([llength $pins])}]
+    set load_y [expr {$load_y + $y / double([llength $pins])}]
+  }
+  set x [ord::dbu_to_microns [expr {round(($port_x + $load_x) / 2)}]]
+  set y [ord::dbu_to_microns [expr {round(($port_y + $load_y) / 2)}]]
+  # The placement stage keeps the test ports' nets from repair by dont_touch; it is lifted for this one buffer.
+  unset_dont_touch [get_nets $port]
+  insert_buffer -load_pins $pins -buffer_cell $::env(PORT_SLEW_BUFFER) -location [list $x $y] \
+    -buffer_name port_slew_$port
+  set_dont_touch [get_nets $port]
+  puts [format "PORT SLEW %s: %d of %d loads near the limit, a buffer at (%.1f, %.1f) um" $port $over [llength $pins] $x $y]
+}
+detailed_placement
+global_route -end_incremental
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+
+# FILL
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/$design.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT)/$design.spef
+}
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(OUT)/$design.odb
+write_def $::env(OUT)/$design.def
+write_verilog $::env(OUT)/$design.v
