@@ -38,15 +38,36 @@ TOP = [
 ]
 
 
+def classify(classes, start, end):
+    for name, start_pattern, end_pattern in classes:
+        if re.search(start_pattern, start) and re.search(end_pattern, end):
+            return name
+    return "other"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["lane", "top"], required=True)
+    parser.add_argument("--signoff", action="store_true",
+                        help="the report is a sign-off timing table (sta.tsv), slacks in ns")
     parser.add_argument("report")
     args = parser.parse_args()
     classes = LANE if args.level == "lane" else TOP
     worst = {}
     rows = 0
     for line in open(args.report):
+        if args.signoff:
+            fields = line.rstrip("\n").split("\t")
+            if fields[:3] != ["slack", "max", "setup"]:
+                continue
+            if len(fields) < 7:
+                sys.exit(f"unparsed line: {line.rstrip()}")
+            end, start, slack = fields[5], fields[6], 1000.0 * float(fields[4])
+            rows += 1
+            label = classify(classes, start, end)
+            if label not in worst or slack < worst[label][0]:
+                worst[label] = (slack, start, end)
+            continue
         fields = line.split()
         if len(fields) < 3 or not re.match(r"^-?[0-9.]+$", fields[-1]):
             continue
@@ -59,11 +80,7 @@ def main():
         start, end = names[0], names[1]
         slack = float(fields[-1])
         rows += 1
-        label = "other"
-        for name, start_pattern, end_pattern in classes:
-            if re.search(start_pattern, start) and re.search(end_pattern, end):
-                label = name
-                break
+        label = classify(classes, start, end)
         if label not in worst or slack < worst[label][0]:
             worst[label] = (slack, start, end)
     if rows == 0:
