@@ -47,6 +47,7 @@ CLASSES = (
     ("clock_delay", r"delaybuf\d+", None),
     ("scan_lockup", r"scan_lockup_\w+", r"DLL"),
     ("spare", r"spare\w*", None),
+    ("port_slew", r"port_slew_\w+", None),
     ("tie", r".+_\d+", r"TIE(HI|LO)"),
     # Logic that a repair writes anew can take the netlist's own style of name.
     ("rebuilt", r"_\d+_", None),
