@@ -286,8 +286,9 @@ top-floorplan: top-synth
 	$(STAGE) $(TOP)/floorplan "$(TOP_NETLIST) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/floorplan.tcl flow/fanon_rast/pins.tcl flow/fanon_rast/pdn.tcl" \
 	  env NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) OUT=$(TOP)/floorplan $(TOP_ENV) $(PNR) flow/fanon_rast/floorplan.tcl
 
-# The grade's west scan chains start at the flop nearest to their heads (flow/fanon_rast/place.tcl).
-TOP_PLACE_ENV := $(if $(GRADE),SCAN_NEAR_HEADS=1)
+# The grade's west scan chains start at the flop nearest to their heads, and its spare rows follow its channel
+# (flow/fanon_rast/place.tcl).
+TOP_PLACE_ENV := $(if $(GRADE),SCAN_NEAR_HEADS=1 SPARE_ROWS_FROM_CHANNEL=1)
 
 top-place: top-floorplan
 	$(STAGE) $(TOP)/place "$(TOP)/floorplan/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/place.tcl" \

@@ -214,6 +214,22 @@ foreach x [list [expr {($lanes_east + $ram0_west) / 2.0}] [expr {$ram0_east + ($
   lappend spare_columns [expr {$x / $microns}]
 }
 set spare_rows [lmap m {1 2 3 4 5 6 7} {expr {19.575 * $m}}]
+# The grade's lanes are taller, so its channel lies higher: with SPARE_ROWS_FROM_CHANNEL the rows are spaced a
+# quarter of the channel's middle apart. The fixed rows put the grade's fourth row against the lanes, and its 40
+# channel clusters were left out.
+if {[info exists ::env(SPARE_ROWS_FROM_CHANNEL)]} {
+  set row_tops {}
+  set row_bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rast_lane"} {
+      lappend row_tops [[$inst getBBox] yMax]
+      lappend row_bottoms [[$inst getBBox] yMin]
+    }
+  }
+  set channel_middle [expr {([tcl::mathfunc::min {*}$row_tops] + [tcl::mathfunc::max {*}$row_bottoms]) / 2.0 / $microns}]
+  set spare_rows [lmap m {1 2 3 4 5 6 7} {expr {$channel_middle * $m / 4.0}}]
+  puts [format "SPARE rows %.3f um apart, channel middle at %.3f um" [expr {$channel_middle / 4.0}] $channel_middle]
+}
 source $::env(FLOW_DIR)/spares.tcl
 
 # SCAN PINS
