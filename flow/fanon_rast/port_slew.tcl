@@ -48,6 +48,38 @@ foreach port $::env(PORT_SLEW_PORTS) {
   set_dont_touch [get_nets $port]
   puts [format "PORT SLEW %s: %d of %d loads near the limit, a buffer at (%.1f, %.1f) um" $port $over [llength $pins] $x $y]
 }
+
+# NETS NEAR THE SLEW LIMIT
+# Sign-off's extraction reads some long nets' slew up to 10% above the flow's: on the grade's release build six
+# pins behind BUFx2 and BUFx3 repeaters read 325 to 356 ps at SS against 320 ps, which the flow had put under the
+# limit. Each net whose loads come within 15% of the limit at SS has its buffer or inverter driver doubled in
+# drive, which needs no new cell.
+set_max_transition [expr {0.85 * $::env(PORT_SLEW_LIMIT)}] [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> cell pin]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $cell/$pin]]
+  if {$net eq {}} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    if {[lsearch -exact $drivers [get_full_name $inst]] < 0} {
+      lappend drivers [get_full_name $inst]
+    }
+  }
+}
+set stronger {BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f INVx1 INVx2 INVx2 INVx4
+  INVx3 INVx6 INVx4 INVx8}
+foreach name $drivers {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(\w+?)(_ASAP7_75t_\w+)$} $master -> kind flavour] || ![dict exists $stronger $kind]} {
+    puts "SLEW $name ($master) left: no stronger cell of its kind"
+    continue
+  }
+  replace_cell $name [dict get $stronger $kind]$flavour
+  puts "SLEW $name $master to [dict get $stronger $kind]$flavour"
+}
+set_max_transition $::env(PORT_SLEW_LIMIT) [current_design]
 detailed_placement
 global_route -end_incremental
 set_thread_count $::env(THREADS)
