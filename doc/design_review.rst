@@ -22,7 +22,10 @@ each checked by the release 1.4.1 run. Rows C-17 and C-18 come from the two
 targets that release 1.4.1 missed, and were settled in release 1.4.2, each
 checked by the release 1.4.2 run. Rows M-1 to M-4 belong to release 1.5, the
 first metal revision, and are each checked by the release 1.5 run as the row
-says.
+says. Rows G-1 to G-5 come from a review of the 1,200 MHz grade's plan against
+its budgets and were adopted before design work on the grade began. Rows G-6
+to G-8 were found while laying the grade out. Each G row is checked by the
+release 1.6 run as the row says.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
@@ -370,11 +373,6 @@ run.
      - flat timing of the release 1.4.2 run (neighbouring lanes at SS and FF,
        clock pins against the 245 ps budget)
 
-The first round also checked these and found them sound: result bus slotting,
-the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle
-frame, 16 tags against the triangles in flight, lane edge pin capacity, the top
-outline, the 595 ps insertion sum, the port budgets, the 40-bit accumulate at
-SS, the SRAM read with its derate, and the 402,000-cell total.
    * - M-1
      - Software could not tell that the slice had drained: ``TILES`` counts
        tiles, but nothing showed a triangle, job, blend or tile still held.
@@ -420,3 +418,110 @@ SS, the SRAM read with its derate, and the 402,000-cell total.
        other half of the wire. The guarantees grew by one ``clk`` cycle.
      - sign-off ``slack`` and flat timing of the release 1.5 run (paths into
        and out of ``spare_c37_flop_0``)
+   * - G-1
+     - Release 1.5's sign-off timed ``res_tready`` into
+       ``u_resolve.entry1[105]`` at +24.6 ps with 0.943 ns, through the pop
+       logic into all three queue entries (394 registers). At 0.833 ns that
+       path is about 85 ps short.
+     - serious
+     - Under ``FANON_GRADE_1200`` a head register drives the port, and the
+       entries behind it wait in a two-slot store written in arrival order,
+       with no read pointer. ``res_tready`` reaches 134 registers and at
+       each selects between two next states computed from registers alone.
+       ``keep`` on the four candidate nets stops synthesis from merging
+       ``res_tready`` into the select ahead of its fan-out tree. Row G-8 is
+       the layout part.
+     - ``make resolve-check`` (lock-step bench against the 1.06 GHz queue,
+       induction proof), ``make resolve-check-fails``, and sign-off
+       ``slack`` of the release 1.6 run (``res_tready`` paths)
+   * - G-2
+     - The top's VSS drop at 0.943 ns was already 2.11% of its 2.5% share
+       (release 1.5 run), and the workload power grows with the clock. The
+       stated bump array is centred on release 1.2's outline, not on the
+       grade's wider one.
+     - serious
+     - The grade has its own array, 20 x 3 bumps centred on its outline
+       with the same pitch, pads and rails, a chip assumption like the
+       1.06 GHz array. IR is run on the placed top at the grade's workload
+       power with the layout tool's grid analysis before routing (``make
+       top-ir-placed-1200``). The east-end straps were left as drawn: the grade's array puts its last bump column over the east SRAM column, and sign-off read the worst VDD drop there at 1.45% of the 2.5% share.
+     - release 1.6 run: placed IR 1.46% (VDD) and
+       1.37% (VSS), top sign-off 1.45% and 1.09%, lane
+       sign-off 0.45% (VDD) and 0.37% (VSS), IR sum 1.90% and 1.46%, and the
+       bump pitch analysis, which kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, whose grid and outline are the final one's
+   * - G-3
+     - A register stage added to the top to meet 0.833 ns would lengthen the
+       dispatcher's set-up (19 cycles, hidden only by a walk of three or
+       more groups) or the credit loop, and lose throughput against the
+       1.95 target.
+     - minor
+     - No top stage is added. Set-up stays at 19 cycles at most, and every
+       RTL change of the grade runs top ``+test=workload``.
+     - top ``+test=workload`` at the grade (1.959 results a cycle), sign-off
+       bench of the release 1.6 run
+   * - G-4
+     - A blender made deeper to meet 0.833 ns would move its write later
+       against its read, and of two results for one pixel 8 cycles apart the
+       second could read the pixel before the first is written (*Fanon-RAST
+       plan*, section blend_unit).
+     - serious
+     - The blender is unchanged in the grade.
+     - the blender's 6-cycle assertion in every top run and top
+       ``+test=hazard`` at the grade, release 1.6 run
+   * - G-5
+     - A grade whose cycle counts differed from release 1.5's (buffer take at
+       the 22nd ``clk`` edge, credit back at E+4, idle from E+6, the reset
+       windows) would fail the locked top testbench, which sign-off runs
+       unchanged.
+     - serious
+     - Every cycle count is kept. The grade's function group of sign-off
+       runs the locked benches.
+     - sign-off function group of the release 1.6 run: bench (12 runs),
+       gatesim, coverage, mutants 26 of 30 and 17 of 20 (lane 29 and 19), rtl
+   * - G-6
+     - In the trial placement at 0.833 ns the half-period hop from a lane's
+       lockup latch to a share of top flops east of the lanes missed by
+       29.4 ps (``row[1].column[3].u_lane/scan_out[1]`` to
+       ``blend[1].u_blend.stage7_source[14]/SI``). After the top's clock
+       tree the hop across a lane's 65 ps of buffers to its neighbour's first
+       flop missed by 16.2 ps (``row[1].column[5]`` to ``column[6]``).
+     - serious
+     - Each west chain of the top starts at the ``clk`` flop nearest its
+       head pin, in the channel (``SCAN_NEAR_HEADS``, +165.7 ps in the
+       trial). The grade's lanes have their scan inputs at the west end and
+       outputs at the east end of the south edge (``SCAN_PINS_AT_ENDS``),
+       with the scan ports split 560/243 ps. The 1.06 GHz design is
+       unchanged.
+     - sign-off ``slack`` and the scan check of the release 1.6 run (every
+       chain shifts intact)
+   * - G-7
+     - At a lane height of 73.44 um all 854 bus pins of the grade's lanes
+       stood half an M4 track off in the mirrored row 0, and the top's
+       detailed route stopped.
+     - serious
+     - The lane's die height is rounded up to an odd multiple of 1.08 um,
+       74.52 um in the grade. The rule is shared, and the 1.06 GHz lane's
+       72.36 um is unchanged.
+     - floorplan check and top sign-off routing check, release 1.6 run
+   * - G-8
+     - The flow's two-corner sessions time a port against one reference
+       register for both corners, and sign-off against each corner's own.
+       On the grade's first routed top the flow read ``res_tready``'s hold
+       at FF as +4.9 ps against sign-off's +38.4 ps, and its two hold
+       buffers on the port's stem cost 53 ps of setup at SS. Sign-off then
+       read ``res_tready`` into ``u_resolve.head[95]`` at +3.4 ps, the top's
+       worst path.
+     - minor
+     - A port ECO stage after the ECO rounds (``make top-port-eco``) loads
+       FF alone, as sign-off does, and takes each hold buffer off the stem
+       while hold in both modes stays at 15 ps or more. On that layout both
+       came off, with 18.3 ps of hold after routing. On the release build
+       the stem held no hold buffer, with 33.1 ps of hold at FF.
+     - sign-off ``slack`` of the release 1.6 run (``res_tready`` setup at SS,
+       hold at FF in both modes)
+
+The first round also checked these and found them sound: result bus slotting,
+the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle
+frame, 16 tags against the triangles in flight, lane edge pin capacity, the top
+outline, the 595 ps insertion sum, the port budgets, the 40-bit accumulate at
+SS, the SRAM read with its derate, and the 402,000-cell total.

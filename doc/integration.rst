@@ -10,12 +10,15 @@ sixteen ``rast_lane`` macros in two abutted rows of eight and eight
 and constraints for both levels, plus the lane's Liberty views. Release 1.5 is
 the first metal revision of release 1.4.2. It keeps the base layers and the
 lane of release 1.4.2 and rewires spare cells of the top in the metal and via
-layers. These notes give what those views do not show: where the slice's
-clocks, resets and supplies enter, what the port budgets mean for the chip's
-clock tree, how the slice is tested, which masks the metal revision changes,
-where its spare cells stand, and what rests on the SRAM model.
+layers. A 1,200 MHz grade of the same function has views of its own
+(section 1,200 MHz grade). These notes give what those views do not show:
+where the slice's clocks, resets and supplies enter, what the port budgets
+mean for the chip's clock tree, how the slice is tested, which masks the metal
+revision changes, where its spare cells stand, and what rests on the SRAM
+model.
 
-Every measured figure comes from one run, the release 1.5 run: a clean
+Section 1,200 MHz grade takes its figures from the release 1.6 run. Every
+other measured figure comes from one run, the release 1.5 run: a clean
 checkout of commit b1235d2 built with ``make signoff SIGNOFF_FLAGS=--record``,
 ``make handoff``, ``make pictures`` and ``make spare-check-fails
 reset-check-fails`` from an empty build folder. The same build was then signed
@@ -1090,6 +1093,127 @@ The placement assumes the model's abstract as well:
   die.
 
 
+1,200 MHz grade
+===============
+
+The 1,200 MHz grade is the same slice for a ``clk`` period of 0.833 ns. Its
+function, ports, registers and cycle counts are those of release 1.5, and
+``hclk`` stays at 2.5 ns. It is delivered as views of its own, built and
+signed off in the release 1.6 run (``make signoff-1200``, ``make
+handoff-1200``), and every measured figure of the grade in this section comes
+from that run. *Fanon-RAST plan*, section 1,200 MHz grade, gives what differs
+between the grades and why.
+
+Views
+-----
+
+The levels are ``rast_lane_1200`` and ``fanon_rast_1200``, and inside the
+files the modules and the lane cell keep the names ``rast_lane`` and
+``fanon_rast``. ``build/handoff/rast_lane_1200`` holds the lane's views:
+
+* ``rast_lane_1200.gds`` and ``rast_lane_1200.lef``, 110.592 x 74.52 um,
+* ``rast_lane_1200_ss.lib``, ``_tt.lib`` and ``_ff.lib``, the timing views,
+* ``rast_lane_1200.v`` and ``rast_lane_1200_ss.spef``, ``_tt.spef``,
+  ``_ff.spef``, the routed netlist and its parasitics,
+* ``rast_lane_1200.func.sdc`` and ``rast_lane_1200.shift.sdc``.
+
+``build/handoff/fanon_rast_1200`` holds the top's:
+
+* ``fanon_rast_1200.gds`` and ``fanon_rast_1200.lef``, 985.824 x 160.92 um (158,639 um\ :sup:`2`),
+* ``fanon_rast_1200.v``, and ``fanon_rast_1200_with_lanes.v`` with the lane's
+  netlist,
+* ``fanon_rast_1200_ss.spef``, ``_tt.spef`` and ``_ff.spef``,
+* ``fanon_rast_1200.func.sdc`` and ``fanon_rast_1200.shift.sdc``.
+
+The functional constraints are written at 0.833 ns, and the shift constraints
+from the 1.06 GHz design's at 200 MHz, with the reference registers of this
+build. The two grades cannot share one lane view. The grade's lane is larger
+than the 1.06 GHz lane (108.864 x 72.36 um), its scan pins stand at the ends of
+the south edge, and its timing views describe another layout. Both are the
+cell ``rast_lane``, so a chip library holds the lane view of the grade whose
+top it places, and that one only.
+
+Port budgets
+------------
+
+The budgets are the 1.06 GHz design's in absolute time, and they count from the
+mean clock arrival at the slice's own port registers (section Port budgets).
+The chip's side of each interface is therefore unchanged, and the slice keeps
+what the 0.833 ns period leaves after the budget and the 30 ps setup
+uncertainty. The test ports keep their budgets in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - ports
+     - functional budget, max and min (ps)
+     - left to the slice
+   * - ``tri_*`` in, ``tri_tready`` out
+     - 380, 0
+     - 423 ps from pin to register (833 - 30 - 380)
+   * - ``res_tready`` in, ``res_tvalid``, ``res_tdata``, ``res_tlast`` out
+     - 470, 0
+     - 333 ps from register clock to pin (833 - 30 - 470)
+   * - ``ahb_*``, ``hresetn``
+     - 1,250, 0 on ``hclk``
+     - 1,220 ps (2,500 - 30 - 1,250), as before
+   * - ``rst_n``
+     - 1,666 to the handshake gates, 833 to the reset synchronizer
+     - two and one ``clk`` periods
+
+Clock
+-----
+
+The chip tree must deliver ``clk`` to the slice's ``clk`` pin earlier than to
+the partner registers of ``tri_*`` and ``res_*`` by the mean arrival below, as
+section Port budgets explains. The grade has a tree of its own, so the chip
+must set this balance for the grade that it places.
+
+======  ==================  ===================  ===================  ==================
+corner  ``clk`` arrival     ``hclk`` arrival     ``clk`` insertion    ``clk`` skew
+======  ==================  ===================  ===================  ==================
+SS      373.4    70.2    432.7 ps     60.9 ps
+TT      289.7    52.6    not reported         not reported
+FF      246.2    43.4    289.9 ps  48.7 ps
+======  ==================  ===================  ===================  ==================
+
+Figures are in ps. An arrival is the mean at the top's port registers (top
+sign-off). Insertion and skew run through the hierarchy to the latest flop
+(flat timing, limits 595 and 100 ps).
+
+Power, IR drop and bumps
+------------------------
+
+=========================  ==========================  ==========================
+workload, TT               1.06 GHz (0.943 ns)         1,200 MHz (0.833 ns)
+=========================  ==========================  ==========================
+power                      288.4 mW             329.6 mW
+energy per result          138.8 pJ    140.2 pJ
+=========================  ==========================  ==========================
+
+The grade's static IR drop is 1.45% on VDD and 1.09% on VSS in the top
+(share 2.5%) and 0.45% (VDD) and 0.37% (VSS) in the lane (share 0.5%), 1.90% and
+1.46% in sum (limit 3%). These hold for the grade's own bump array only,
+20 columns by 3 rows with the pitch, pads and checkerboard rails of the
+1.06 GHz array, centred on the grade's outline with the first bump at
+(17.912, 30.46) um from the slice's lower-left corner (*Fanon-RAST plan*,
+section 1,200 MHz grade). Like the 19 x 3 array of the 1.06 GHz design it is
+an assumption about the chip, which must place the grade so that this array
+falls on its own bumps. The two arrays do not coincide, so a chip grid laid out
+for one grade does not serve the other. The bump pitch analysis of the grade
+kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, whose grid and outline are the final one's.
+
+Telling the grades apart
+------------------------
+
+Both grades read ``ID`` 0x46520101 and behave alike at every port and register,
+so software cannot tell them apart. The grade shows only in the hand-off views:
+the ``_1200`` file names, the 0.833 ns clock of the timing views and the lane's
+Liberty views and outline. A chip whose software needs to know the grade must
+record it in its own configuration.
+
+
 Open items
 ==========
 
@@ -1119,9 +1243,12 @@ Open items
      - not timed
      - no row
    * - The bump array is an assumption of the slice, not checked against the
-       chip's bump grid
-     - the top's IR figures hold for the stated array only
+       chip's bump grid. Each grade has its own.
+     - each grade's IR figures hold for its own stated array only
      - no row
+   * - The 1,200 MHz grade's top sign-off is open on its parasitics check
+     - the same 5,586 nets, the 14 seams of 399 pins (seam-nets check, release 1.6 run)
+     - listed in signoff/pending as a ``tool:`` row
 
 The lane's Liberty views agree with flat timing within 4.4 ps at every lane pin
 that the model-agreement check compares, in both modes at SS, TT and FF (limit

@@ -13,7 +13,9 @@ leave on the east edge as a stream of premultiplied RGBA16 pixels.
 The slice is built on ASAP7 for a compute clock of 1.06 GHz (0.943 ns). It has
 16 lanes and synthesizes to about 426,400 cells plus eight 64x64 SRAM macros.
 It finishes one 4x4 group every 8 cycles, which is two coverage results per
-cycle.
+cycle. A second grade of the same function runs at 1,200 MHz (0.833 ns), and
+section 1,200 MHz grade gives what differs. Elsewhere this document describes
+the 1.06 GHz design.
 
 This document is the specification of the slice, together with its floorplan
 and clocking. The ports, bit layouts, registers and the outcome of colliding
@@ -39,6 +41,9 @@ Levels and names
      - ``fanon_rast``
      - 1
      - about 29,400, plus 8 SRAMs
+
+The 1,200 MHz grade builds the same two modules as the levels
+``rast_lane_1200`` and ``fanon_rast_1200`` (section 1,200 MHz grade).
 
 The lane count is the parameter ``LANES`` of ``fanon_rast``. Its legal values
 are 12, 14 and 16, always split into two equal rows of ``P = LANES/2`` lanes.
@@ -702,6 +707,8 @@ Clocking
 Setup is closed at SS (0.63 V, 100 C). Hold is closed at FF and every other
 corner. Uncertainty is 30 ps for setup and 10 ps for hold in every mode, and
 OCV is 5%.
+The 1,200 MHz grade runs ``clk`` at 0.833 ns with the same ``hclk``
+(section 1,200 MHz grade).
 
 Clock structure
 ---------------
@@ -1080,7 +1087,7 @@ cut and joined anew at the top's scan stitching, after the first placement.
 * The top has 8 scan ports, the count of the test interface. Each top chain
   passes one lane chain of four lanes of a row, and then a share of the top's
   own flops, so that the eight chains differ by a few flops only (the lane's two
-chains differ by one).
+  chains differ by one).
 * A row's lane chain ``k`` is cut between columns 3 and 4. The west half keeps
   ``scan_in[2r+k]``, and the east half starts at ``scan_in[4+2r+k]``. Each half
   leaves its last lane on a net of the top's that runs to its first top flop.
@@ -1245,10 +1252,10 @@ Sources
 -------
 
 The base layers are those of release 1.4.2, whose RTL froze at commit
-``962f0ea``. The build writes that RTL out of the repository's history into
-its build folder, synthesizes it and lays it out as release 1.4.2 did, so the
-routed base is rebuilt in every run; its synthesized netlist is identical to
-release 1.4.2's. ``rtl/`` holds the revision's RTL, frozen at commit
+``962f0ea``. In the five top files that the revision changes, the define
+``FANON_BASE`` selects that RTL, and the build synthesizes ``rtl/`` under it
+and lays it out as release 1.4.2 did, so the routed base is rebuilt in every
+run; its synthesized netlist is identical to release 1.4.2's. ``rtl/`` holds the revision's RTL, frozen at commit
 ``fe497dd``, which is synthesized on its own (``make top-revision-synth``). That netlist adds five registers to the
 base and removes none, and the metal stage stops unless these are the five
 that it builds. It is the reference for the equivalence check, and the RTL
@@ -1333,6 +1340,289 @@ and keeps ports, base layers, pins, pin order, outline and clock tree;
 ``equiv`` proves the routed netlist equal to the revision's netlist, and
 ``rtl`` to the revision's RTL. Run figures, the paths and the spares by
 cluster are in *Fanon-RAST release 1.5*.
+
+
+1,200 MHz grade
+===============
+
+The 1,200 MHz grade is the slice of release 1.5 built for a ``clk`` period of
+0.833 ns. It keeps the function, ports, registers and cycle counts of the
+1.06 GHz design and differs in one RTL unit, its constraints and a few layout
+settings. Both are built from the same sources. The define
+``FANON_GRADE_1200=1`` selects the grade's RTL. The design descriptions of its
+levels (``designs/rast_lane_1200.json``, ``designs/fanon_rast_1200.json``) give
+it to synthesis and to every simulator run of sign-off.
+
+The module names stay ``rast_lane`` and ``fanon_rast``. The suffix ``_1200``
+names the levels ``rast_lane_1200`` and ``fanon_rast_1200`` and with them the
+sign-off configurations (each includes the locked limits of its name), the
+functional constraints, the design descriptions, the build folders and the
+hand-off files. ``make signoff-1200`` builds the grade, and every ``*-1200``
+target is its namesake with ``GRADE=1200``.
+
+Budgets
+-------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF and every other corner,
+with the uncertainties of section Clocking. ``hclk`` (2.5 ns) and the shift
+clocks (5.0 ns) are unchanged. The port budgets keep the same absolute times,
+so the chip sees the same interfaces in both grades and the 110 ps come off the
+slice's side.
+
+==================================================  ============  ============
+budget                                              1.06 GHz      1,200 MHz
+==================================================  ============  ============
+``clk`` period                                      943 ps        833 ps
+``tri_*``, what the slice keeps after the input     380, 533 ps   380, 423 ps
+``res_*``, what the slice keeps before the output   470, 443 ps   470, 333 ps
+``ahb_*``                                           1.25 ns       1.25 ns
+lane seam, sender and receiver                      200, 713 ps   200, 603 ps
+lane scan hop, sender and receiver                  650, 263 ps   560, 243 ps
+==================================================  ============  ============
+
+The slice's parts follow as 833 - 30 - 380 and 833 - 30 - 470 ps. The seam
+sender keeps its 200 ps, because its register, inverter, wire and port buffer
+do not shrink with the period. A lane chain's lockup latch opens at 416.5 ps,
+hence the 560/243 ps scan split. Shift mode uses the 1.06 GHz shift
+constraints.
+
+Function and ID
+---------------
+
+The grade carries release 1.5's function revision, and ``ID`` reads 0x46520101
+in both grades (*Fanon-RAST interface*, section Registers). The grade is
+synthesized and laid out whole from ``rtl/``, so it has no metal stage, and
+the base define ``FANON_BASE`` (section Metal revision, Sources) plays no part
+in it.
+
+``ID`` does not tell the grades apart, and no register is added for it. An
+integrator tells them apart by the hand-off views: the ``_1200`` file names,
+the 0.833 ns clock of the timing views and the lane's Liberty views. A chip
+whose software needs the grade must record it in its own configuration.
+
+What differs
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - item
+     - 1.06 GHz design
+     - 1,200 MHz grade
+   * - RTL
+     - ``rtl/``, base layers under ``FANON_BASE``
+     - ``rtl/`` under ``FANON_GRADE_1200``, which changes the output queue
+       of ``resolve_unit`` only
+   * - constraints
+     - ``rast_lane.func.sdc``, ``fanon_rast.func.sdc``
+     - ``rast_lane_1200.func.sdc``, ``fanon_rast_1200.func.sdc``
+   * - lane floorplan and pins
+     - 108.864 x 72.36 um, scan pins beside the clock pin
+     - 110.592 x 74.52 um, scan inputs at the west end and outputs at the
+       east end of the south edge (``SCAN_PINS_AT_ENDS``)
+   * - top scan stitch
+     - top flops shared out in location order
+     - the same shares, each west chain starting at the ``clk`` flop nearest
+       its head pin (``SCAN_NEAR_HEADS``)
+   * - port stages
+     - none, the last stage is the metal stage
+     - ``make top-port-eco`` and ``make top-port-slew`` after the ECO rounds
+   * - bump array
+     - 19 x 3 from (35.136, 28.3) um
+     - 20 x 3 from (17.912, 30.46) um
+
+Resolve output queue
+--------------------
+
+Release 1.5's sign-off timed ``res_tready`` into ``u_resolve.entry1[105]`` at
++24.6 ps with 0.943 ns, through the pop logic into all three queue entries. At
+0.833 ns that path is about 85 ps short (*Fanon-RAST design review*, row G-1).
+
+In the grade a 130-bit head register (buffer, last, 128 data bits) drives
+``res_tdata`` and ``res_tlast``, and ``res_tvalid`` is ``entry_valid[0]``. The
+entries behind it wait in a two-slot store that is written in arrival order at
+``write_slot``, which never looks at ``res_tready``. The second entry's slot
+follows from ``write_slot`` and ``entry_valid[2]``, so there is no read pointer
+register. ``res_tready`` reaches 134 registers (head 130, ``entry_valid`` 3,
+``tile_resolved`` 1) instead of 394, and at each it selects between two next
+states computed from registers alone, one 2:1 choice a bit. The four candidate
+nets carry ``keep`` attributes, because synthesis otherwise merged
+``res_tready`` into the select ahead of its fan-out tree.
+
+The ports behave cycle for cycle as with the 1.06 GHz queue. A lock-step
+testbench (``make resolve-check``) runs both queues on random traffic and
+compares every output every cycle, for 2 million cycles with two states and
+1 million with four. An induction proof of the two queues under a state mapping
+closes at length 1 (two-state, from an all-zero start with ``rst_n`` free). A
+plain miter's induction did not close, because stalls hold state pairs that
+cannot be reached. Three damaged copies fail both (``make
+resolve-check-fails``).
+
+Schedule and latency
+--------------------
+
+The grade adds no top stage, and set-up stays at 19 cycles, so every cycle
+count of the slice is the 1.06 GHz design's. The locked top testbench passes
+12 of 12 runs on the grade, the reset windows of *Fanon-RAST interface*,
+section Resets, included.
+
+=======================================================  =====================
+measure                                                  1,200 MHz grade
+=======================================================  =====================
+lane latency L, constant                                 47 cycles
+throughput                                               1.959 results a cycle
+buffer take, from the first triangle's second beat       22nd ``clk`` edge
+credit back, idle read, from the last ``res_tlast`` (E)  E+4, from E+6
+=======================================================  =====================
+
+The lane bench of ``rast_lane_1200``'s sign-off measures L, the top bench
+``+test=workload`` the throughput, and the locked top testbench the rest.
+
+Trial at 0.833 ns
+-----------------
+
+Before the RTL of the grade froze, trial builds placed both levels at 0.833 ns,
+the top first with the views of the 1.06 GHz lane and then with those of the
+grade. ``make
+path-classes-1200`` reads the worst placed setup slack of each class of paths
+at SS, one path per endpoint, with scan flops, clock gates, OCV and uncertainty
+in. Figures are in ps.
+
+================================  ======
+lane class                        trial
+================================  ======
+clip low product, S0 to S1        +10.9
+clip high product, S1 to S2       +15.4
+clip pair select to S0            +20.5
+shoelace cross products           +23.2
+seam outputs                      +39.6
+clip clamp and write              +62.2
+shoelace 40-bit accumulate        +70.5
+shoelace vertex read              +114.6
+reset                             +174.4
+shoelace magnitude and round      +175.5
+================================  ======
+
+Every lane class met. The worst path runs from ``left_clip.s0_slope[8]`` to
+``s1_low_part[25]``, where the 1.06 GHz lane read +14.55 ps at placement with
+0.943 ns, so the lane's RTL is the same in both grades.
+
+================================  ======  ======  ===========================
+top class                         first   second  change
+================================  ======  ======  ===========================
+scan into top flops               -29.4   +165.7  ``SCAN_NEAR_HEADS`` (G-6)
+lane to lane seams                +8.7    +34.5
+blender rounding and products     +14.0   +12.7
+reciprocal                        +15.8   +35.1
+ingress                           +19.7   +37.1
+``res_tready`` into resolve       +68.4   +60.3   output queue (G-1)
+into SRAMs                        +88.2
+``tri_tready``                    +109.9  +212.6
+resolve outputs                   +110.7  +125.0
+triangle inputs                   +139.2
+into lanes                        +147.2
+dispatcher                        +159.0
+SRAM read into blender            +194.8
+lanes into blenders               +242.0
+register bus                      +593.5
+================================  ======  ======  ===========================
+
+The second trial's worst path, in a blender at +12.7 ps, bounds the classes
+left blank. The first trial's scan miss ran from
+``row[1].column[3].u_lane/scan_out[1]`` to
+``blend[1].u_blend.stage7_source[14]/SI``, a half-period hop from a lane's
+lockup latch across the east half of the rows, so the west chains now start at
+the ``clk`` flop nearest their head pin, in the channel. ``res_tready`` passes
+here only while its clocks are ideal, and the new queue answers release 1.5's
+sign-off path above. The other classes needed nothing.
+
+From the second trial on both levels were within 5% of the period at
+placement, and the grade's RTL froze at commit ``52853e0`` with the resolve
+output queue as its only change.
+
+Floorplan of the grade
+----------------------
+
+The lane is sized as in section Lane outline, from its own netlist at 58%,
+which gives a core target of 7,522 um\ :sup:`2`, 106.2 x 70.8 um at 3:2. The
+die width rounds up to 110.592 um. Row 0 of the top is mirrored about x, and
+the bus pins of both rows land on the top's M4 tracks only when the lane's
+height is an odd multiple of 1.08 um. On the 0.54 um grid alone the lane of the
+grade came to 73.44 um, all 854 bus pins of its lanes stood half an M4 track off
+in the mirrored row, and the top's detailed route stopped. The height is
+therefore rounded up to 74.52 um (69 x 1.08). The 1.06 GHz lane's 72.36 um
+(67 x 1.08) already met the rule. The die is 110.592 x 74.52 um
+(8,241.3 um\ :sup:`2` against a limit of 8,660, aspect 1.484).
+
+The lane's scan inputs stand at the west end of the south edge and its scan
+outputs at the east end. With the pins beside the clock pin, the hop from a
+lane's lockup latch to its neighbour's first flop crossed the lane through
+65 ps of buffers and, after the top's clock tree, missed by 16.2 ps
+(``row[1].column[5]`` to ``column[6]``, ``scan_out[0]`` to ``scan_in[0]``).
+
+The top keeps the arrangement of section Top outline. A row is
+8 x 110.592 = 884.736 um long, the rows and channel are
+2 x 74.52 + 7.56 = 156.6 um high, and row 1 starts at 84.24 um, a multiple of
+2.16 um. In the release 1.6 run the top's die is 985.824 x 160.92 um (158,639 um\ :sup:`2`).
+
+Port ECO
+--------
+
+The flow's two-corner sessions time a port against one reference register for
+both corners, and sign-off against each corner's own mean-arrival register. On
+the grade's first routed top the flow read ``res_tready``'s hold at FF as
++4.9 ps, where sign-off read +38.4 ps. The flow's two hold buffers on the
+port's stem cost 53 ps of setup at SS, and sign-off read ``res_tready`` into
+``u_resolve.head[95]`` at +3.4 ps, the top's worst path. The port ECO stage
+(``flow/fanon_rast/port_eco.tcl``) loads FF alone, as sign-off does, and takes
+each hold buffer off the stem while hold in both modes stays at 15 ps or more.
+On that layout both came off, and hold was 18.3 ps after routing. The release
+build's stem held no hold buffer (33.1 ps of hold at FF), so the stage changed
+nothing there.
+
+A port slew stage (``flow/fanon_rast/port_slew.tcl``) follows. Both modes hold
+``test_mode`` by case analysis, so repair leaves its net alone, while sign-off
+judges its slew. On the release build its two loads, the reset bypass in the
+channel, stood 320 um east and 80 um north of the port and read 349.5 ps at SS
+against the 320 ps limit. A test port whose loads come within 10% of the limit
+takes one buffer halfway between the port and its loads.
+
+Clock and power of the grade
+----------------------------
+
+The ``clk`` tree of the grade is built as in section Clock structure, with the
+balanced trunk in its own stage and the two ECO rounds that balance its halves,
+and the hierarchy clock check holds it to the limits of that section. In the
+release 1.6 run the lane alone reads 180.8 ps of insertion and
+19.1 ps of skew at SS, the lanes' ``clk`` pins are reached
+252.2 to 257.4 ps (over the 245 ps budget) after the port, the hierarchy reads 432.7 ps and
+60.9 ps, and neighbouring lanes differ by 2.9 ps at SS and 11.9 ps at FF (columns 3 and 4 of row 0, over the 10 ps limit) (flat timing).
+
+The IR shares, the SRAM power and the feed at the bumps are those of section
+Power. The workload draws 329.6 mW at TT at 0.833 ns (top sign-off), and
+IR is run at that power on the placed top with the layout tool's grid analysis
+(``make top-ir-placed-1200``) before the clock tree and routing. The supply straps at the east end
+were left as drawn: the grade's array puts its last bump column over the east SRAM column, and sign-off read the worst VDD drop there at 1.45% of the 2.5% share.
+
+==================================  ================  ================
+static IR drop, release 1.6 run     VDD               VSS
+==================================  ================  ================
+placed top (limit 2.5%)             1.46%   1.37%
+top sign-off (limit 2.5%)           1.45%          1.09%
+lane sign-off, both rails (0.5%)    0.45% (VDD) and 0.37% (VSS)
+sum (IR sum script, limit 3%)       1.90%      1.46%
+==================================  ================  ================
+
+The grade has a bump array of its own with the pitch, pads and rails of
+section Bump array. It has 20 columns by 3 rows (30 VDD, 30 VSS), centred on
+the grade's 985.824 x 160.92 um outline, with the first bump at x = 17.912 um,
+y = 30.46 um. ``flow/fanon_rast/bump_sources.py --centred`` wrote it from the
+grade's routed DEF into
+``signoff/fanon_rast_1200.bumps.toml``. Like the 1.06 GHz array, it is an
+assumption of the slice that the chip must meet. The bump pitch analysis of the
+grade kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, whose grid and outline are the final one's.
+
 
 Verification
 ============
