@@ -538,3 +538,43 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 40,558
      - 6,022 (cells)
+   * - :doc:`release-1.6`
+     - rast_lane_1200
+     - release 1.6 sign-off of the grade, the release 1.6 run (SIGNOFF PASS)
+     - +17.4
+     - 0
+     - +6.4
+     - n/a
+     - 0
+     - 28,806
+     - 4,711 (cells)
+   * - :doc:`release-1.6`
+     - fanon_rast_1200
+     - first sign-off of the release build at d991a38 (failed: two test_mode slew pins)
+     - +23.3
+     - 0
+     - +15.7
+     - n/a
+     - 0
+     - n/a
+     - 6,075 (cells)
+   * - :doc:`release-1.6`
+     - fanon_rast_1200
+     - release 1.6 sign-off of the grade at 8909ce8 (SIGNOFF OPEN, parasitics only)
+     - +2.6
+     - 0
+     - +14.9
+     - n/a
+     - 0
+     - 42,087
+     - 6,166 (cells)
+   * - :doc:`release-1.6`
+     - fanon_rast
+     - release 1.6 run of the 1.06 GHz design, checkout of a0647ac without history (SIGNOFF OPEN, parasitics only)
+     - +24.6
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 40,558
+     - 6,022 (cells)

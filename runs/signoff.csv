@@ -13,6 +13,20 @@ fanon_rast,setup_slack_ns,0.02464
 fanon_rast,synth_cells,29084
 fanon_rast,timed_endpoints,39119
 fanon_rast,wire_length_um,353809
+fanon_rast_1200,bench_results_per_cycle,1.959
+fanon_rast_1200,cell_area_um2,6165.91
+fanon_rast_1200,core_area_um2,153704
+fanon_rast_1200,die_area_um2,158639
+fanon_rast_1200,excepted_endpoints,583
+fanon_rast_1200,exceptions,16
+fanon_rast_1200,hold_slack_ns,0.014926
+fanon_rast_1200,max_delays_ns,9.582
+fanon_rast_1200,period_ns,0.833
+fanon_rast_1200,power_mw,329.615
+fanon_rast_1200,setup_slack_ns,0.002596
+fanon_rast_1200,synth_cells,30323
+fanon_rast_1200,timed_endpoints,39123
+fanon_rast_1200,wire_length_um,361067
 rast_lane,bench_latency_cycles,47
 rast_lane,cell_area_um2,4606.99
 rast_lane,core_area_um2,7399.64
@@ -26,3 +40,16 @@ rast_lane,setup_slack_ns,0.025103
 rast_lane,synth_cells,24637
 rast_lane,timed_endpoints,25660
 rast_lane,wire_length_um,168115
+rast_lane_1200,bench_latency_cycles,47
+rast_lane_1200,cell_area_um2,4711.1
+rast_lane_1200,core_area_um2,7752.36
+rast_lane_1200,die_area_um2,8241.32
+rast_lane_1200,excepted_endpoints,0
+rast_lane_1200,exceptions,2
+rast_lane_1200,hold_slack_ns,0.006399
+rast_lane_1200,period_ns,0.833
+rast_lane_1200,power_mw,15.6782
+rast_lane_1200,setup_slack_ns,0.017414
+rast_lane_1200,synth_cells,25695
+rast_lane_1200,timed_endpoints,25660
+rast_lane_1200,wire_length_um,173341
