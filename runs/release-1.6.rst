@@ -11,12 +11,16 @@ Runs
 
 The release 1.6 run of the grade is a clean checkout of commit ``d991a38`` built with ``make signoff-1200
 SIGNOFF_FLAGS=--record`` from an empty build folder: both levels from their sources to GDS, the lane signed off
-(SIGNOFF PASS) and the top signed off once. That top failed on two slew pins of ``test_mode`` (below), so the same
-build was taken on at commit ``908c4db``, which adds the port slew stage: every earlier stage of both levels read
-as up to date (their inputs unchanged), the new stage and the GDS were built, and the top was signed off again with
-``--record``, followed by the own checks, ``make handoff-1200``, ``make pictures-1200``, ``make
-path-classes-1200``, ``make top-ir-placed-1200``, the damaged cases of the own checks and the grade's bump pitch
-analysis. The grade's figures below come from that run unless a row says otherwise.
+(SIGNOFF PASS) and the top signed off once, which failed on two slew pins of ``test_mode``. The same build folder
+was then taken on with checkouts of three later commits, each time rebuilding only the stages whose inputs changed:
+``908c4db`` (port slew stage; signed off OPEN, but its placement had 35 of the 75 spare clusters, see the spare
+rows below), ``110b60a`` (the grade's spare rows; the top laid out again from placement, which failed sign-off on
+six repeater nets' slew) and ``8909ce8`` (the slew stage doubles those repeaters' drive; only that stage and the GDS
+were rebuilt). At ``8909ce8`` the top was signed off with ``--record`` and the own checks, ``make handoff-1200``,
+``make pictures-1200``, ``make path-classes-1200`` and ``make top-ir-placed-1200`` were run. The lane's sign-off
+is the first one, on the same lane. The grade's figures below come from that run unless a row says otherwise; the
+grade's bump pitch analysis ran on the build of ``908c4db``, and the own checks' damaged cases were run for the grade
+on the trial builds, not on the final one.
 
 The release 1.6 run of the 1.06 GHz design is a checkout of commit ``a0647ac`` without history (``git archive``)
 built with ``make signoff`` from an empty build folder. Its routed DEFs and netlists, both levels, base and metal

@@ -23,13 +23,14 @@ the **1.06 GHz design of release 1.5**, which is unchanged and now builds from a
 
 The grade's figures come from the release 1.6 run of the grade: a clean checkout of commit `d991a38` built with
 `make signoff-1200 SIGNOFF_FLAGS=--record` from an empty build folder, taken on at commits `908c4db` (port slew
-stage) and `110b60a` (spare rows of the grade; the top laid out again from placement), where the top was signed
-off again with `--record` and the own checks, hand-off, pictures, path classes, placed IR, damaged cases and bump
-pitch analysis were run. The 1.06 GHz figures are release 1.5's: a checkout of commit `a0647ac` without history,
+stage), `110b60a` (the grade's spare rows; the top laid out again from placement) and `8909ce8` (repeater drive in
+the slew stage), where the top was signed off again with `--record` and the own checks, hand-off, pictures, path
+classes and placed IR were run (runs/release-1.6.rst says which figure comes from which step). The 1.06 GHz figures are release 1.5's: a checkout of commit `a0647ac` without history,
 built with `make signoff` from an empty build folder, gave routed DEFs and netlists byte-identical to the release
 1.5 run's, `rast_lane` SIGNOFF PASS, `fanon_rast` SIGNOFF OPEN on the parasitics row alone with `frozen`, `equiv`
-and `rtl` passing, and every own check passing; a checkout of `110b60a` without history then found every lane stage
-up to date on that build and rebuilt the top's stages from placement (its place stage ran again, since the script gained the grade's spare rows, and every later stage was up to date, so its output was unchanged). The commits after `110b60a`
+and `rtl` passing, and every own check passing; a checkout of `110b60a` without history then
+found every stage up to date on that build but the top's placement, which ran again since its script gained the
+grade's spare rows, and came out unchanged, every later stage being up to date. The commits after `8909ce8`
 change documents, run records, runs/signoff.csv, the pictures and the census' classes. Release 1.6 is tagged
 `release-1.6`; release 1.5 (`release-1.5`, runs/release-1.5.rst) and the releases before it come first.
 
