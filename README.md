@@ -31,7 +31,7 @@ built with `make signoff` from an empty build folder, gave routed DEFs and netli
 and `rtl` passing, and every own check passing; a checkout of `110b60a` without history then
 found every stage up to date on that build but the top's placement, which ran again since its script gained the
 grade's spare rows, and came out unchanged, every later stage being up to date. The commits after `8909ce8`
-change documents, run records, runs/signoff.csv, the pictures and the census' classes. Release 1.6 is tagged
+change documents, run records, runs/signoff.csv and the pictures. Release 1.6 is tagged
 `release-1.6`; release 1.5 (`release-1.5`, runs/release-1.5.rst) and the releases before it come first.
 
 Both lanes are **signed off**: `rast_lane` and `rast_lane_1200` SIGNOFF PASS. Both tops end **SIGNOFF OPEN**, each
