@@ -67,7 +67,8 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Every crossing is a two-flop synchronizer, or the clear color, which the register
 # side holds stable while the four-phase request is high. A bound of one clk period keeps the skew between the bits
-# of the Gray tile count and between the color and its request below one capture cycle.
+# of the Gray tile count and between the color and its request below one capture cycle. The count changes one
+# bit at a time, except at its clear, which waits until the register side reads 0 for TILES.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The fabric reset goes to a clk synchronizer as it comes, up to 1250 ps after its hclk edge. It gets one clk period
@@ -78,14 +79,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESET
-# rst_n has no clock. It reaches the reset synchronizer, and the gates that pull tri_tready and res_tvalid low
-# while it is asserted. The input delay of 0 only gives the timer a start for the bounds below.
+# rst_n has no clock. It reaches the reset synchronizer, the gates that pull the tri_tready and res_tvalid ports
+# low while it is asserted, and the register that counts a tile's last beat. The input delay of 0 only gives the
+# timer a start for the bounds below.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-# Two periods bound the gates that force tri_tready and res_tvalid low and the ingress accept that they
-# gate. rst_n stays asserted for at least 24 ns, and a beat taken in the first two cycles of an assertion is
+# Two periods bound the gates that force the tri_tready and res_tvalid ports low. The ingress accept is not gated:
+# rst_n stays asserted for at least 24 ns, and a beat taken inside in the first two cycles of an assertion is
 # dropped with the rest of the domain's state, so the forcing only has to be in place within two cycles.
 set_max_delay 1886 -ignore_clock_latency -from [get_ports rst_n]
 # One period to the synchronizer's first stage keeps the release inside one of its capture cycles.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.release_sync.capture_stage*}]
+# A tile is counted only when rst_n is high at the edge that takes its last beat, as the res_tvalid port shows
+# it. One period, as into the synchronizer. The register can go metastable there, and its loads, the tile count
+# and the credit return, leave it most of a cycle to settle.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_resolve.tile_resolved$*}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -41,8 +41,10 @@ module ahb_regs (
     localparam [31:0] ID_VALUE = 32'h464C_0100;
 `elsif FANON_BASE
     localparam [31:0] ID_VALUE = 32'h4652_0100;
+`elsif FANON_GRADE_1200  // the grade's second base-layer layout
+    localparam [31:0] ID_VALUE = 32'h4652_0200;
 `else
-    localparam [31:0] ID_VALUE = 32'h4652_0101;
+    localparam [31:0] ID_VALUE = 32'h4652_0102;
 `endif
 
     assign ahb_hreadyout = 1'b1;
@@ -203,7 +205,12 @@ module ahb_regs (
                 ahb_hrdata = {28'd0, ~busy_seen, commit_waiting | cfg_req, in_reset_seen, error_seen};
 `endif
             ADDR_TILES:
+`ifdef FANON_BASE
                 ahb_hrdata = {16'd0, tiles_binary};
+`else
+                // 0 while the compute side is seen in reset, since its count is then cleared in one step.
+                ahb_hrdata = in_reset_seen ? 32'd0 : {16'd0, tiles_binary};
+`endif
             default:
                 ahb_hrdata = 32'd0;
         endcase

@@ -36,6 +36,7 @@ module clk_status (
     end
 `endif
 
+`ifdef FANON_BASE
     always @(posedge clk) begin
         if (!rst_n) begin
             stream_error <= 1'b0;
@@ -50,5 +51,44 @@ module clk_status (
             end
         end
     end
+`else
+    // COUNT CLEAR
+    // The Gray count is cleared in one step, so every bit that is 1 falls at once. It is cleared only once the
+    // in-reset level has reached the register side, which returns 0 for TILES from then on: the level is launched
+    // by compute_in_reset, the first stage of this shift register, and the count is cleared CLEAR_STAGES edges
+    // later (the specification's section Crossings). Not reset: the stages fill with ones while the reset is
+    // applied, and are cleared on its release.
+    localparam CLEAR_STAGES = 8;
+    reg [CLEAR_STAGES-1:1] clear_delay;
+    wire count_clear = clear_delay[CLEAR_STAGES-1];
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            clear_delay <= {(CLEAR_STAGES-1){1'b0}};
+        end else begin
+            clear_delay <= {clear_delay[CLEAR_STAGES-2:1], compute_in_reset};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stream_error <= 1'b0;
+        end else if (error_set) begin
+            stream_error <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (count_clear) begin
+            tile_count <= 16'd0;
+            tile_count_gray <= 16'd0;
+        end else begin
+            if (tile_resolved) begin
+                tile_count <= tile_count_next;
+                tile_count_gray <= tile_count_next ^ (tile_count_next >> 1);
+            end
+        end
+    end
+`endif
 
 endmodule

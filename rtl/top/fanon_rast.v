@@ -419,7 +419,12 @@ module fanon_rast #(
         .res_tdata            (res_tdata),
         .res_tlast            (res_tlast),
         .tile_resolved        (tile_resolved),
+`ifdef FANON_BASE
         .tile_resolved_buffer (resolved_buffer)
+`else
+        .tile_resolved_buffer (resolved_buffer),
+        .port_open            (rst_n)
+`endif
     );
 
     // Held low straight from the port so that no beat is offered while the compute reset is asserted.

@@ -18,7 +18,13 @@ module resolve_unit (
     output wire         res_tlast,
 
     output reg          tile_resolved,
+`ifdef FANON_BASE  // release 1.4.2 base layers
     output reg          tile_resolved_buffer
+`else
+    output reg          tile_resolved_buffer,
+    // The rst_n port, which gates res_tvalid at the port: a last beat is counted only where the port offered it.
+    input  wire         port_open
+`endif
 );
 
 `ifdef FANON_GRADE_1200
@@ -99,7 +105,7 @@ module resolve_unit (
         if (!rst_n) begin
             tile_resolved <= 1'b0;
         end else begin
-            tile_resolved <= res_tready && entry_valid[0] && head[128];
+            tile_resolved <= res_tready && entry_valid[0] && head[128] && port_open;
         end
     end
 
@@ -149,7 +155,11 @@ module resolve_unit (
         if (!rst_n) begin
             tile_resolved <= 1'b0;
         end else begin
+`ifdef FANON_BASE
             tile_resolved <= pop && entry0[128];
+`else
+            tile_resolved <= pop && entry0[128] && port_open;
+`endif
         end
     end
 
