@@ -584,8 +584,8 @@ section Resets):
        stops with ``res_tvalid`` at 0 and its partial tile never gets
        ``res_tlast``. The next tile uses buffer 0. The registers keep their
        values and the AHB port serves accesses throughout. After release,
-       ``tri_tready`` stays 0 until the committed clear color has crossed to
-       the compute side again.
+       ``tri_tready`` stays 0 until a clear color has crossed to the compute
+       side again (*Fanon-RAST interface*, section Resets, gives which one).
    * - ``hresetn`` alone
      - The registers read their reset values. The compute side asks for the new
        clear color and holds ``tri_tready`` at 0 until it arrives. Tiles in

@@ -477,7 +477,8 @@ credit returns to the dispatcher, only when that beat is accepted. A tile that
 needs the buffer therefore waits at its first job for as long as the last beat
 waits, and the ingress fills behind it (see Where requests meet). Beats of the
 next tile that are ready queue behind the held beat, and its first beat can
-follow in the next cycle.
+follow in the next cycle. When the last beat is accepted as it is offered, the
+stream can be idle for one cycle before the next tile's first beat.
 
 
 Registers
@@ -537,7 +538,9 @@ read-only registers are ignored.
    * - bit
      - meaning
    * - 0
-     - stream error. Set by any ingress error and held until ``rst_n``.
+     - stream error. Set by any ingress error when the beat reaches the
+       pairing logic, which can wait while the triangle queue is full, and
+       held until ``rst_n``.
    * - 1
      - the compute domain is in reset
    * - 2
@@ -680,7 +683,10 @@ domain's state.
        expects a first beat. The stream error and ``TILES`` are cleared. The
        ``hclk`` registers are kept, and the committed clear color crosses
        again after release. A commit made while ``rst_n`` is low waits, with
-       ``STATUS`` bit 2 at 1, and crosses after release.
+       ``STATUS`` bit 2 at 1, and crosses after release. ``tri_tready`` can
+       return with the values of a transfer under way at the reset before a
+       later commit has crossed, so a tile gets the last commit for certain
+       once ``STATUS`` bit 2 has read 0.
    * - ``hresetn`` alone
      - The registers return to their reset values, so the committed clear
        color becomes 0. The ``clk`` side asks for the new values and holds
@@ -777,7 +783,8 @@ Where requests meet
        buffer is taken, 3 cycles after its first job issues, and keeps it.
        With the dispatcher idle and a credit free, the take is at the 22nd
        ``clk`` edge after the one that accepted the second beat of the tile's
-       first triangle. A commit captured at an earlier edge applies to the
+       first triangle that issues, or at the 8th when that triangle has no
+       groups and issues the tile-end job alone. A commit captured at an earlier edge applies to the
        tile, and one captured at that edge or later applies to the next
        tile. A tile gets a new color for certain when ``STATUS`` bit 2 has
        read 0 before its first beat is offered.

@@ -265,7 +265,8 @@ Three iterative radix-4 dividers (``slope_recip``, one per edge) compute the
 three reciprocals of a triangle while the previous triangle is still being
 walked. The dispatcher sets up one triangle at a time, so a pipelined divider
 would gain nothing. Set-up takes 19 cycles from the acceptance of the second
-beat to the first job, and a walk of three or more groups hides it. A triangle
+beat to the first job, and 5 for a triangle without groups, whose set-up ends
+with the box. A walk of three or more groups hides it. A triangle
 of fewer than three groups can leave idle windows, and we accept this as a
 limitation of the throughput.
 
@@ -533,7 +534,8 @@ edge classes in both windings, plus special cases. With exact slopes and
 crossings the model's area equals the exact area. Apart from the final rounding
 to 1.12, the error therefore comes only from the 8.16 slopes, the reciprocal
 and the rounding of each crossing to 1/256 pixel. Triangles whose edges are all
-16 pixels or shorter stay below 13.7 LSB. The long, shallow edge through pixel
+16 pixels or shorter stay within 17 LSB, the bound at ``D`` = 16. The long,
+shallow edge through pixel
 (4000, 10) gives 2048 against an exact 2016.
 
 The bound assumes that the set-up unit rounds its slopes to nearest. A set-up
