@@ -74,7 +74,7 @@ PICTURE := $(PYTHON_EXE)
 LANE_SCRIPTS := flow/libs.tcl flow/kit_libs.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/hold_swap.tcl
 LANE_SDC := constraints/$(LANE_NAME).func.sdc
 
-.PHONY: all signoff handoff grade-handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench bench-probes model vectors lanes dispatch-check dispatch-check-fails lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-port-setup top-port-slew top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
+.PHONY: all signoff handoff grade-handoff pictures path-classes top-abstract lane-slot-assert-fails lane top bench bench-probes bench-skew model vectors lanes dispatch-check dispatch-check-fails lane-floorplan lane-place lane-cts lane-route lane-final lane-signoff top-cts top-shift-hold top-route top-eco1 top-eco top-port-eco top-port-setup top-port-slew top-metal top-final top-signoff lane-picture lane-views lane-flow-check \
   top-floorplan top-place top-lane-clock top-picture top-flow-check check-floorplan check-floorplan-fails clean
 
 all: lane top
@@ -139,6 +139,20 @@ BENCH_DESIGN ?= designs/$(TOP_NAME).json
 bench-probes:
 	python3 tests/top/bench_runs.py --simulator $(SIMULATE) --design $(BENCH_DESIGN) \
 	  --work build/top_bench/$(basename $(notdir $(BENCH_DESIGN)))
+
+# The tile count's clear against reads, with a synchronizer model in which every bit reaches its capture flop after
+# a random delay of up to one clk period, the bound of the crossing constraints. Ideal wires would read a count
+# that clears several bits at once as a whole. The model is outside sign-off's file list, so the runs are here, for
+# the 1.06 GHz design, the 1,200 MHz grade and the 12-lane part.
+bench-skew:
+	status=0; \
+	for design in fanon_rast fanon_rast_1200 fanon_rast_l12; do \
+	  python3 tests/top/bench_runs.py --simulator $(SIMULATE) --design designs/$$design.json \
+	    --replace rtl/common/sync_2ff.v=tests/top/sync_2ff_skew.sv --define BENCH_SYNC_SKEW \
+	    --run '+test=reset_tiles_skew +seed=21' --run '+test=reset_lastbeat +seed=22' \
+	    --work build/top_bench/skew/$$design || status=1; \
+	done; \
+	exit $$status
 
 # LANE
 lane: lane-place

@@ -70,7 +70,7 @@
       "+test=reset_fabric +seed=9",
       "+test=reset_min +seed=10",
       "+test=malformed +seed=11",
-      "+test=registers,idle +seed=12"
+      "+test=registers,idle,reset_lastbeat +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

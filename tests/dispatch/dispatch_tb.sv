@@ -16,8 +16,10 @@ module dispatch_tb;
     localparam int TAGS = 16;
 `ifdef FANON_L12
     localparam logic [31:0] ID_VALUE = 32'h464C_0100;
+`elsif FANON_GRADE_1200
+    localparam logic [31:0] ID_VALUE = 32'h4652_0200;
 `else
-    localparam logic [31:0] ID_VALUE = 32'h4652_0101;
+    localparam logic [31:0] ID_VALUE = 32'h4652_0102;
 `endif
     localparam int IN_DEPTH = 4096;
     localparam int OUT_DEPTH = 16384;

@@ -20,12 +20,27 @@ def main():
     parser.add_argument("--work", default="build/top_bench/fanon_rast")
     parser.add_argument("--only", action="append", default=[], metavar="TEST",
                         help="run only the runs whose +test names TEST")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="run these plusargs in place of the design description's runs")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
+                        help="compile FILE in place of the design's file RTL")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME",
+                        help="one more define for the design and the bench")
     args = parser.parse_args()
 
     sources = Path(args.sources).resolve()
     design = json.loads((sources / args.design).read_text())
-    defines = design.get("defines", []) + [PROBES]
+    defines = design.get("defines", []) + [PROBES] + args.define
     files = [sources / name for name in design["files"]]
+    # A file that the design does not list would leave the original in place and the run would prove nothing
+    for replacement in args.replace:
+        original, _, substitute = replacement.partition("=")
+        if original not in design["files"]:
+            sys.exit(f"--replace {replacement}: the design's files have no {original}")
+        substitute = (ROOT / substitute).resolve()
+        if not substitute.is_file():
+            sys.exit(f"--replace {replacement}: {substitute} is missing")
+        files[design["files"].index(original)] = substitute
     files += [sources / "rtl/models/fakeregfile_64x64.v", ROOT / "tests/top/cell_models.v"]
     files += [ROOT / name for name in design["bench"]["files"]]
     period = design["clocks"][0]["period_ns"]
@@ -41,7 +56,7 @@ def main():
     # Each run starts from the repository's root, where the bench finds its vectors.
     passed = 0
     failed = 0
-    for entry in design["bench"]["plusargs"]:
+    for entry in args.run or design["bench"]["plusargs"]:
         words = shlex.split(entry)
         name = ",".join(word[1:] for word in words)
         tests = re.search(r"\+test=(\S+)", entry)

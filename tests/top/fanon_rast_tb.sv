@@ -34,8 +34,10 @@ module fanon_rast_tb;
     localparam logic [31:0] REG_TILES = 32'h10;
 `ifdef FANON_L12
     localparam logic [31:0] ID_VALUE = 32'h464C_0100;
+`elsif FANON_GRADE_1200
+    localparam logic [31:0] ID_VALUE = 32'h4652_0200;
 `else
-    localparam logic [31:0] ID_VALUE = 32'h4652_0101;
+    localparam logic [31:0] ID_VALUE = 32'h4652_0102;
 `endif
     localparam logic [31:0] STATUS_IDLE = 32'h8;
 
@@ -560,6 +562,108 @@ module fanon_rast_tb;
         ahb_write(REG_CLEAR_BA, color[63:32]);
         ahb_poll(REG_STATUS, 32'h4, 32'h0, "clear color commit never taken");
         committed_clear = color;
+    endtask
+
+    // TILE ENDS AT THE PORT
+    // Counted at the port whatever rst_n is. The reset tests clear the count as rst_n falls.
+    int port_tiles = 0;
+    realtime port_tile_time = 0.0;
+
+    always @(posedge clk) begin
+        if (res_tvalid === 1'b1 && res_tready_pin === 1'b1 && res_tlast === 1'b1) begin
+            port_tiles <= port_tiles + 1;
+            port_tile_time <= $realtime;
+        end
+    end
+
+    // TILES WATCH
+    // Back-to-back TILES reads, one in every hclk cycle, each kept with the hclk edge that ends its data phase.
+    // Starts at the hclk edge the caller has just reached and runs until watch_stop is set.
+    bit watch_stop = 1'b0;
+    logic [31:0] watch_values [$];
+    realtime watch_times [$];
+
+    task automatic watch_tiles();
+        bit data_due;
+
+        if (ahb_busy)
+            fail("two bench processes on the AHB at once");
+        ahb_busy = 1'b1;
+        watch_values.delete();
+        watch_times.delete();
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= REG_TILES;
+        ahb_htrans <= HTRANS_NONSEQ;
+        ahb_hwrite <= 1'b0;
+        ahb_hsize <= 3'b010;
+
+        data_due = 1'b0;
+        while (!watch_stop) begin
+            @(posedge hclk);
+            if (ahb_hready !== 1'b1)
+                fail("ahb_hready low during the TILES watch");
+            if (data_due) begin
+                watch_values.push_back(ahb_hrdata);
+                watch_times.push_back($realtime);
+            end
+            data_due = 1'b1;
+        end
+
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= HTRANS_IDLE;
+        @(posedge hclk);
+        watch_values.push_back(ahb_hrdata);
+        watch_times.push_back($realtime);
+        ahb_busy = 1'b0;
+    endtask
+
+    task automatic watch_start();
+        @(posedge hclk);
+        watch_stop = 1'b0;
+        fork
+            watch_tiles();
+        join_none
+    endtask
+
+    task automatic watch_end();
+        watch_stop = 1'b1;
+        wait (!ahb_busy);
+        watch_stop = 1'b0;
+    endtask
+
+    // The reads up to cut_time may return the count before the reset or 0, and once 0 they stay 0. Later reads
+    // may return 0 or after_count, and once after_count they stay there. The last read must be after_count.
+    task automatic judge_watch(input string what, input int before_count, input realtime cut_time,
+                               input int after_count);
+        logic [31:0] value;
+        bit zero_seen;
+        bit after_seen;
+
+        if (watch_values.size() == 0)
+            fail({what, ": no TILES read was made"});
+        zero_seen = 1'b0;
+        after_seen = 1'b0;
+        foreach (watch_values[k]) begin
+            value = watch_values[k];
+            if ($isunknown(value))
+                fail($sformatf("%s: TILES read %08h at %0.3f ns", what, value, watch_times[k]));
+            if (watch_times[k] <= cut_time) begin
+                if (value != 0 && (zero_seen || value != before_count))
+                    fail($sformatf("%s: TILES read %0d at %0.3f ns, expected %s", what, value, watch_times[k],
+                                   zero_seen ? "0 after a read of 0" : $sformatf("%0d or 0", before_count)));
+                zero_seen = zero_seen || value == 0;
+            end else begin
+                if (value != after_count && (after_seen || value != 0))
+                    fail($sformatf("%s: TILES read %0d at %0.3f ns, after the reset expected %s", what, value,
+                                   watch_times[k], after_seen ? $sformatf("%0d", after_count)
+                                                              : $sformatf("0 or %0d", after_count)));
+                after_seen = after_seen || value == after_count;
+            end
+        end
+        if (!zero_seen)
+            fail($sformatf("%s: TILES never read 0 after rst_n, last read %0d", what, value));
+        if (value != after_count)
+            fail($sformatf("%s: the last TILES read is %0d, expected %0d", what, value, after_count));
     endtask
 
     // CLEAR COLOR CAPTURE
@@ -2189,6 +2293,132 @@ module fanon_rast_tb;
         $display("reset_min: hresetn across a clear color transfer passed");
     endtask
 
+    // RST_N AGAINST A LAST BEAT
+    // Beat 127 of a tile is on the port for the one cycle before edge E, and rst_n falls in the low half of that
+    // cycle, swept from 1 ps before E to 1 ps after the falling clk edge. The port refuses the beat, so TILES may
+    // return only the tiles the port took before it, or 0. Each trial ends with one tile after the release.
+    localparam int LASTBEAT_TRIALS = 48;
+
+    task automatic run_reset_lastbeat();
+        int period_ps;
+        int low_ps;
+        int offset_ps;
+        int extra;
+        int counted;
+        string what;
+
+        take_known_tile();
+        start_up();
+        commit_clear(known_clear);
+        sink_mode = SINK_ALWAYS;
+        source_gap_percent = 0;
+        period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        low_ps = $rtoi(clk_low_ns * 1000.0 + 0.5);
+        port_tiles = 0;
+
+        for (int trial = 0; trial < LASTBEAT_TRIALS; trial++) begin
+            offset_ps = 1 + (low_ps - 2) * trial / (LASTBEAT_TRIALS - 1);
+            what = $sformatf("reset_lastbeat trial %0d, rst_n %0d ps before the edge", trial, offset_ps);
+
+            // TILES BEFORE THE CUT
+            extra = random_below(3);
+            counted = port_tiles + extra;
+            repeat (random_below(8))
+                @(posedge clk);
+            repeat (extra + 1)
+                send_known();
+            while (port_tiles != counted)
+                @(posedge clk);
+            repeat (4)
+                @(posedge hclk);
+            watch_start();
+
+            // RST_N BEFORE EDGE E
+            do begin
+                @(posedge clk);
+                #(DRIVE_SKEW_NS);
+            end while (res_tvalid !== 1'b1 || res_tlast !== 1'b1);
+            if (port_tiles != counted)
+                fail($sformatf("%s: %0d tiles taken before the last beat, expected %0d", what, port_tiles, counted));
+            #(real'(period_ps - offset_ps) / 1000.0 - DRIVE_SKEW_NS);
+            rst_n = 1'b0;
+            rst_assert_time = $realtime;
+            port_tiles = 0;
+            @(posedge clk);
+            #(DRIVE_SKEW_NS);
+            if (port_tiles != 0)
+                fail($sformatf("%s: the port took the last beat at the edge after rst_n fell", what));
+            drop_traffic();
+            release_rst_n(RST_MIN_NS);
+
+            // ONE TILE AFTER THE RELEASE
+            wait_tri_ready({"after rst_n in ", what});
+            send_known();
+            while (port_tiles != 1)
+                @(posedge clk);
+            repeat (5)
+                @(posedge hclk);
+            watch_end();
+            judge_watch(what, counted, port_tile_time, 1);
+            wait_drained(what);
+        end
+        $display("reset_lastbeat: %0d trials, rst_n from 1 to %0d ps before the edge, TILES read the count or 0",
+                 LASTBEAT_TRIALS, low_ps - 1);
+    endtask
+
+    // RST_N AGAINST THE GRAY CLEAR
+    // Counts whose Gray codes have several ones (10, 21 and 85 are 0x0F, 0x1F and 0x7F) are cleared by rst_n at
+    // random phases. Only with the synchronizer model of BENCH_SYNC_SKEW does each bit reach the hclk capture
+    // flops at its own time; with ideal wires the test would pass whatever the clear does, so it refuses to run.
+    localparam int SKEW_COUNTS [3] = '{10, 21, 85};
+    localparam int SKEW_TRIALS [3] = '{30, 14, 4};
+
+    task automatic run_reset_tiles_skew();
+        int trial;
+        string what;
+
+`ifndef BENCH_SYNC_SKEW
+        fail("reset_tiles_skew needs the synchronizer model with bit skew (define BENCH_SYNC_SKEW)");
+`endif
+        take_known_tile();
+        start_up();
+        commit_clear(known_clear);
+        sink_mode = SINK_ALWAYS;
+        source_gap_percent = 0;
+        port_tiles = 0;
+
+        trial = 0;
+        for (int c = 0; c < 3; c++) begin
+            repeat (SKEW_TRIALS[c]) begin
+                what = $sformatf("reset_tiles_skew trial %0d, count %0d", trial, SKEW_COUNTS[c]);
+                repeat (SKEW_COUNTS[c])
+                    send_known();
+                wait_drained(what);
+                if (port_tiles != SKEW_COUNTS[c])
+                    fail($sformatf("%s: the port took %0d tiles", what, port_tiles));
+
+                // The clear comes a fixed number of clk edges after the fall, so the fall is placed at any
+                // distance from the hclk edges first, then kept off the clk edges.
+                watch_start();
+                #(random_ns(5.0, 15.0));
+                @(posedge clk);
+                #(inside_cycle());
+                rst_n = 1'b0;
+                rst_assert_time = $realtime;
+                port_tiles = 0;
+                release_rst_n(RST_MIN_NS);
+                wait_tri_ready({"after rst_n in ", what});
+                repeat (4)
+                    @(posedge hclk);
+                watch_end();
+                judge_watch(what, SKEW_COUNTS[c], $realtime, 0);
+                trial = trial + 1;
+            end
+        end
+        $display("reset_tiles_skew: %0d trials at counts %0d, %0d and %0d, TILES read the count or 0", trial,
+                 SKEW_COUNTS[0], SKEW_COUNTS[1], SKEW_COUNTS[2]);
+    endtask
+
     task automatic run_malformed();
         logic [255:0] poison;
         logic [255:0] other;
@@ -2753,6 +2983,10 @@ module fanon_rast_tb;
                 run_reset_fabric();
             "reset_min":
                 run_reset_min();
+            "reset_lastbeat":
+                run_reset_lastbeat();
+            "reset_tiles_skew":
+                run_reset_tiles_skew();
             "malformed":
                 run_malformed();
             "registers":
