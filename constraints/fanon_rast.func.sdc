@@ -85,13 +85,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 # Two periods bound the gates that force the tri_tready and res_tvalid ports low. The ingress accept is not gated:
 # rst_n stays asserted for at least 24 ns, and a beat taken inside in the first two cycles of an assertion is
-# dropped with the rest of the domain's state, so the forcing only has to be in place within two cycles.
+# dropped with the rest of the domain's state, so the forcing only has to be in place within two cycles. The
+# register that counts a tile's last beat takes rst_n under the same bound as the res_tvalid gate, so that both
+# see a fall at about the same time. It can go metastable there, and its loads, the tile count and the credit
+# return, leave it most of a cycle to settle.
 set_max_delay 1886 -ignore_clock_latency -from [get_ports rst_n]
 # One period to the synchronizer's first stage keeps the release inside one of its capture cycles.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_reset_sync.release_sync.capture_stage*}]
-# A tile is counted only when rst_n is high at the edge that takes its last beat, as the res_tvalid port shows
-# it. One period, as into the synchronizer. The register can go metastable there, and its loads, the tile count
-# and the credit return, leave it most of a cycle to settle.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_resolve.tile_resolved$*}]
 # An asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

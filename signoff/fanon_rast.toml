@@ -88,7 +88,7 @@ reason = "the register map decodes address bits 4 to 0 only, a transfer is told 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.cfg_ack", "u_config.cfg_request", "u_regs.cfg_req", "u_status.stream_error", "u_status.tile_count_gray"]
-reason = "the four-phase request and acknowledge, the clk side's request for the registers, the sticky stream error and the Gray-coded tile count, each through a two-flop synchronizer"
+reason = "the four-phase request and acknowledge, the clk side's request for the registers, the sticky stream error and the Gray-coded tile count, each through a two-flop synchronizer; the count changes one bit a tile, and its clear at rst_n, which changes many bits at once, waits eight clk edges after the in-reset level is launched, while the register side reads TILES as 0 from the time it sees that level"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,7 +104,7 @@ reason = "the clk side sees the fabric reset through a two-flop synchronizer and
 [[crossing]]
 scheme = "reset"
 from = ["u_status.compute_in_reset"]
-reason = "the compute domain's reset level reaches the STATUS register through a two-flop synchronizer"
+reason = "the compute domain's reset level reaches the STATUS register through a two-flop synchronizer, and there also masks TILES to 0"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,4 +115,4 @@ reason = "the register side holds the clear color stable while the four-phase re
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "rst_n is asynchronous by the specification: it forces tri_tready, res_tvalid and the ingress accept low while asserted, and its release reaches the compute domain only through the two-flop reset synchronizer, which test mode bypasses"
+reason = "rst_n is asynchronous by the specification: it forces the tri_tready and res_tvalid ports low while asserted (the ingress accept is not gated, and a beat taken there is dropped with the compute state), it qualifies the count of a tile's last beat in u_resolve.tile_resolved, under the same two-period bound as the res_tvalid gate, where its loads leave it most of a cycle to settle if it goes metastable, and its release reaches the compute domain only through the two-flop reset synchronizer, which test mode bypasses"

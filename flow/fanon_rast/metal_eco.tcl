@@ -247,7 +247,8 @@ foreach name $base_registers {
   if {[lsearch -sorted -exact $revision_registers $name] < 0} { lappend removed $name }
 }
 set patched [lsort {u_ingress.stream_tile_open u_status.work_seen u_status.slice_busy u_regs.idle_sync.capture_stage
-  u_regs.idle_sync.settle_stage}]
+  u_regs.idle_sync.settle_stage u_status.clear_delay[1] u_status.clear_delay[2] u_status.clear_delay[3]
+  u_status.clear_delay[4] u_status.clear_delay[5] u_status.clear_delay[6] u_status.clear_delay[7]}]
 puts "METAL registers added by the revision: $added; removed: [expr {$removed eq {} ? "none" : $removed}]"
 if {$added ne $patched || $removed ne {}} {
   error "metal revision: the revision's registers differ from the patch's ($patched)"
@@ -353,8 +354,8 @@ reconnect [$settle findITerm CLK] [[$capture findITerm CLK] getNet]
 set idle_seen [[$settle findITerm QN] getNet]
 
 # READ DATA
-# STATUS bit 3 is the synchronized idle at address 3, ID bit 0 is 1 at address 0. Each is ORed into the
-# read data ahead of its port buffer.
+# STATUS bit 3 is the synchronized idle at address 3, and ID reads metal revision 2 at address 0 (bit 1 set; the
+# first revision set bit 0). Each is ORed into the read data ahead of its port buffer.
 proc port_input {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
@@ -373,12 +374,261 @@ set idle_low [gate idle_low inv1 [list A $idle_low_n]]
 set status_n [gate status_n aoi21 [list A1 $index01 A2 $idle_low B $status_old]]
 reconnect $status_pin [gate status inv1 [list A $status_n]]
 
-set id_pin [port_input {ahb_hrdata[0]}]
+set id_pin [port_input {ahb_hrdata[1]}]
 set id_old [$id_pin getNet]
 set index_low_n [gate index_low_n nand2 [list A $index0_n B $index1_n]]
 set index_low [gate index_low inv1 [list A $index_low_n]]
 set id_n [gate id_n aoi21 [list A1 $index_low A2 $index2_n B $id_old]]
 reconnect $id_pin [gate id inv1 [list A $id_n]]
+
+# SECOND REVISION
+# TILES around a compute reset: a last beat counts only where the rst_n port let res_tvalid show it, the tile
+# count is cleared eight edges after the in-reset level is launched, and TILES reads 0 while the register side
+# sees the compute side in reset.
+
+# Nets of a tree from a net through buffers, and through inverters where asked, each with its polarity against
+# the root (1 inverted).
+proc tree_nets {root through inverters} {
+  set found [dict create]
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] [list $net $inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp "^($through)" $master]} {
+        lappend queue [list [[[$iterm getInst] findITerm Y] getNet] $inverted]
+      } elseif {$inverters && [regexp {^(INV|CKINV)} $master]} {
+        lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+  }
+  return $found
+}
+
+# The net of a tree, of the polarity given, with a sink nearest to a cell.
+proc nearest_branch {tree inverted inst} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 0
+  dict for {name entry} $tree {
+    lassign $entry net polarity
+    if {$polarity != $inverted} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [centre [$iterm getInst]] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  puts [format "METAL branch %s, a sink %.1f um from %s" [$best getName] $best_distance [$inst getName]]
+  return $best
+}
+
+# COUNTED BEAT (u_resolve.tile_resolved)
+# The register's data is ANDed with the rst_n port, taken from the port's buffer tree.
+set counted [find_one {u_resolve.tile_resolved$}]
+set counted_at [centre $counted]
+set port_tree [tree_nets [[[ord::get_db_block] findBTerm rst_n] getNet] {BUF|HB} 0]
+set port_open [nearest_branch $port_tree 0 $counted]
+set counted_n [gate counted_n nand2 [list A [[$counted findITerm D] getNet] B $port_open] $counted_at]
+reconnect [$counted findITerm D] [gate counted inv1 [list A $counted_n] $counted_at]
+
+# COUNT CLEAR (u_status.clear_delay)
+# Seven stages behind compute_in_reset, each loading ones while the synchronized reset is asserted.
+# The settle stage's QN is high in reset. Its tree passes the test-mode bypass (OA222).
+set reset_tree [tree_nets [pin_net {u_reset_sync.release_sync.settle_stage$} QN] {BUF|HB|OA222} 1]
+set in_reset [find_one {u_status.compute_in_reset$}]
+set status_at [centre $in_reset]
+set running [nearest_branch $reset_tree 1 $in_reset]
+set stage_n [[$in_reset findITerm QN] getNet]
+set clear_flops {}
+for {set stage 1} {$stage < 8} {incr stage} {
+  set stage_d [gate clear_d$stage nor2 [list A $running B $stage_n] $status_at]
+  set stage_flop [flop clear$stage [list D $stage_d] $status_at]
+  lappend clear_flops $stage_flop
+  set stage_n [[$stage_flop findITerm QN] getNet]
+}
+set clear_n [gate clear_n buf4 [list A $stage_n] $status_at]
+set clear [gate clear inv4 [list A $stage_n] $status_at]
+foreach stage_flop $clear_flops {
+  join_chain $stage_flop
+}
+
+# The count registers' logic takes the clear where it took the synchronized reset. A gate that also serves other
+# logic is copied onto a spare of its kind for the count.
+set count_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_status\.tile_count(_gray)?\[[0-9]+\]\$} [string map {\\ ""} [$inst getName]]]} {
+    lappend count_flops $inst
+  }
+}
+if {[llength $count_flops] != 32} {
+  error "metal revision: [llength $count_flops] tile count registers, not 32"
+}
+set cone [dict create]
+set reset_pins {}
+set queue {}
+foreach inst $count_flops {
+  dict set cone [$inst getName] $inst
+  lappend queue [[$inst findITerm D] getNet]
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $reset_tree [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set input_net [$input getNet]
+      if {[dict exists $reset_tree [$input_net getName]]} {
+        lappend reset_pins [list $input [expr {![lindex [dict get $reset_tree [$input_net getName]] 1]}]]
+      } else {
+        lappend queue $input_net
+      }
+    }
+  }
+}
+proc unbuffered {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc cone_loads {net cone} {
+  set inside {}
+  set outside {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $cone [[$iterm getInst] getName]]} {
+      lappend inside $iterm
+    } else {
+      lappend outside $iterm
+    }
+  }
+  return [list $inside $outside]
+}
+foreach entry $reset_pins {
+  lassign $entry iterm asserted_high
+  set inst [$iterm getInst]
+  set replacement [expr {$asserted_high ? $clear : $clear_n}]
+  set out [[$inst findITerm Y] getNet]
+  lassign [cone_loads $out $cone] inside outside
+  if {$outside eq {}} {
+    puts "METAL count clear: [$inst getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName]"
+    reconnect $iterm $replacement
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(NAND2|NOR2)} $master -> kind]} {
+    error "metal revision: [$inst getName] ($master) serves the count and other logic"
+  }
+  # The copy stands at the end of the buffers that carry the gate's output to the count registers, and reads
+  # its other inputs ahead of their buffers, so that the clear does not travel out to the gate and back.
+  set last ""
+  set tail $inside
+  while {[llength $tail] == 1} {
+    set buffer [[lindex $tail 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+    lassign [cone_loads [[$buffer findITerm Y] getNet] $cone] next_inside next_outside
+    if {$next_outside ne {}} break
+    set last $buffer
+    set tail $next_inside
+  }
+  if {$last ne ""} {
+    set inside [list [$last findITerm A]]
+  }
+  set at [centre [[lindex $inside 0] getInst]]
+  set pins {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal]} continue
+    set pin [[$input getMTerm] getName]
+    lappend pins $pin [expr {$input eq $iterm ? $replacement : [unbuffered [$input getNet]]}]
+  }
+  set copy [gate count_[$inst getName] [string tolower $kind] $pins $at]
+  puts "METAL count clear: [$inst getName] copied for the count beside [[[lindex $inside 0] getInst] getName]"
+  foreach load $inside {
+    reconnect $load $copy
+  }
+}
+
+# TILES WHILE IN RESET
+# The in-reset level's settle stage gives ~in_reset. Where a tile bit's read term is an OR group of an OA cell
+# with the TILES select, the select takes in_reset too; any other tile bit is masked at its own pin.
+set settled_n [pin_net {u_regs.status_sync.settle_stage[17]$} QN]
+set select_terms [dict create]
+set own_terms {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set tile_n [pin_net "u_regs.tiles_binary\[$bit\]\$" QN]
+  set term ""
+  foreach iterm [$tile_n getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      if {$term ne ""} { error "metal revision: TILES bit $bit has two read terms" }
+      set term $iterm
+    }
+  }
+  set inst [$term getInst]
+  set group [string index [[$term getMTerm] getName] 0]
+  set others {}
+  if {[string match OA* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$iterm ne $term && [$iterm isInputSignal] && [string index $pin 0] eq $group} {
+        lappend others [list $iterm [$iterm getNet]]
+      }
+    }
+  }
+  lappend own_terms [list $bit $term $others]
+}
+# The mask goes into the net that the most tile terms share in their OR group (the select or the address bit).
+set counts [dict create]
+foreach entry $own_terms {
+  foreach other [lindex $entry 2] {
+    dict incr counts [[lindex $other 1] getName]
+  }
+}
+set select ""
+dict for {name count} $counts {
+  if {$select eq "" || $count > [dict get $counts $select]} { set select $name }
+}
+set select_net [[ord::get_db_block] findNet $select]
+puts "METAL TILES mask on $select, in the OR group of [dict get $counts $select] of 16 read terms"
+set index_none [gate index_none inv1 [list A $select_net]]
+set masked [gate masked nand2 [list A $index_none B $settled_n]]
+set masked [gate masked_drive buf4 [list A $masked]]
+set moved 0
+foreach entry $own_terms {
+  lassign $entry bit term others
+  set shared ""
+  foreach other $others {
+    if {[[lindex $other 1] getName] eq $select} { set shared [lindex $other 0] }
+  }
+  if {$shared ne ""} {
+    reconnect $shared $masked
+    incr moved
+  } else {
+    set tile [positive tile$bit [$term getNet]]
+    reconnect $term [gate tile_masked$bit nand2 [list A $tile B $settled_n]]
+    puts "METAL TILES bit $bit masked at its own term ([[$term getInst] getName])"
+  }
+}
+puts "METAL TILES masked through $select at $moved read terms"
 
 # USED SPARES
 set report [open $::env(OUT)/used_spares.tsv w]
@@ -427,6 +677,9 @@ report_checks -to [get_cells [list [$open_flop getName] [$seen_flop getName]]] -
 report_checks -from [get_cells [list [$open_flop getName] [$settle getName]]] -path_delay max -group_path_count 4 -digits 1
 report_checks -to [get_ports {ahb_hrdata[0] ahb_hrdata[3]}] -path_delay max -digits 1
 report_checks -through [get_nets {metal_*}] -path_delay min -group_path_count 6 -digits 1
+report_checks -from [get_ports rst_n] -to [get_cells [$counted getName]] -path_delay max -digits 1
+report_checks -from [get_cells [lindex $clear_flops end]] -path_delay max -group_path_count 4 -digits 1
+report_checks -through [get_nets {metal_masked_drive metal_tile_masked*}] -path_delay max -group_path_count 4 -digits 1
 
 # Shift: hold on the new chain links, and the worst hold of the mode.
 read_mode_sdc $::env(SHIFT_SDC)
