@@ -4,7 +4,8 @@ module resolve_equiv (
     input wire         start_valid,
     input wire         start_buffer,
     input wire [127:0] read_data,
-    input wire         res_tready
+    input wire         res_tready,
+    input wire         port_open
 );
 
     wire         ref_start_ready, dut_start_ready;
@@ -32,7 +33,8 @@ module resolve_equiv (
         .res_tdata            (ref_res_tdata),
         .res_tlast            (ref_res_tlast),
         .tile_resolved        (ref_tile_resolved),
-        .tile_resolved_buffer (ref_tile_resolved_buffer)
+        .tile_resolved_buffer (ref_tile_resolved_buffer),
+        .port_open            (port_open)
     );
 
     resolve_unit dut (
@@ -50,7 +52,8 @@ module resolve_equiv (
         .res_tdata            (dut_res_tdata),
         .res_tlast            (dut_res_tlast),
         .tile_resolved        (dut_tile_resolved),
-        .tile_resolved_buffer (dut_tile_resolved_buffer)
+        .tile_resolved_buffer (dut_tile_resolved_buffer),
+        .port_open            (port_open)
     );
 
     // OUTPUTS

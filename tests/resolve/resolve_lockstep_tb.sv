@@ -18,6 +18,7 @@ module resolve_lockstep_tb;
     logic         start_buffer = 1'b0;
     logic [127:0] read_data = '0;
     logic         res_tready = 1'b0;
+    logic         port_open = 1'b1;
 
     wire          ref_start_ready, dut_start_ready;
     wire          ref_read_valid, dut_read_valid;
@@ -45,7 +46,8 @@ module resolve_lockstep_tb;
         .res_tdata            (ref_res_tdata),
         .res_tlast            (ref_res_tlast),
         .tile_resolved        (ref_tile_resolved),
-        .tile_resolved_buffer (ref_tile_resolved_buffer)
+        .tile_resolved_buffer (ref_tile_resolved_buffer),
+        .port_open            (port_open)
     );
 
     resolve_unit dut (
@@ -63,7 +65,8 @@ module resolve_lockstep_tb;
         .res_tdata            (dut_res_tdata),
         .res_tlast            (dut_res_tlast),
         .tile_resolved        (dut_tile_resolved),
-        .tile_resolved_buffer (dut_tile_resolved_buffer)
+        .tile_resolved_buffer (dut_tile_resolved_buffer),
+        .port_open            (port_open)
     );
 
     wire [141:0] expected = {ref_start_ready, ref_read_valid, ref_read_buffer, ref_read_beat, ref_res_tvalid,
@@ -214,6 +217,7 @@ module resolve_lockstep_tb;
             drive_reset();
             drive_ready();
             drive_start();
+            port_open = rst_n && below(32) != 0;
             read_data = {next_random(), next_random()};
             count_coverage();
         end
