@@ -539,33 +539,35 @@ foreach entry $reset_pins {
   if {![regexp {^(NAND2|NOR2)} $master -> kind]} {
     error "metal revision: [$inst getName] ($master) serves the count and other logic"
   }
-  # The copy stands at the end of the buffers that carry the gate's output to the count registers, and reads
-  # its other inputs ahead of their buffers, so that the clear does not travel out to the gate and back.
-  set last ""
+  # The copy stands at the last of the buffers that carried the gate's output to the count registers. Those
+  # buffers carry the gate's other input instead, so that the clear stays by the count and no buffer is left
+  # without a load.
+  set chain {}
   set tail $inside
   while {[llength $tail] == 1} {
     set buffer [[lindex $tail 0] getInst]
     if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
     lassign [cone_loads [[$buffer findITerm Y] getNet] $cone] next_inside next_outside
     if {$next_outside ne {}} break
-    set last $buffer
+    lappend chain $buffer
     set tail $next_inside
   }
-  if {$last ne ""} {
-    set inside [list [$last findITerm A]]
-  }
-  set at [centre [[lindex $inside 0] getInst]]
-  set pins {}
+  set other {}
   foreach input [$inst getITerms] {
-    if {![$input isInputSignal]} continue
-    set pin [[$input getMTerm] getName]
-    lappend pins $pin [expr {$input eq $iterm ? $replacement : [unbuffered [$input getNet]]}]
+    if {[$input isInputSignal] && $input ne $iterm} { lappend other $input }
   }
-  set copy [gate count_[$inst getName] [string tolower $kind] $pins $at]
-  puts "METAL count clear: [$inst getName] copied for the count beside [[[lindex $inside 0] getInst] getName]"
-  foreach load $inside {
-    reconnect $load $copy
+  if {[llength $chain] < 2 || [llength $other] != 1} {
+    error "metal revision: [$inst getName] reaches the count through [llength $chain] buffers"
   }
+  set head [lindex $chain 0]
+  set last [lindex $chain end]
+  reconnect [$head findITerm A] [[lindex $other 0] getNet]
+  set pins [list [[$iterm getMTerm] getName] $replacement [[[lindex $other 0] getMTerm] getName] \
+    [[$last findITerm A] getNet]]
+  set copy [gate count_[$inst getName] [string tolower $kind] $pins [centre $last]]
+  reconnect [$last findITerm A] $copy
+  puts "METAL count clear: [$inst getName] copied beside [$last getName], its buffers from [$head getName] carry\
+    [[[lindex $other 0] getNet] getName]"
 }
 
 # TILES WHILE IN RESET
