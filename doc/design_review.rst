@@ -25,7 +25,10 @@ first metal revision, and are each checked by the release 1.5 run as the row
 says. Rows G-1 to G-5 come from a review of the 1,200 MHz grade's plan against
 its budgets and were adopted before design work on the grade began. Rows G-6
 to G-9 were found while laying the grade out. Each G row is checked by the
-release 1.6 run as the row says, G-9 by the release 1.6.1 run.
+release 1.6 run as the row says, G-9 by the release 1.6.1 run. Rows M-5 and
+M-6 come from reads of ``TILES`` around ``rst_n`` and were fixed in release
+1.6.2, in both grades, each checked by the release 1.6.2 run. Row G-10 was
+found in the release 1.6.2 run and is not fixed.
 
 Testbench runs are named by their test, for example lane ``+test=vectors`` or
 top ``+test=workload``. Layout figures come from the first full pass of both
@@ -541,6 +544,36 @@ run.
      - flat timing's neighbouring lanes at SS and FF, port to lane pin and
        hierarchy clock figures of the release 1.6.1 run; ``make
        top-trunk-stages-1200`` for the arrival by stage
+   * - M-5
+     - A last beat that the port refused was counted. ``res_tvalid`` at the
+       port is gated by the raw ``rst_n``, the queue's ``tile_resolved`` was
+       not, so ``rst_n`` falling in the half cycle before the edge that would
+       take beat 127 made ``TILES`` read N+1, then 0.
+     - moderate
+     - ``tile_resolved`` takes the ``rst_n`` port as a qualifier in both
+       queues, under the two-period bound of the ``res_tvalid`` gate.
+     - top ``+test=reset_lastbeat`` (in the registers run) on the three
+       designs; ``make resolve-check``
+   * - M-6
+     - The Gray tile count was cleared in one step, so its bits fell together
+       and could reach the ``hclk`` capture flops apart within the crossing
+       bound: ``TILES`` read 15 from 10, or 1023 from 1000, before 0. The
+       plan's claim that the code is always read whole held for increments.
+     - moderate
+     - ``clk_status`` clears the count eight ``clk`` edges after it sets
+       ``compute_in_reset``, and ``ahb_regs`` reads ``TILES`` as 0 while the
+       in-reset level is seen.
+     - ``make bench-skew`` (``+test=reset_tiles_skew`` with a synchronizer
+       model whose bits arrive apart)
+   * - G-10
+     - The grade's layout of release 1.6.2 (a new netlist) put neighbouring
+       lanes 11.9 ps apart at columns 3 and 4, either side of the split
+       root, at SS and FF. The ECO's root move, sized at 0.764 ps/um from the
+       gap it read (9.2 ps), moved the root 12.0 um and gave about 21 ps.
+     - serious
+     - None in release 1.6.2. The move's size rests on a delay per micron
+       that a rerouted span does not keep.
+     - flat timing of the release 1.6.2 run (fails)
 
 The first round also checked these and found them sound: result bus slotting,
 the bank and word map, the 40-bit shoelace width, seven vertices in an 8-cycle

@@ -786,6 +786,14 @@ before the read (*Fanon-RAST interface*, section Registers, subsection Idle).
 Release 1.4.2 reads the bit as 0, so software that relies on it must first
 read ``ID`` above 0x46520100.
 
+Release 1.6.2 is the second metal revision of the same base, and reads ``ID``
+0x46520102. Around an ``rst_n`` assertion its ``TILES`` returns the count
+before the reset or 0: a last beat that ``rst_n`` kept from the port is not
+counted, and ``TILES`` reads 0 while ``STATUS`` bit 1 reads 1 (*Fanon-RAST
+interface*, section Registers). Earlier releases could return one tile more,
+or a value mixed from the count and 0, in the few ``hclk`` cycles after the
+fall. The ports, pins and base layers are unchanged.
+
 Masks
 -----
 
@@ -1097,11 +1105,13 @@ The placement assumes the model's abstract as well:
 ===============
 
 The 1,200 MHz grade is the same slice for a ``clk`` period of 0.833 ns. Its
-function, ports, registers and cycle counts are those of release 1.5, and
-``hclk`` stays at 2.5 ns. It is delivered as views of its own, built and
-signed off in the release 1.6 run (``make signoff-1200``, ``make
+function, ports, registers and cycle counts are those of the 1.06 GHz
+design, and ``hclk`` stays at 2.5 ns. It is delivered as views of its own,
+built in the release 1.6.2 run (``make signoff-1200``, ``make
 handoff-1200``), and every measured figure of the grade in this section comes
-from that run. *Fanon-RAST plan*, section 1,200 MHz grade, gives what differs
+from that run. That layout is not closed: neighbouring lanes differ by up to
+11.9 ps against the 10 ps limit, and its bump array is off centre on its new
+outline (see below). *Fanon-RAST plan*, section 1,200 MHz grade, gives what differs
 between the grades and why.
 
 Views
@@ -1119,7 +1129,7 @@ files the modules and the lane cell keep the names ``rast_lane`` and
 
 ``build/handoff/fanon_rast_1200`` holds the top's:
 
-* ``fanon_rast_1200.gds`` and ``fanon_rast_1200.lef``, 985.824 x 160.92 um (158,639 um\ :sup:`2`),
+* ``fanon_rast_1200.gds`` and ``fanon_rast_1200.lef``, 984.096 x 160.92 um (158,361 um\ :sup:`2`),
 * ``fanon_rast_1200.v``, and ``fanon_rast_1200_with_lanes.v`` with the lane's
   netlist,
 * ``fanon_rast_1200_ss.spef``, ``_tt.spef`` and ``_ff.spef``,
@@ -1173,20 +1183,22 @@ must set this balance for the grade that it places.
 ======  ==================  ===================  ===================  ==================
 corner  ``clk`` arrival     ``hclk`` arrival     ``clk`` insertion    ``clk`` skew
 ======  ==================  ===================  ===================  ==================
-SS      383.4               70.4                 429.9 ps             67.8 ps
-TT      296.9               52.7                 not reported         not reported
-FF      252.2               43.3                 279.0 ps             44.8 ps
+SS      390.0               73.2                 422.7 ps             67.5 ps
+TT      301.0               54.5                 not reported         not reported
+FF      254.5               44.6                 272.9 ps             45.2 ps
 ======  ==================  ===================  ===================  ==================
 
-Figures are in ps, from the release 1.6.1 run. An arrival is the mean at the top's port registers (top
+Figures are in ps, from the release 1.6.2 run. An arrival is the mean at the top's port registers (top
 sign-off). Insertion and skew run through the hierarchy to the latest flop
-(flat timing, limits 595 and 100 ps). Release 1.6.1 rebuilt the grade's lane
-clock trunk (*Fanon-RAST plan*, section Clock and power of the grade): its
-root now has two buffers on the clock port's net, which puts the top's own
-tree about 10 ps later than in release 1.6 (mean ``clk`` arrival 373.4 ps at
-SS then), so a chip that placed release 1.6 must move its balance by that
-much. The lanes' ``clk`` pins are reached 208.7 to 215.9 ps after the port at
-SS, and neighbouring lanes differ by at most 6.2 ps at SS and 6.0 ps at FF.
+(flat timing, limits 595 and 100 ps). The grade's trunk has two root buffers
+on the clock port's net (*Fanon-RAST plan*, section Clock and power of the
+grade). Each layout of the grade has a tree of its own: the mean ``clk``
+arrival was 373.4 ps at SS in release 1.6 and 383.4 ps in release 1.6.1, so a
+chip must set its balance for the release that it places. The lanes' ``clk``
+pins are reached 201.4 to 216.8 ps after the port at SS. Neighbouring lanes
+differ by at most 2.6 ps, except columns 3 and 4 of both rows, either side of
+the root, which differ by 11.9 ps (row 0) and 11.5 ps (row 1) at SS, and 11.9
+and 11.6 ps at FF, against the 10 ps limit.
 
 Power, IR drop and bumps
 ------------------------
@@ -1194,30 +1206,34 @@ Power, IR drop and bumps
 =========================  ==========================  ==========================
 workload, TT               1.06 GHz (0.943 ns)         1,200 MHz (0.833 ns)
 =========================  ==========================  ==========================
-power                      288.4 mW             329.6 mW
-energy per result          138.8 pJ    140.2 pJ
+power                      288.4 mW                    329.9 mW
+energy per result          138.8 pJ                    140.3 pJ
 =========================  ==========================  ==========================
 
-The grade's static IR drop is 1.45% on VDD and 1.09% on VSS in the top
-(share 2.5%) and 0.45% (VDD) and 0.37% (VSS) in the lane (share 0.5%), 1.90% and
-1.46% in sum (limit 3%). These hold for the grade's own bump array only,
+The grade's static IR drop is 1.46% on VDD and 1.08% on VSS in the top
+(share 2.5%) and 0.45% (VDD) and 0.37% (VSS) in the lane (share 0.5%), 1.91% and
+1.45% in sum (limit 3%). These hold for the grade's own bump array only,
 20 columns by 3 rows with the pitch, pads and checkerboard rails of the
-1.06 GHz array, centred on the grade's outline with the first bump at
-(17.912, 30.46) um from the slice's lower-left corner (*Fanon-RAST plan*,
-section 1,200 MHz grade). Like the 19 x 3 array of the 1.06 GHz design it is
+1.06 GHz array, with the first bump at (17.912, 30.46) um from the slice's
+lower-left corner (*Fanon-RAST plan*, section 1,200 MHz grade). The array was
+centred on release 1.6.1's outline, and on release 1.6.2's, which is 1.728 um
+narrower, it stands 0.864 um west of centre. The project's checks of the feed
+points and bump currents, which derive the array from the layout, fail on it. Like the 19 x 3 array of the 1.06 GHz design it is
 an assumption about the chip, which must place the grade so that this array
 falls on its own bumps. The two arrays do not coincide, so a chip grid laid out
 for one grade does not serve the other. The bump pitch analysis of the grade
-kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, and again on the release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%).
+kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, and again on the release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%). It was not run on the release 1.6.2 build.
 
 Telling the grades apart
 ------------------------
 
-Both grades read ``ID`` 0x46520101 and behave alike at every port and register,
-so software cannot tell them apart. The grade shows only in the hand-off views:
-the ``_1200`` file names, the 0.833 ns clock of the timing views and the lane's
-Liberty views and outline. A chip whose software needs to know the grade must
-record it in its own configuration.
+The 1.06 GHz design reads ``ID`` 0x46520102 and the grade, laid out anew in
+release 1.6.2, 0x46520200. Both behave alike at every port and register. The
+base layer field tells them apart only while neither design gets another
+base-layer layout, so a chip whose software needs to know the grade should
+also record it in its own configuration. The grade shows in the hand-off views
+too: the ``_1200`` file names, the 0.833 ns clock of the timing views and the
+lane's Liberty views and outline.
 
 
 Open items

@@ -504,7 +504,8 @@ read-only registers are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x46520101, 12-lane derivative 0x464C0100
+     - 0x46520102, 1,200 MHz grade 0x46520200, 12-lane derivative
+       0x464C0100
      - identification: ``[31:16]`` part code, 0x4652 ("FR") or in the 12-lane
        derivative 0x464C ("FL"), ``[15:8]`` base layer revision, ``[7:0]``
        metal revision (see below)
@@ -556,12 +557,17 @@ The clear color is premultiplied RGBA16 and goes to the output unchanged for
 unwritten pixels. Its reset value 0 is transparent black. ``TILES`` counts
 tiles whose last beat was accepted on the resolve stream. It and bits 0 and 1
 of ``STATUS`` are read through synchronizers, so they lag the compute domain
-by up to three ``hclk`` cycles.
+by up to three ``hclk`` cycles. ``TILES`` reads 0 while ``STATUS`` bit 1 reads
+1. A ``TILES`` read around an ``rst_n`` assertion therefore returns the count
+before the reset or 0, and a last beat that ``rst_n`` kept from the port is not
+counted.
 
 ``ID`` names the part, its base layers and its metal layers. A new layout of
 the base layers raises ``[15:8]`` and sets ``[7:0]`` to 0; a change made in the
-metal and via layers alone raises ``[7:0]``. Release 1.4.2 read 0x46520100;
-its first metal revision, release 1.5, reads 0x46520101. The 12-lane
+metal and via layers alone raises ``[7:0]``. Release 1.4.2 read 0x46520100,
+its first metal revision (release 1.5) 0x46520101 and its second (release
+1.6.2) reads 0x46520102. The 1,200 MHz grade, laid out anew in release 1.6.2,
+reads 0x46520200. The 12-lane
 derivative is a part of its own with part code 0x464C. Its first base-layer
 layout reads 0x464C0100, and its revisions follow the same rule.
 

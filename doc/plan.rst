@@ -411,7 +411,9 @@ output is a skid buffer, so ``res_tvalid`` is a register, forced low by the
 ``rst_n`` port as given in *Fanon-RAST interface*, section Resets. A tile is
 128 beats in raster order. After the last beat is accepted, the buffer's credit
 returns to the dispatcher and the resolved tile count (register ``TILES``)
-advances.
+advances. The acceptance is the handshake that the port shows, so it is
+qualified with the ``rst_n`` port like ``res_tvalid``. A last beat offered
+inside while ``rst_n`` is low is neither counted nor given its credit.
 
 The beat counter is reset. The last-beat flag follows it into the output queue
 even while no tile is under way, so without the reset ``res_tlast`` would be
@@ -422,7 +424,8 @@ ahb_regs
 
 ``ahb_regs`` is a zero-wait-state AHB-Lite slave on ``hclk``. It holds the
 clear color staging and committed registers and reads the status of the
-compute domain, collected by ``clk_status``, through synchronizers. It is the ``hclk`` side of the
+compute domain, collected by ``clk_status``, through synchronizers, and reads
+``TILES`` as 0 while the compute domain's reset level is seen. It is the ``hclk`` side of the
 four-phase clear-color handshake. The compute side of the handshake
 (``config_receiver``) sits beside the dispatcher, which is where the committed
 color is latched. The register map and the handshake are in
@@ -895,10 +898,17 @@ Ports are driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Every stream
 port is registered. The only combinational port paths are the asynchronous
 gating of ``tri_tready`` and ``res_tvalid`` by ``rst_n``, which carry a maximum
 delay instead of a clocked budget. Two ``clk`` periods (1,886 ps) bound the
-paths from ``rst_n`` to the gates that force the two handshakes low and to the
-ingress accept that they gate, which meets the rule in *Fanon-RAST interface*,
-section Resets. The path to the first stage of ``reset_sync`` gets one period,
-so that the release falls inside one of its capture cycles.
+paths from ``rst_n`` to the gates that force the two handshakes low at the
+ports, which meets the rule in *Fanon-RAST interface*, section Resets. The
+ingress accept is not gated (section tri_ingress). The path to ``tile_resolved``
+in ``resolve_unit``, which counts a last beat only while ``rst_n`` is high,
+has the same bound as the ``res_tvalid`` gate, so that both see a fall at about
+the same time. The count and the port can disagree only for a fall within the
+difference of the two paths' delays. The register can go metastable when
+``rst_n`` falls at its edge, and its loads, the tile count and the credit
+return, leave it most of a cycle to settle. The path to the first stage of
+``reset_sync`` gets one period, so that the release falls inside one of its
+capture cycles.
 
 Port budgets count from the mean clock arrival at the port registers, which is
 the sign-off convention. The block's clock insertion therefore cancels and does
@@ -943,7 +953,14 @@ Crossings
 
 Every crossing path has a maximum delay of one ``clk`` period with clock
 latency ignored, and no hold check. The count advances at most once per tile,
-far slower than the synchronizer, so the Gray code is always read whole.
+far slower than the synchronizer, so each increment changes one bit and is
+read whole. The clear at ``rst_n`` changes every bit that is 1 at once, so
+``clk_status`` clears the count only eight ``clk`` edges after it sets
+``compute_in_reset`` (7.5 ns at 1.06 GHz, 6.7 ns at 1,200 MHz). By then the
+in-reset level has crossed: it reaches the capture stage within one ``clk``
+period and the settle stage within two more ``hclk`` edges, 5.9 ns in all at
+most. ``ahb_regs`` returns 0 for ``TILES`` while the settle stage holds the
+level, so no read sees the bits fall.
 
 
 Power
@@ -1051,6 +1068,9 @@ The last three rows are one round trip of the four-phase handshake. The reset
 must outlast it, so that the ``hclk`` side is idle, with ``req`` and the
 synchronized ``ack`` low, before the compute side asks again after release. The
 sum is rounded up to 24 ns, which leaves about two ``hclk`` cycles of margin.
+The clear of ``TILES`` runs beside these steps: ``reset_sync`` (3 ``clk``),
+``compute_in_reset`` (1 ``clk``) and the eight edges given in section
+Crossings, 12 ``clk`` in all (11.3 ns at 1.06 GHz), well inside 24 ns.
 
 ``hresetn`` must be asserted for at least 4 ``hclk`` cycles (10 ns). One edge
 resets ``ahb_regs``. The compute side must see the assertion through its
@@ -1257,7 +1277,11 @@ Metal revision
 
 Release 1.5 is the first metal revision of release 1.4.2. It adds ``STATUS``
 bit 3 (idle) and the metal revision in ``ID`` (*Fanon-RAST interface*, section
-Registers), and it changes only metal and via layers.
+Registers), and it changes only metal and via layers. Release 1.6.2 is the
+second. It makes ``TILES`` read only counts that the slice held around an
+``rst_n`` assertion (section Crossings, and *Fanon-RAST interface*, section
+Registers), and ``ID`` reads 0x46520102. Both revisions are built together on
+the same base.
 
 Sources
 -------
@@ -1269,7 +1293,8 @@ and lays it out as release 1.4.2 did, so the routed base is rebuilt in every
 run; its synthesized netlist is identical to release 1.4.2's. ``rtl/`` holds the revision's RTL, frozen at commit
 ``fe497dd``, which is synthesized on its own (``make top-revision-synth``). That netlist adds five registers to the
 base and removes none, and the metal stage stops unless these are the five
-that it builds. It is the reference for the equivalence check, and the RTL
+that it builds, with the seven of the second revision (section Second
+revision). It is the reference for the equivalence check, and the RTL
 for the RTL check.
 
 .. list-table::
@@ -1346,11 +1371,41 @@ spare check reads it.
   fall on chain 2 (13,245 flops before, 13,248 after), which stays within 10%
   of the mean.
 
+Second revision
+---------------
+
+The second revision's RTL changes ``resolve_unit``, ``clk_status`` and
+``ahb_regs`` outside ``FANON_BASE``, so the base is still release 1.4.2's. Its
+registers are ``u_status.clear_delay[1]`` to ``[7]``, on ``clk``, in spare
+flops of clusters c67, c68, c72 and c74 beside ``clk_status``, and each joins
+the scan chain link nearest to it. The stage adds, after the first revision:
+
+* A ``NAND2`` and an inverter ahead of ``tile_resolved``'s data, with the
+  ``rst_n`` port taken from the branch of its buffer tree nearest to the
+  register (cluster c63).
+* The seven clear stages, each a ``NOR2`` of the synchronized reset and the
+  stage before, with ``compute_in_reset`` as the first stage. The last stage's
+  complement drives a ``BUFx4`` and an ``INVx4`` (cluster c73).
+* The clear in place of the synchronized reset at every pin where the count
+  registers' logic took it, found by tracing their cones back to the reset
+  tree (nine pins). One of them is on a ``NOR2`` that also feeds the credit
+  return, so that gate is copied for the count beside the count registers, on
+  the last buffer of the chain that carried its output. The chain now carries
+  the gate's other input, ``tile_resolved``, to the copy, so no buffer is left
+  without a load. A copy at the original gate, 250 um west in the channel,
+  missed setup by 130 ps.
+* The read terms of ``TILES``: the in-reset settle stage's complement is ORed
+  into a net that 15 of the 16 terms share in their OR group, and bit 8, whose
+  term also serves ``ID``, is masked at its own pin (clusters c67 to c72).
+* The first revision's ``ID`` patch moves from bit 0 to bit 1.
+
+In all, the two revisions use 71 spares and route 145 nets again.
+
 The sign-off's ``frozen`` check compares the result with the rebuilt base
 and keeps ports, base layers, pins, pin order, outline and clock tree;
 ``equiv`` proves the routed netlist equal to the revision's netlist, and
 ``rtl`` to the revision's RTL. Run figures, the paths and the spares by
-cluster are in *Fanon-RAST release 1.5*.
+cluster are in *Fanon-RAST release 1.5* and *Fanon-RAST release 1.6.2*.
 
 
 1,200 MHz grade
@@ -1400,8 +1455,8 @@ constraints.
 Function and ID
 ---------------
 
-The grade carries release 1.5's function revision, and ``ID`` reads 0x46520101
-in both grades (*Fanon-RAST interface*, section Registers). The grade is
+The grade carries the function of the 1.06 GHz design's latest metal revision,
+and ``ID`` reads 0x46520200 (*Fanon-RAST interface*, section Registers). The grade is
 synthesized and laid out whole from ``rtl/``, so it has no metal stage, and
 the base define ``FANON_BASE`` (section Metal revision, Sources) plays no part
 in it.
@@ -1712,8 +1767,8 @@ Function and register map are release 1.5's, apart from ``ID``, which reads
 0x464C0100. The derivative is a part of its own with a new base-layer layout,
 so its part code is 0x464C ("FL"), its base layer revision 0x01 and its metal
 revision 0x00. Later revisions follow the rule in *Fanon-RAST interface*,
-section Registers. The 16-lane builds keep 0x46520101, and software tells the
-parts apart by ``ID``.
+section Registers. The 16-lane builds read 0x46520102 (1.06 GHz) and
+0x46520200 (1,200 MHz grade), and software tells the parts apart by ``ID``.
 
 Dispatch
 --------
