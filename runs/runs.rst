@@ -618,3 +618,33 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 40,558
      - 6,022 (cells)
+   * - :doc:`release-1.6.2`
+     - fanon_rast
+     - release 1.6.2 sign-off at a116900, first metal revision 2 patch (SIGNOFF OPEN, parasitics only); own flat timing failed on an unloaded buffer
+     - +24.6
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 40,558
+     - 6,022 (cells)
+   * - :doc:`release-1.6.2`
+     - fanon_rast
+     - release 1.6.2 sign-off at 7a7f024, metal revision 2 (SIGNOFF OPEN, parasitics only); every own check passes
+     - +24.6
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 40,558
+     - 6,022 (cells)
+   * - :doc:`release-1.6.2`
+     - fanon_rast_1200
+     - release 1.6.2 sign-off of the grade's new layout (SIGNOFF OPEN, parasitics only); neighbours 11.9 / 11.9 ps at SS / FF (missed), bump checks fail
+     - +21.2
+     - 0
+     - +15.5
+     - n/a
+     - 0
+     - 42,156
+     - 6,263 (cells)
