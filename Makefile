@@ -429,7 +429,7 @@ top-route: top-shift-hold
 # better than sign-off did. Paths from input ports are held to 20 ps in shift by delay cells (flow/eco.tcl), since
 # sign-off read one 5.5 ps below the flow. The first round also moves the lane clock trunk's root buffer toward the
 # later half, by the wire that routing gave that half more; the second picks the flavours of the earlier half's
-# trunk buffers for what is left.
+# trunk buffers for what is left, or on the grade moves the root again by what the first move gave.
 ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=19 \
   ECO_PORT_HOLD_MARGIN=20
 # The grade's trunk keeps one flavour on both halves, since a flavour step balances one corner only.
@@ -437,6 +437,10 @@ ECO_ENV := SDC=$(TOP_SDC) ECO_SDC=constraints/fanon_rast.shift.sdc ECO_HOLD_MARG
 TRUNK_ROUTING_ENV := $(if $(GRADE),NET_ROUTING_HOOK=$(TRUNK_LAYERS_HOOK) TRUNK_LAYERS=M6-M7 TRUNK_LENGTH_SLACK=3 TRUNK_MATCH_LEVELS="0 1")
 TRUNK_ROUTING_INPUT := $(if $(GRADE),$(TRUNK_LAYERS_HOOK))
 TRUNK_BALANCE := $(if $(GRADE),,TRUNK_BALANCE=1)
+# The grade's second round moves the trunk's root again, by the gap that the first move left over the delay per
+# micron that it gave (flow/eco.tcl).
+TRUNK_TRIM := $(if $(GRADE),TRUNK_TRIM=1)
+TRUNK_TRIM_INPUT := $(if $(GRADE),$(TOP)/eco1/trunk_move.tsv)
 ECO_INPUTS := $(TOP_SDC) constraints/fanon_rast.shift.sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/eco.tcl
 
 top-eco1: top-route
@@ -445,8 +449,8 @@ top-eco1: top-route
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
 top-eco: top-eco1
-	$(STAGE) $(TOP)/eco "$(TOP)/eco1/fanon_rast.odb $(TOP)/eco1/fanon_rast.spef $(ECO_INPUTS) $(TRUNK_ROUTING_INPUT)" \
-	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco $(TRUNK_BALANCE) $(TRUNK_ROUTING_ENV) $(ECO_ENV) \
+	$(STAGE) $(TOP)/eco "$(TOP)/eco1/fanon_rast.odb $(TOP)/eco1/fanon_rast.spef $(ECO_INPUTS) $(TRUNK_ROUTING_INPUT) $(TRUNK_TRIM_INPUT)" \
+	  env IN=$(TOP)/eco1 OUT=$(TOP)/eco $(TRUNK_BALANCE) $(TRUNK_TRIM) $(TRUNK_ROUTING_ENV) $(ECO_ENV) \
 	  $(TOP_ENV) $(TOP_LATE) THREADS=$(THREADS) $(PNR) flow/eco.tcl
 
 # PORT HOLD BY CORNER

@@ -100,19 +100,19 @@ global_route -start_incremental
 # half's quad buffer shortens and the other lengthens by the same length. The move is sized from the gap averaged
 # over both corners and from the root spans' own delays: a span's delay grows as its length squared, so one micron
 # of move changes each span by twice its delay per micron, and the gap by the sum of both. The root's two nets are
-# routed again in this round, and the next round picks the flavours.
-if {[info exists ::env(TRUNK_MOVE)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# routed again in this round. The next round picks the flavours on the 1.06 GHz design and trims the move on the
+# 1,200 MHz grade, which reads the gap and the move that this round writes to trunk_move.tsv.
+proc trunk_mean_gap {} {
   set gaps {}
-  foreach corner $corners {
+  foreach corner $::corners {
     lassign [trunk_halves $corner] west east
     lappend gaps [expr {$east - $west}]
   }
-  set gap [expr {[tcl::mathop::+ {*}$gaps] / double([llength $gaps])}]
-  # A root split in two moves as one: each quad's parent is the buffer that drives it.
-  set spans 0.0
-  set length 0.0
+  list [expr {[tcl::mathop::+ {*}$gaps] / double([llength $gaps])}] [join [lmap g $gaps {format %.1f $g}] /]
+}
+# A root split in two moves as one: each quad's parent is the buffer that drives it.
+proc trunk_root_parents {} {
+  set block [ord::get_db_block]
   set parents {}
   foreach quad {lane_clk_trunk_1_0 lane_clk_trunk_1_1} {
     set parent [[[[$block findInst $quad] findITerm A] getNet] getFirstOutput]
@@ -120,20 +120,20 @@ if {[info exists ::env(TRUNK_MOVE)]} {
     if {[lsearch -exact $parents $parent] < 0} {
       lappend parents $parent
     }
-    set parent_x [lindex [[$block findInst $parent] getLocation] 0]
-    set spans [expr {$spans + [trunk_arrival $quad/A [lindex $corners 0]] \
-      - [trunk_arrival $parent/Y [lindex $corners 0]]}]
-    set length [expr {$length + abs([lindex [[$block findInst $quad] getLocation] 0] - $parent_x) / double($dbu)}]
   }
-  set per_um [expr {2.0 * 2.0 * $spans / $length}]
-  set shift [expr {$gap / $per_um}]
+  return $parents
+}
+# Moves the root by shift microns, on the site grid and within a tenth of the root spans' length, takes its
+# nets' wires away for routing, gives the nets their routing lengths from the moved pins (NET_ROUTING_HOOK), and
+# returns the move in microns.
+proc trunk_root_move {shift length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$length / 10.0}]
   set shift [expr {max(-$limit, min($limit, $shift))}]
   set site [expr {round(0.054 * $dbu)}]
   set step [expr {round($shift * $dbu / $site) * $site}]
-  puts [format "TRUNK ROOT gap %s ps (mean %.1f), root spans %.1f ps over %.1f um, %.3f ps/um: move %.2f um" \
-    [join [lmap g $gaps {format %.1f $g}] /] $gap $spans $length $per_um [expr {$step / double($dbu)}]]
-  foreach parent $parents {
+  foreach parent [trunk_root_parents] {
     set root [$block findInst $parent]
     $root setLocation [expr {[lindex [$root getLocation] 0] + $step}] [lindex [$root getLocation] 1]
     foreach iterm [$root getITerms] {
@@ -143,6 +143,61 @@ if {[info exists ::env(TRUNK_MOVE)]} {
       }
     }
   }
+  if {[info exists ::env(NET_ROUTING_HOOK)]} {
+    source $::env(NET_ROUTING_HOOK)
+  }
+  return [expr {$step / double($dbu)}]
+}
+proc trunk_root_spans {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spans 0.0
+  set length 0.0
+  foreach quad {lane_clk_trunk_1_0 lane_clk_trunk_1_1} {
+    set parent [[[[[$block findInst $quad] findITerm A] getNet] getFirstOutput] getInst]
+    set spans [expr {$spans + [trunk_arrival $quad/A [lindex $::corners 0]] \
+      - [trunk_arrival [$parent getName]/Y [lindex $::corners 0]]}]
+    set length [expr {$length + abs([lindex [[$block findInst $quad] getLocation] 0] \
+      - [lindex [$parent getLocation] 0]) / double($dbu)}]
+  }
+  list $spans $length
+}
+if {[info exists ::env(TRUNK_MOVE)]} {
+  lassign [trunk_mean_gap] gap text
+  lassign [trunk_root_spans] spans length
+  set per_um [expr {2.0 * 2.0 * $spans / $length}]
+  set moved [trunk_root_move [expr {$gap / $per_um}] $length]
+  puts [format "TRUNK ROOT gap %s ps (mean %.1f), root spans %.1f ps over %.1f um, %.3f ps/um: move %.2f um" \
+    $text $gap $spans $length $per_um $moved]
+  set record [open $::env(OUT)/trunk_move.tsv w]
+  puts $record [format "gap\t%.3f\nmove\t%.3f" $gap $moved]
+  close $record
+}
+
+# LANE CLOCK TRUNK ROOT TRIM
+# The root spans' delay per micron that sizes the first move leaves out what routing gives the moved spans anew,
+# their layers, jogs and neighbours: on the 1,200 MHz grade a move of 12.0 um for a gap of 9.2 ps turned the gap
+# to about -12 ps, near 1.8 ps/um where the spans' delays gave 0.764. The second round measures the gap that the first
+# move left on the extracted wires and moves the root again by it, over the delay per micron that the first move
+# gave: the gap before less the gap now, over that move (trunk_move.tsv of the first round). The root's two nets
+# are routed again in this round.
+if {[info exists ::env(TRUNK_TRIM)]} {
+  set record [open $::env(IN)/trunk_move.tsv]
+  set first [dict create {*}[read $record]]
+  close $record
+  if {![dict exists $first gap] || ![dict exists $first move] || [dict get $first move] == 0} {
+    error "trunk trim: no first move in $::env(IN)/trunk_move.tsv"
+  }
+  lassign [trunk_mean_gap] gap text
+  lassign [trunk_root_spans] spans length
+  set per_um [expr {([dict get $first gap] - $gap) / [dict get $first move]}]
+  if {$per_um <= 0} {
+    error [format "trunk trim: the first move of %.2f um took the gap from %.1f to %.1f ps, not toward 0" \
+      [dict get $first move] [dict get $first gap] $gap]
+  }
+  set moved [trunk_root_move [expr {$gap / $per_um}] $length]
+  puts [format "TRUNK TRIM gap %s ps (mean %.1f) after a move of %.2f um from %.1f ps, %.3f ps/um: move %.2f um" \
+    $text $gap [dict get $first move] [dict get $first gap] $per_um $moved]
 }
 
 # SCAN ENABLE TREE
