@@ -41,8 +41,8 @@ module ahb_regs (
     localparam [31:0] ID_VALUE = 32'h464C_0100;
 `elsif FANON_BASE
     localparam [31:0] ID_VALUE = 32'h4652_0100;
-`elsif FANON_GRADE_1200  // the grade's second base-layer layout
-    localparam [31:0] ID_VALUE = 32'h4652_0200;
+`elsif FANON_GRADE_1200  // the grade's base-layer layout of release 1.6.3
+    localparam [31:0] ID_VALUE = 32'h4652_0300;
 `else
     localparam [31:0] ID_VALUE = 32'h4652_0102;
 `endif

@@ -35,7 +35,7 @@ module fanon_rast_tb;
 `ifdef FANON_L12
     localparam logic [31:0] ID_VALUE = 32'h464C_0100;
 `elsif FANON_GRADE_1200
-    localparam logic [31:0] ID_VALUE = 32'h4652_0200;
+    localparam logic [31:0] ID_VALUE = 32'h4652_0300;
 `else
     localparam logic [31:0] ID_VALUE = 32'h4652_0102;
 `endif
