@@ -402,9 +402,9 @@ top-cts: top-place
 	  $(PNR) flow/cts.tcl
 
 # The lanes' clock pins come off the tree builder's tree onto a balanced trunk of their own.
-# The grade's trunk nets are spaced at twice the layers' spacing, and its root is split in two, one buffer a half
-# (flow/fanon_rast/lane_clock.tcl).
-TOP_LANE_CLOCK_ENV := $(if $(GRADE),TRUNK_NDR="-spacing {M5:M7 *2}" TRUNK_SPLIT_ROOT=1)
+# The grade's trunk nets are spaced at twice the layers' spacing, and its root is split in two, one buffer a half,
+# both RVT, which delays every lane's clock alike toward the top's own tree (flow/fanon_rast/lane_clock.tcl).
+TOP_LANE_CLOCK_ENV := $(if $(GRADE),TRUNK_NDR="-spacing {M5:M7 *2}" TRUNK_SPLIT_ROOT=1 TRUNK_ROOT_CELL=BUFx12f_ASAP7_75t_R)
 
 top-lane-clock: top-cts
 	$(STAGE) $(TOP)/lane_clock "$(TOP)/cts/fanon_rast.odb $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) $(TOP_SCRIPTS) flow/fanon_rast/lane_clock.tcl" \

@@ -151,11 +151,21 @@ while {[llength $level] > $last} {
   set level $upper
   incr depth
 }
+# TRUNK_ROOT_CELL gives the split root's two buffers a cell of their own, the same on both halves, which delays
+# every lane's clock pin alike and leaves the halves' balance as it was. On the 1,200 MHz grade's layout of release
+# 1.6.3 the top's own tree reached its latest flops (the colour table) 461.2 ps after the port at SS and the
+# lanes' earliest flops 356.0 ps, 105.2 ps of skew through the hierarchy against the 100 ps allowed, with the
+# lanes' clock pins 202.7 to 205.6 ps after the port, 39 ps inside their 245 ps. RVT roots delay the pins by
+# 23.6 ps at SS and 7.8 ps at FF on that layout, LVT roots by 8.4 and 2.4 ps.
+set root_cell [expr {[info exists ::env(TRUNK_ROOT_CELL)] ? $::env(TRUNK_ROOT_CELL) : $trunk_cell}]
+if {$root_cell ne $trunk_cell && $last != 2} {
+  error "lane clock: TRUNK_ROOT_CELL is for a split root (TRUNK_SPLIT_ROOT)"
+}
 if {$last == 2} {
   set middle [expr {([lindex $level 0 0] + [lindex $level 1 0]) / 2.0}]
   set roots {}
   foreach child $level index {0 1} offset {-3.0 3.0} {
-    set inst [place_buffer $trunk_cell lane_clk_trunk_${depth}_$index [expr {$middle + $offset}] $trunk_y]
+    set inst [place_buffer $root_cell lane_clk_trunk_${depth}_$index [expr {$middle + $offset}] $trunk_y]
     set net [new_clock_net lane_clk_net_${depth}_$index]
     [$inst findITerm Y] connect $net
     [[lindex $child 1] findITerm A] connect $net
