@@ -17,7 +17,7 @@ mean for the chip's clock tree, how the slice is tested, which masks the metal
 revision changes, where its spare cells stand, and what rests on the SRAM
 model.
 
-Section 1,200 MHz grade takes its figures from the release 1.6 run. Every
+Section 1,200 MHz grade takes its figures from the release 1.6.3 run. Every
 other measured figure comes from one run, the release 1.5 run: a clean
 checkout of commit b1235d2 built with ``make signoff SIGNOFF_FLAGS=--record``,
 ``make handoff``, ``make pictures`` and ``make spare-check-fails
@@ -1107,12 +1107,10 @@ The placement assumes the model's abstract as well:
 The 1,200 MHz grade is the same slice for a ``clk`` period of 0.833 ns. Its
 function, ports, registers and cycle counts are those of the 1.06 GHz
 design, and ``hclk`` stays at 2.5 ns. It is delivered as views of its own,
-built in the release 1.6.2 run (``make signoff-1200``, ``make
-handoff-1200``), and every measured figure of the grade in this section comes
-from that run. That layout is not closed: neighbouring lanes differ by up to
-11.9 ps against the 10 ps limit, and its bump array is off centre on its new
-outline (see below). *Fanon-RAST plan*, section 1,200 MHz grade, gives what differs
-between the grades and why.
+built in the release 1.6.3 run (the grade's top signed off and its own checks
+run, ``make handoff-1200``), and every measured figure of the grade in this
+section comes from that run unless it names another. *Fanon-RAST plan*, section
+1,200 MHz grade, gives what differs between the grades and why.
 
 Views
 -----
@@ -1129,7 +1127,7 @@ files the modules and the lane cell keep the names ``rast_lane`` and
 
 ``build/handoff/fanon_rast_1200`` holds the top's:
 
-* ``fanon_rast_1200.gds`` and ``fanon_rast_1200.lef``, 984.096 x 160.92 um (158,361 um\ :sup:`2`),
+* ``fanon_rast_1200.gds`` and ``fanon_rast_1200.lef``, 985.824 x 160.92 um (158,639 um\ :sup:`2`),
 * ``fanon_rast_1200.v``, and ``fanon_rast_1200_with_lanes.v`` with the lane's
   netlist,
 * ``fanon_rast_1200_ss.spef``, ``_tt.spef`` and ``_ff.spef``,
@@ -1183,22 +1181,21 @@ must set this balance for the grade that it places.
 ======  ==================  ===================  ===================  ==================
 corner  ``clk`` arrival     ``hclk`` arrival     ``clk`` insertion    ``clk`` skew
 ======  ==================  ===================  ===================  ==================
-SS      390.0               73.2                 422.7 ps             67.5 ps
-TT      301.0               54.5                 not reported         not reported
-FF      254.5               44.6                 272.9 ps             45.2 ps
+SS      413.8               73.0                 460.1 ps             73.1 ps
+TT      319.6               54.4                 not reported         not reported
+FF      270.8               44.6                 291.4 ps             49.2 ps
 ======  ==================  ===================  ===================  ==================
 
-Figures are in ps, from the release 1.6.2 run. An arrival is the mean at the top's port registers (top
+Figures are in ps, from the release 1.6.3 run. An arrival is the mean at the top's port registers (top
 sign-off). Insertion and skew run through the hierarchy to the latest flop
 (flat timing, limits 595 and 100 ps). The grade's trunk has two root buffers
 on the clock port's net (*Fanon-RAST plan*, section Clock and power of the
 grade). Each layout of the grade has a tree of its own: the mean ``clk``
-arrival was 373.4 ps at SS in release 1.6 and 383.4 ps in release 1.6.1, so a
-chip must set its balance for the release that it places. The lanes' ``clk``
-pins are reached 201.4 to 216.8 ps after the port at SS. Neighbouring lanes
-differ by at most 2.6 ps, except columns 3 and 4 of both rows, either side of
-the root, which differ by 11.9 ps (row 0) and 11.5 ps (row 1) at SS, and 11.9
-and 11.6 ps at FF, against the 10 ps limit.
+arrival was 373.4 ps at SS in release 1.6, 383.4 ps in release 1.6.1 and
+390.0 ps in release 1.6.2, so a chip must set its balance for the release that
+it places. The lanes' ``clk`` pins are reached 233.4 to 241.0 ps after the
+port at SS (limit 245 ps), and neighbouring lanes differ by at most 5.5 ps at
+SS and 4.9 ps at FF (limit 10 ps).
 
 Power, IR drop and bumps
 ------------------------
@@ -1206,29 +1203,31 @@ Power, IR drop and bumps
 =========================  ==========================  ==========================
 workload, TT               1.06 GHz (0.943 ns)         1,200 MHz (0.833 ns)
 =========================  ==========================  ==========================
-power                      288.4 mW                    329.9 mW
-energy per result          138.8 pJ                    140.3 pJ
+power                      288.4 mW                    329.8 mW
+energy per result          138.8 pJ                    140.2 pJ
 =========================  ==========================  ==========================
 
-The grade's static IR drop is 1.46% on VDD and 1.08% on VSS in the top
+The grade's static IR drop is 1.46% on VDD and 1.15% on VSS in the top
 (share 2.5%) and 0.45% (VDD) and 0.37% (VSS) in the lane (share 0.5%), 1.91% and
-1.45% in sum (limit 3%). These hold for the grade's own bump array only,
+1.52% in sum (limit 3%). These hold for the grade's own bump array only,
 20 columns by 3 rows with the pitch, pads and checkerboard rails of the
 1.06 GHz array, with the first bump at (17.912, 30.46) um from the slice's
-lower-left corner (*Fanon-RAST plan*, section 1,200 MHz grade). The array was
-centred on release 1.6.1's outline, and on release 1.6.2's, which is 1.728 um
-narrower, it stands 0.864 um west of centre. The project's checks of the feed
-points and bump currents, which derive the array from the layout, fail on it. Like the 19 x 3 array of the 1.06 GHz design it is
+lower-left corner (*Fanon-RAST plan*, section 1,200 MHz grade), centred on the
+grade's outline. Like the 19 x 3 array of the 1.06 GHz design it is
 an assumption about the chip, which must place the grade so that this array
 falls on its own bumps. The two arrays do not coincide, so a chip grid laid out
 for one grade does not serve the other. The bump pitch analysis of the grade
-kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, and again on the release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%). It was not run on the release 1.6.2 build.
+kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92%
+and 4.80%), run on the first release build of the grade, and again on the
+release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%). It was
+not run on the release 1.6.2 and 1.6.3 layouts.
 
 Telling the grades apart
 ------------------------
 
 The 1.06 GHz design reads ``ID`` 0x46520102 and the grade, laid out anew in
-release 1.6.2, 0x46520200. Both behave alike at every port and register. The
+release 1.6.3, 0x46520300 (its release 1.6.2 layout read 0x46520200). Both
+behave alike at every port and register. The
 base layer field tells them apart only while neither design gets another
 base-layer layout, so a chip whose software needs to know the grade should
 also record it in its own configuration. The grade shows in the hand-off views
@@ -1269,7 +1268,7 @@ Open items
      - each grade's IR figures hold for its own stated array only
      - no row
    * - The 1,200 MHz grade's top sign-off is open on its parasitics check
-     - the same 5,586 nets, the 14 seams of 399 pins (seam-nets check, release 1.6 run)
+     - the same 5,586 nets, the 14 seams of 399 pins (seam-nets check, release 1.6.3 run)
      - listed in signoff/pending as a ``tool:`` row
 
 The lane's Liberty views agree with flat timing within 4.4 ps at every lane pin

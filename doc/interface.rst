@@ -504,7 +504,7 @@ read-only registers are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x46520102, 1,200 MHz grade 0x46520200, 12-lane derivative
+     - 0x46520102, 1,200 MHz grade 0x46520300, 12-lane derivative
        0x464C0100
      - identification: ``[31:16]`` part code, 0x4652 ("FR") or in the 12-lane
        derivative 0x464C ("FL"), ``[15:8]`` base layer revision, ``[7:0]``
@@ -566,8 +566,8 @@ counted.
 the base layers raises ``[15:8]`` and sets ``[7:0]`` to 0; a change made in the
 metal and via layers alone raises ``[7:0]``. Release 1.4.2 read 0x46520100,
 its first metal revision (release 1.5) 0x46520101 and its second (release
-1.6.2) reads 0x46520102. The 1,200 MHz grade, laid out anew in release 1.6.2,
-reads 0x46520200. The 12-lane
+1.6.2) reads 0x46520102. The 1,200 MHz grade, laid out anew in release 1.6.2
+(0x46520200) and again in release 1.6.3, reads 0x46520300. The 12-lane
 derivative is a part of its own with part code 0x464C. Its first base-layer
 layout reads 0x464C0100, and its revisions follow the same rule.
 

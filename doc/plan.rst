@@ -1456,13 +1456,15 @@ Function and ID
 ---------------
 
 The grade carries the function of the 1.06 GHz design's latest metal revision,
-and ``ID`` reads 0x46520200 (*Fanon-RAST interface*, section Registers). The grade is
+and ``ID`` reads 0x46520300, its base-layer layout of release 1.6.3 (*Fanon-RAST
+interface*, section Registers). The grade is
 synthesized and laid out whole from ``rtl/``, so it has no metal stage, and
 the base define ``FANON_BASE`` (section Metal revision, Sources) plays no part
 in it.
 
-``ID`` does not tell the grades apart, and no register is added for it. An
-integrator tells them apart by the hand-off views: the ``_1200`` file names,
+``ID``'s base layer field differs between the grades (0x01 and 0x03) only as
+long as neither gets another base-layer layout, and no register names the
+grade. An integrator tells them apart by the hand-off views: the ``_1200`` file names,
 the 0.833 ns clock of the timing views and the lane's Liberty views. A chip
 whose software needs the grade must record it in its own configuration.
 
@@ -1630,7 +1632,9 @@ lane's lockup latch to its neighbour's first flop crossed the lane through
 The top keeps the arrangement of section Top outline. A row is
 8 x 110.592 = 884.736 um long, the rows and channel are
 2 x 74.52 + 7.56 = 156.6 um high, and row 1 starts at 84.24 um, a multiple of
-2.16 um. In the release 1.6 run the top's die is 985.824 x 160.92 um (158,639 um\ :sup:`2`).
+2.16 um. In the release 1.6.3 run the top's die is 985.824 x 160.92 um (158,639 um\ :sup:`2`),
+as in releases 1.6 and 1.6.1. The floorplan rounds each region's width to 1.728 um
+from its cell area, so a new netlist can change the outline by a step.
 
 Port ECO
 --------
@@ -1666,26 +1670,38 @@ and M4 after the root move, and the flavour step that then balanced the halves
 at SS slowed the west half's column buffers by 21.5 ps at SS and only 7.9 ps
 at FF. The grade's trunk therefore differs in these points:
 
-* Every trunk buffer is an SLVT BUFx12f on both halves, and there is no
-  flavour step.
+* Every trunk buffer is a BUFx12f of one flavour on both halves, and there is
+  no flavour step. The quad and column buffers are SLVT. The two root buffers
+  are RVT, which delays every lane's clock alike (23.6 ps at SS and 7.8 ps at
+  FF, read on the layout before the change) toward the top's own tree: with
+  SLVT roots the top's latest flops came 105.2 ps after the lanes' earliest at
+  SS, against the 100 ps of skew allowed.
 * The root is split into two buffers side by side at the middle, one a half,
   both tapped from the clock port's net, so that each half's root span is a
   net of its own. The trunk has eight buffers.
 * The trunk's nets are spaced at twice the spacing of M5 to M7 (a non-default
   rule) and held to M6 and M7 by the router's own per-net layer range in every
   routing stage, and the quad and column nets of both halves are routed to one
-  length within 2 um, first among the nets.
-* The root move after routing stays. It moves both root buffers by the gap
-  read at SS and FF over the root spans' delay gradient.
+  length within 2 um, first among the nets. Each root span is bounded by its
+  own pins' box plus 3%, given again from the moved pins after each root
+  move.
+* The root moves twice after routing. The first ECO round moves both root
+  buffers by the gap read at SS and FF over the root spans' delay gradient.
+  The second reads the gap that the move left on the extracted wires and moves
+  them again by it, over the delay per micron that the first move gave (the
+  gap before less the gap after, over the move), since a rerouted span does not
+  keep the gradient read before the move.
 
 ``make top-trunk-stages-1200`` reports the arrival at every trunk buffer and
 lane pin, one corner a session, and each trunk net's length by layer,
 resistance and coupling. The attempts that led here are in the run records. In
-the release 1.6.1 run the lane alone reads 180.8 ps of insertion and
-19.1 ps of skew at SS, the lanes' ``clk`` pins are reached 208.7 to 215.9 ps
-after the port at SS, the hierarchy reads 429.9 ps of insertion and 67.8 ps of skew at SS and 279.0 ps and 44.8 ps at FF, and
-neighbouring lanes differ by at most 6.2 ps at SS and 6.0 ps at FF (flat
-timing).
+the release 1.6.3 run the lane alone reads 180.8 ps of insertion and 19.1 ps
+of skew at SS, the lanes' ``clk`` pins are reached 233.4 to 241.0 ps after the
+port at SS (the root buffers' RVT cells take 51 ps at SS, SLVT cells 27 ps),
+the hierarchy reads 460.1 ps of insertion and 73.1 ps of skew at SS and
+291.4 ps and 49.2 ps at FF, and neighbouring lanes differ by at most 5.5 ps at
+SS and 4.9 ps at FF (flat timing). The top's own tree reaches its flops 419.1
+to 460.1 ps after the port at SS, and its latest are the colour table's.
 
 With the lanes about 40 ps earlier, three late stages of the grade's flow
 changed, none of which the 1.06 GHz design runs. The port ECO stage also takes
@@ -1697,19 +1713,22 @@ left ``tri_tdata[150]`` 30.6 ps short. The slew stage gives a scan input under
 15 ps of hold at FF one buffer.
 
 The IR shares, the SRAM power and the feed at the bumps are those of section
-Power. The workload draws 329.6 mW at TT at 0.833 ns (top sign-off), and
-IR is run at that power on the placed top with the layout tool's grid analysis
-(``make top-ir-placed-1200``) before the clock tree and routing. The supply straps at the east end
-were left as drawn: the grade's array puts its last bump column over the east SRAM column, and sign-off read the worst VDD drop there at 1.45% of the 2.5% share.
+Power. The workload draws 329.8 mW at TT at 0.833 ns (top sign-off of the
+release 1.6.3 run), and IR is run at the power of the release 1.6 run on the
+placed top with the layout tool's grid analysis (``make top-ir-placed-1200``)
+before the clock tree and routing. The supply straps at the east end were left
+as drawn: the grade's array puts its last bump column over the east SRAM
+column, and sign-off read the worst VDD drop there, at an SRAM of the east
+column, at 1.46% of the 2.5% share.
 
-==================================  ================  ================
-static IR drop, release 1.6 run     VDD               VSS
-==================================  ================  ================
-placed top (limit 2.5%)             1.46%   1.37%
-top sign-off (limit 2.5%)           1.45%          1.09%
-lane sign-off, both rails (0.5%)    0.45% (VDD) and 0.37% (VSS)
-sum (IR sum script, limit 3%)       1.90%      1.46%
-==================================  ================  ================
+=========================================  ==============  ==============
+static IR drop                             VDD             VSS
+=========================================  ==============  ==============
+placed top, release 1.6 run (limit 2.5%)   1.46%           1.37%
+top sign-off, release 1.6.3 (limit 2.5%)   1.46%           1.15%
+lane sign-off (limit 0.5%)                 0.45%           0.37%
+sum, release 1.6.3 (limit 3%)              1.91%           1.52%
+=========================================  ==============  ==============
 
 The grade has a bump array of its own with the pitch, pads and rails of
 section Bump array. It has 20 columns by 3 rows (30 VDD, 30 VSS), centred on
@@ -1718,7 +1737,10 @@ y = 30.46 um. ``flow/fanon_rast/bump_sources.py --centred`` wrote it from the
 grade's routed DEF into
 ``signoff/fanon_rast_1200.bumps.toml``. Like the 1.06 GHz array, it is an
 assumption of the slice that the chip must meet. The bump pitch analysis of the
-grade kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92% and 4.80%), run on the first release build of the grade, and again on the release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%).
+grade kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um:
+4.92% and 4.80%), run on the first release build of the grade, and again on
+the release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%). It
+was not run on the release 1.6.2 and 1.6.3 layouts.
 
 
 12-lane derivative
@@ -1768,7 +1790,7 @@ Function and register map are release 1.5's, apart from ``ID``, which reads
 so its part code is 0x464C ("FL"), its base layer revision 0x01 and its metal
 revision 0x00. Later revisions follow the rule in *Fanon-RAST interface*,
 section Registers. The 16-lane builds read 0x46520102 (1.06 GHz) and
-0x46520200 (1,200 MHz grade), and software tells the parts apart by ``ID``.
+0x46520300 (1,200 MHz grade), and software tells the parts apart by ``ID``.
 
 Dispatch
 --------
