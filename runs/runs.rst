@@ -648,3 +648,23 @@ clock tree on, so placement rows leave it out. Overflow is the global placer's f
      - 0
      - 42,156
      - 6,263 (cells)
+   * - :doc:`release-1.6.3`
+     - fanon_rast_1200
+     - release 1.6.3 first new layout (ID 0x46520300, root trim, root spans bounded apart; SIGNOFF OPEN, parasitics only); neighbours 2.9 / 2.3 ps at SS / FF, hierarchy skew 105.2 ps at SS (missed)
+     - +21.7
+     - 0
+     - +15.8
+     - n/a
+     - 0
+     - 41,741
+     - 6,196 (cells)
+   * - :doc:`release-1.6.3`
+     - fanon_rast_1200
+     - release 1.6.3 sign-off of the grade with RVT trunk roots, relaid from the lane clock stage (SIGNOFF OPEN, parasitics only); every own check passes
+     - +21.7
+     - 0
+     - +15.8
+     - n/a
+     - 0
+     - 41,496
+     - 6,187 (cells)

@@ -14,19 +14,19 @@ fanon_rast,synth_cells,29113
 fanon_rast,timed_endpoints,39147
 fanon_rast,wire_length_um,354420
 fanon_rast_1200,bench_results_per_cycle,1.959
-fanon_rast_1200,cell_area_um2,6262.81
-fanon_rast_1200,core_area_um2,153433
-fanon_rast_1200,die_area_um2,158361
+fanon_rast_1200,cell_area_um2,6186.75
+fanon_rast_1200,core_area_um2,153704
+fanon_rast_1200,die_area_um2,158639
 fanon_rast_1200,excepted_endpoints,533
 fanon_rast_1200,exceptions,16
-fanon_rast_1200,hold_slack_ns,0.015465
+fanon_rast_1200,hold_slack_ns,0.01578
 fanon_rast_1200,max_delays_ns,9.582
 fanon_rast_1200,period_ns,0.833
-fanon_rast_1200,power_mw,329.857
-fanon_rast_1200,setup_slack_ns,0.021211
-fanon_rast_1200,synth_cells,29916
+fanon_rast_1200,power_mw,329.832
+fanon_rast_1200,setup_slack_ns,0.021704
+fanon_rast_1200,synth_cells,30133
 fanon_rast_1200,timed_endpoints,39151
-fanon_rast_1200,wire_length_um,360576
+fanon_rast_1200,wire_length_um,366901
 rast_lane,bench_latency_cycles,47
 rast_lane,cell_area_um2,4606.99
 rast_lane,core_area_um2,7399.64
