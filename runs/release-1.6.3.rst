@@ -186,4 +186,6 @@ Not done or not met
 - The 1.06 GHz design was not signed off again; its layout is byte-identical to release 1.6.2's.
 - The first layout's sign-off report was removed before the rebuild, so its mean clock arrivals are not given; its
   verdict, slacks and figures line were kept from the run's output.
-- CI (``.ci/run``) on a clean clone of ``9f62453`` with an empty home folder: running when this record was written.
+- CI (``.ci/run``) passed on a clean clone of ``9f62453`` (the last commit before the documents and records) with an
+  empty home folder: 21 of 21 steps, exit 0. CI runs both grades through placement and the function checks; the
+  layout stages after placement that this release changed run only in the release run above.

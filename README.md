@@ -32,7 +32,8 @@ pictures-1200` run; commit `9f62453` changes only the reason text of the grade's
 sign-off read. The grade's lane (`rast_lane_1200`) was up to date and keeps its release 1.6.2 sign-off. The
 1.06 GHz design's figures come from the release 1.6.2 run (commit `7a7f024`); its stages whose scripts changed
 here (lane clock, both ECO rounds) were rebuilt and came out byte-identical. Later commits change documents,
-run records, runs/signoff.csv and the pictures.
+run records, runs/signoff.csv and the pictures. The test command (`bash .ci/run`) passed on a clean clone of
+`9f62453` with an empty home folder, 21 of 21 steps.
 
 **Toward release 1.7 (open):** the 12-lane derivative `fanon_rast_l12` (two rows of six released `rast_lane`
 macros at 1.06 GHz; the specification's section 12-lane derivative) has its function in rtl/ under the define
