@@ -1219,8 +1219,9 @@ falls on its own bumps. The two arrays do not coincide, so a chip grid laid out
 for one grade does not serve the other. The bump pitch analysis of the grade
 kept the 2.5% share at 50 um only (65 um: VDD 2.21%, VSS 2.53%; 100 um: 4.92%
 and 4.80%), run on the first release build of the grade, and again on the
-release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%). It was
-not run on the release 1.6.2 and 1.6.3 layouts.
+release 1.6.1 build (65 um: 2.19% and 2.53%; 100 um: 4.91% and 4.80%), and on
+the release 1.6.3 layout (65 um: 2.25% and 2.52%; 70 um: 3.78% and 3.76%;
+100 um: 4.94% and 4.79%).
 
 Telling the grades apart
 ------------------------

@@ -55,7 +55,9 @@ date. Layout stages are rebuilt when the content of their inputs changes.
    move 13.82 um`` and ``TRUNK TRIM gap -3.4/-2.6 ps (mean -3.0) after a move of 13.82 um from 10.9 ps, 1.005
    ps/um: move -2.97 um``. ``signoff run signoff/fanon_rast_1200.toml --record``: SIGNOFF OPEN on the parasitics
    row alone (28 passed; the same 5,586 seam nets), then every own check of the grade, ``make
-   top-trunk-stages-1200``, ``make pictures-1200`` and ``make handoff-1200``.
+   top-trunk-stages-1200``, ``make pictures-1200`` and ``make handoff-1200``. Last, ``make GRADE=1200
+   -j2 bump-pitch-analysis ANALYSIS_CORES=4`` (not sign-off): the top's drop stays within 2.5% at a 50 um pitch
+   only (VDD 1.46%, VSS 1.15%); 65 um: 2.25% and 2.52%, 70 um: 3.78% and 3.76%, 100 um: 4.94% and 4.79%.
 
 The 1.06 GHz design's lane clock stage and both ECO rounds were rebuilt, since their scripts changed, and came out
 byte-identical (``cmp`` of the databases and DEFs; routed ECO DEF SHA-256 ``7e2913d2...``); its base synthesis,
@@ -182,7 +184,6 @@ Not done or not met
 - The lanes' clock pins stand 4 ps inside their 245 ps budget at SS, and the hierarchy's skew (73.1 ps) is above
   the plan's 70 ps target. The RVT roots' delay was estimated on the first layout (23.6 ps at SS) and came out
   about 32 ps on the release layout (root buffer 51 ps against 27 ps, and slower edges at the quad buffers).
-- The bump pitch analysis was not run on this layout.
 - The 1.06 GHz design was not signed off again; its layout is byte-identical to release 1.6.2's.
 - The first layout's sign-off report was removed before the rebuild, so its mean clock arrivals are not given; its
   verdict, slacks and figures line were kept from the run's output.

@@ -68,7 +68,7 @@ frozen at `962f0ea` in the files that the metal revisions changed; the revisions
 | model agreement | within 10 ps | 4.4 ps | 5.0 ps |
 | IR drop | top 2.5%, lane 0.5%, sum 3% per rail | top 1.49 / 2.11%, lane 0.36 / 0.35%, sums 1.85 / 2.46% | top 1.46 / 1.15%, lane 0.45 / 0.37%, sums 1.91 / 1.52% |
 | bump array | the slice's assumption of the chip | 19 x 3 at 50 um from (35.136, 28.3) um | 20 x 3 at 50 um from (17.912, 30.46) um, centred on the outline |
-| bump pitch (analysis) | the top's 2.5% share | within 2.5% up to 65 um (release 1.4.2 layout) | within 2.5% at 50 um only (release 1.6.1 build; not run on this layout) |
+| bump pitch (analysis) | the top's 2.5% share | within 2.5% up to 65 um (release 1.4.2 layout) | within 2.5% at 50 um only (65 um: 2.25 / 2.52%; release 1.6.3 layout) |
 | SLVT share | at most 25% of cells | 14.35% | 18.43% (lane 19.05%, top 11.51%) |
 | outlines | lane at most 7,880 / 8,660 um2, top 153,030 / 168,300 um2 | lane 7,877 um2, top 152,215 um2 | lane 110.592 x 74.52 um = 8,241 um2; top 985.824 x 160.92 um = 158,639 um2 |
 | size | about 402,000 placed cells | synthesis 16 x 24,637 + 29,113 = 423,305; routed 486,526 (8,805 spares) | synthesis 16 x 25,695 + 30,133 = 441,253; routed 16 x 28,806 + 41,496 = 502,392 (8,805 spares) |
@@ -117,8 +117,8 @@ Open:
   release 1.6.2's layout of the grade read;
 - the grade's trunk and port stages rest on the router's own per-net layer range, length bounds and length
   matching (a hook in tools/);
-- not run on the release 1.6.3 layout: the bump pitch analysis of the grade (last run on release 1.6.1's build;
-  the 1.06 GHz design's on release 1.4.2's layout); the figures in the table name the layouts they come from.
+- the 1.06 GHz design's bump pitch analysis was last run on release 1.4.2's layout (its M8 and M9 are unchanged
+  since); the figures in the table name the layouts they come from.
 
 ## Building
 
