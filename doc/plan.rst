@@ -1411,13 +1411,13 @@ cluster are in *Fanon-RAST release 1.5* and *Fanon-RAST release 1.6.2*.
 1,200 MHz grade
 ===============
 
-The 1,200 MHz grade is the slice of release 1.5 built for a ``clk`` period of
-0.833 ns. It keeps the function, ports, registers and cycle counts of the
-1.06 GHz design and differs in one RTL unit, its constraints and a few layout
-settings. Both are built from the same sources. The define
-``FANON_GRADE_1200=1`` selects the grade's RTL. The design descriptions of its
-levels (``designs/rast_lane_1200.json``, ``designs/fanon_rast_1200.json``) give
-it to synthesis and to every simulator run of sign-off.
+The 1,200 MHz grade is the slice built for a ``clk`` period of 0.833 ns. It
+keeps the function, ports, registers and cycle counts of the 1.06 GHz design
+and differs in one RTL unit, its constraints and a few layout settings. Both
+are built from the same sources. The define ``FANON_GRADE_1200=1`` selects the
+grade's RTL. The design descriptions of its levels
+(``designs/rast_lane_1200.json``, ``designs/fanon_rast_1200.json``) give it to
+synthesis and to every simulator run of sign-off.
 
 The module names stay ``rast_lane`` and ``fanon_rast``. The suffix ``_1200``
 names the levels ``rast_lane_1200`` and ``fanon_rast_1200`` and with them the
@@ -1535,14 +1535,14 @@ count of the slice is the 1.06 GHz design's. The locked top testbench passes
 12 of 12 runs on the grade, the reset windows of *Fanon-RAST interface*,
 section Resets, included.
 
-=======================================================  =====================
-measure                                                  1,200 MHz grade
-=======================================================  =====================
-lane latency L, constant                                 47 cycles
-throughput                                               1.959 results a cycle
-buffer take, from the first triangle's second beat       22nd ``clk`` edge
-credit back, idle read, from the last ``res_tlast`` (E)  E+4, from E+6
-=======================================================  =====================
+=================================================================  =====================
+measure                                                            1,200 MHz grade
+=================================================================  =====================
+lane latency L, constant                                           47 cycles
+throughput                                                         1.959 results a cycle
+buffer take, from the second beat of a first triangle with groups  22nd ``clk`` edge
+credit back, idle read, from the last ``res_tlast`` (E)            E+4, from E+6
+=================================================================  =====================
 
 The lane bench of ``rast_lane_1200``'s sign-off measures L, the top bench
 ``+test=workload`` the throughput, and the locked top testbench the rest.
@@ -1747,7 +1747,7 @@ on the release 1.6.3 layout (65 um: 2.25% and 2.52%; 70 um: 3.78% and 3.76%;
 12-lane derivative
 ==================
 
-The 12-lane derivative is the slice of release 1.5 with two rows of six lanes.
+The 12-lane derivative is the slice with two rows of six lanes.
 It gives up to 1.5 results a cycle for chips that need less than the full
 slice, at 1.06 GHz and with the ports, registers and constraints of the
 1.06 GHz design. It differs in ``ID`` and in one rule of the dispatcher, which
@@ -1786,12 +1786,13 @@ netlist                                  define                  ``cmp``
 Function and ID
 ---------------
 
-Function and register map are release 1.5's, apart from ``ID``, which reads
-0x464C0100. The derivative is a part of its own with a new base-layer layout,
-so its part code is 0x464C ("FL"), its base layer revision 0x01 and its metal
-revision 0x00. Later revisions follow the rule in *Fanon-RAST interface*,
-section Registers. The 16-lane builds read 0x46520102 (1.06 GHz) and
-0x46520300 (1,200 MHz grade), and software tells the parts apart by ``ID``.
+Function and register map are those of the 1.06 GHz design, apart from ``ID``,
+which reads 0x464C0100. The derivative is a part of its own with a new
+base-layer layout, so its part code is 0x464C ("FL"), its base layer revision
+0x01 and its metal revision 0x00. Later revisions follow the rule in
+*Fanon-RAST interface*, section Registers. The 16-lane builds read 0x46520102
+(1.06 GHz) and 0x46520300 (1,200 MHz grade), and software tells the parts apart
+by ``ID``.
 
 Dispatch
 --------
@@ -1894,8 +1895,8 @@ derivative under its define.
    * - first job after the second beat, dispatcher idle
      - 19 cycles, lane 0
      - dispatch testbench, every idle start (also at 16 lanes)
-   * - buffer take (clear color latched), from the first triangle's second
-       beat
+   * - buffer take (clear color latched), from the second beat of a first
+       triangle with groups
      - 22nd ``clk`` edge
      - top testbench ``clearcolor``
    * - credit back, idle read, from the last ``res_tlast`` (E)
